@@ -1,0 +1,504 @@
+Thetford-FBC interface
+======================
+
+The block ``fbc`` has four functional interfaces: an AXI4-Stream pixel input and an AXI4
+master on ``clk_core``, a display port on ``clk_disp``, and an AHB-Lite register slave with an
+interrupt on ``clk_fab``. The coding format, the memory layout and the reset scheme are in
+*Thetford-FBC specification*. This note gives what a testbench sees at the pins.
+
+Every input goes straight to a flop in the always-on region (at most through a small mux), and
+every output comes straight from a flop. A ready input may feed the load enable of an output
+register.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk_core``
+     - in
+     - 1.0 GHz, pixel port, AXI4 master and both coders
+   * - ``clk_disp``
+     - in
+     - 594 MHz, display port
+   * - ``clk_fab``
+     - in
+     - 200 MHz, AHB-Lite and ``irq``
+   * - ``rst_core_n``
+     - in
+     - active low, asserted asynchronously. Also the reset of the AXI4 interconnect and of the
+       pixel source.
+   * - ``rst_disp_n``
+     - in
+     - active low, asserted asynchronously
+   * - ``rst_fab_n``
+     - in
+     - active low, asserted asynchronously and released synchronously to ``clk_fab``
+
+The three clocks are asynchronous to each other. The minimum low time of each reset is given
+in *Thetford-FBC specification*, section Minimum reset lengths. No port accepts a transfer
+while the logic behind it is in reset.
+
+
+Pixel input (AXI4-Stream slave, clk_core)
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``pix_tdata``
+     - in
+     - 128
+     - four pixels of one block row, pixel j at [32j +: 32]
+   * - ``pix_tvalid``
+     - in
+     - 1
+     -
+   * - ``pix_tlast``
+     - in
+     - 1
+     - marks the last beat of the surface
+   * - ``pix_tready``
+     - out
+     - 1
+     -
+
+An encode job of W x S blocks takes exactly 4WS beats in this order: strip by strip, block by
+block from the left, and rows 0 to 3 of each block. Beat k of a block carries pixels 0 to 3 of
+the block's row k.
+
+- ``pix_tready`` is high only while an encode job is active and still expects pixels, the
+  encoder clock runs and the port has room. It is low in every other state, including the
+  core reset.
+- A beat offered while no encode job is active, or after the job's last beat, waits at the port
+  until the next job starts and is then taken as that job's first beat. The source must keep
+  it offered, as the AXI4-Stream protocol requires.
+- A beat that waits while the encoder region is stopped opens it. ``pix_tready`` then rises at
+  most 8 clk_core cycles after the edge that first samples ``pix_tvalid`` high.
+- ``pix_tlast`` is checked, not used for framing. A beat with ``pix_tlast`` high other than
+  the job's last, or a last beat without it, sets IRQ_STATUS bit 6. The job still counts its
+  4WS beats.
+
+
+AXI4 master (clk_core)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Value or use
+   * - ``axi_awid``
+     - out
+     - 4
+     - 0 for encoder data, 1 for encoder headers
+   * - ``axi_awaddr``
+     - out
+     - 40
+     - burst start, 16-byte aligned
+   * - ``axi_awlen``
+     - out
+     - 8
+     - beats - 1, at most 7
+   * - ``axi_awsize``
+     - out
+     - 3
+     - always 3'b100 (16 bytes)
+   * - ``axi_awburst``
+     - out
+     - 2
+     - always 2'b01 (INCR)
+   * - ``axi_awvalid``, ``axi_awready``
+     - out, in
+     - 1
+     -
+   * - ``axi_wdata``
+     - out
+     - 128
+     - data word or header beat
+   * - ``axi_wstrb``
+     - out
+     - 16
+     - always all ones
+   * - ``axi_wlast``
+     - out
+     - 1
+     - last beat of each burst
+   * - ``axi_wvalid``, ``axi_wready``
+     - out, in
+     - 1
+     -
+   * - ``axi_bid``, ``axi_bresp``
+     - in
+     - 4, 2
+     - BRESP other than OKAY sets IRQ_STATUS bit 5
+   * - ``axi_bvalid``, ``axi_bready``
+     - in, out
+     - 1
+     - ``axi_bready`` is high whenever the core is out of reset
+   * - ``axi_arid``
+     - out
+     - 4
+     - 0 for decoder data, 1 for decoder headers
+   * - ``axi_araddr``
+     - out
+     - 40
+     - burst start, 16-byte aligned
+   * - ``axi_arlen``
+     - out
+     - 8
+     - beats - 1, at most 15
+   * - ``axi_arsize``, ``axi_arburst``
+     - out
+     - 3, 2
+     - always 3'b100 and 2'b01
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - 1
+     -
+   * - ``axi_rid``, ``axi_rdata``, ``axi_rresp``, ``axi_rlast``
+     - in
+     - 4, 128, 2, 1
+     - RRESP other than OKAY sets IRQ_STATUS bit 5, and the data are used as received
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - 1
+     - ``axi_rready`` comes from a flop
+
+Bursts
+~~~~~~
+
+Every burst is INCR with 16-byte beats and full strobes. Word and beat indices count from the
+strip's data start or header start, as laid out in *Thetford-FBC specification*, section
+Surfaces and memory layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - ID
+     - Burst start
+     - Beats
+   * - encoder data
+     - AW 0
+     - word index 8m of a strip (128-byte aligned)
+     - 8, the last burst of a strip 1 to 8
+   * - encoder headers
+     - AW 1
+     - header beat index 2m of a strip
+     - 2, the last burst of a strip 1 when ceil(W/2) is odd
+   * - decoder headers
+     - AR 1
+     - header beat index 16m of a strip
+     - up to 16, the last shorter
+   * - decoder data
+     - AR 0
+     - word index 16m of a strip (256-byte aligned)
+     - up to 16, the last shorter
+
+Because the bases and the pitch are multiples of 256 bytes, no burst crosses a 4 KB boundary.
+The encoder writes exactly the strip's words and header beats, and never the gap up to the
+pitch.
+
+Order
+~~~~~
+
+- Data bursts of a strip go out in address order, and strips in order. Header bursts of strip
+  s go out in address order between data bursts of strip s+1, and after the last strip's data
+  at the end of a job.
+- W data follows AW order, burst after burst. Whether a burst's AW or its first W beat is
+  presented first is free.
+- The block accepts B responses at any time and in any order of IDs. A job is done when every
+  burst has been issued and every B response has arrived.
+- The decoder reads the headers of strip 0 at job start. It requests the headers of strip s+1
+  only after the last data beat of strip s has been accepted, and the data of a strip once all
+  its headers have arrived and its line-buffer strip is free.
+- R beats of ID 0 and ID 1 may arrive interleaved beat by beat. Beats of one ID must return in
+  request order, as AXI4 requires.
+- The block does not order its own reads against its own writes. Software starts a decode of a
+  surface only after the encode job that writes it is done.
+
+
+Display port (clk_disp)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``disp_data``
+     - out
+     - 64
+     - two pixels, the left one in bits 31:0
+   * - ``disp_valid``
+     - out
+     - 1
+     -
+   * - ``disp_ready``
+     - in
+     - 1
+     -
+
+A decoded surface leaves strip by strip. Within a strip, line 0 goes from left to right in 2W
+entries, then lines 1, 2 and 3. There are no frame markers, and the display engine counts
+entries. The entries of consecutive decode jobs follow each other in the stream.
+
+Once ``disp_valid`` is high, ``disp_valid`` and ``disp_data`` hold until ``disp_ready`` takes
+the entry. The one exception is ``rst_disp_n``, which clears the output register at the next
+``clk_disp`` edge.
+
+
+AHB-Lite slave and interrupt (clk_fab)
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ahb_hsel``
+     - in
+     - 1
+     -
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - bits 11:2 select the register, bits 1:0 are ignored
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - NONSEQ and SEQ make a transfer, IDLE and BUSY do not
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     -
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ignored, every transfer acts on the whole 32-bit register
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     -
+   * - ``ahb_hready``
+     - in
+     - 1
+     - address phase is sampled when high
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     -
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - always OKAY (0)
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     -
+   * - ``irq``
+     - out
+     - 1
+     - level, active high, OR of IRQ_STATUS AND IRQ_ENABLE, registered once
+
+Reads and writes complete with no wait state. A read in the cycle after a write to the same
+register returns the written value. While ``rst_fab_n`` is low ``ahb_hreadyout`` is high and
+no transfer is taken. The address phase is sampled from the first ``clk_fab`` edge after
+release, and a transfer taken before the register file is out of reset gets wait states until
+it is. Its data phase ends no later than the fourth ``clk_fab`` edge after release, and a write
+takes effect.
+
+Registers
+~~~~~~~~~
+
+All registers are 32 bits and reset to 0 on ``rst_fab_n``. Bits not listed read as 0 and
+ignore writes. Reads of unmapped offsets return 0, and writes to them or to read-only
+registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4642_4301
+   * - 0x010
+     - ENC_HEADER_BASE
+     - RW
+     - [31:0] header region address bits 39:8
+   * - 0x014
+     - ENC_DATA_BASE
+     - RW
+     - [31:0] data region address bits 39:8
+   * - 0x018
+     - ENC_DATA_PITCH
+     - RW
+     - [15:0] strip pitch in 256-byte units, at least ceil(W/4)
+   * - 0x01C
+     - ENC_SIZE
+     - RW
+     - [6:0] W - 1, [25:16] S - 1
+   * - 0x020
+     - DEC_HEADER_BASE
+     - RW
+     - as ENC_HEADER_BASE
+   * - 0x024
+     - DEC_DATA_BASE
+     - RW
+     - as ENC_DATA_BASE
+   * - 0x028
+     - DEC_DATA_PITCH
+     - RW
+     - as ENC_DATA_PITCH
+   * - 0x02C
+     - DEC_SIZE
+     - RW
+     - as ENC_SIZE
+   * - 0x030
+     - START
+     - WO, reads 0
+     - [0] encode start, [1] decode start, on writing 1
+   * - 0x034
+     - STATUS
+     - RO
+     - [0] encode busy, [1] decode busy, [2] encode start pending, [3] decode start pending,
+       [4] core in reset, [5] display in reset
+   * - 0x038
+     - IRQ_STATUS
+     - RW1C
+     - [0] encode done, [1] decode done, [2] encode aborted, [3] decode aborted, [4] start
+       while busy, [5] AXI4 error response, [6] pixel tlast mismatch
+   * - 0x03C
+     - IRQ_ENABLE
+     - RW
+     - [6:0] enables, bit for bit as IRQ_STATUS
+   * - 0x040
+     - ENC_LAST_WORDS
+     - RO
+     - data words written by the last completed encode job, summed over its strips
+
+A direction is busy from the START that sends its job until the job's done or abort event, and
+pending while a START waits for the core. The two bits are never both set. STATUS bits 4 and 5
+show the synchronized reset levels of the core and display domains. ENC_LAST_WORDS changes
+only with an encode done event.
+
+An encode job is done when its last burst has been issued and every B response has arrived. A
+decode job is done when every strip of the surface has been written into the line buffer,
+before the display has taken it all.
+
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 in shift mode. Every clock gate passes its clock and every macro enable is held low.
+       It must be 0 in functional mode.
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs, tied to 0 in the RTL and connected when the chains are stitched in the
+       layout
+
+In shift mode the tester drives ``scan_clk`` on all three clock pins.
+
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A descriptor register is written while a job of that direction runs or is pending
+     - The job keeps the values captured when its START was written. The register reads back
+       the new value, and the next START uses it.
+   * - START bit written while that direction is busy or pending
+     - The bit is ignored and IRQ_STATUS bit 4 is set. The running job is not affected.
+   * - START bit written in the same cycle as that direction's done event
+     - It counts as written while busy, so it is ignored and sets bit 4.
+   * - START written while the core is in reset
+     - The start is held pending (STATUS bit 2 or 3) with the descriptor captured at the write,
+       and is sent when the core reset level clears.
+   * - Both START bits in one write
+     - Each direction is handled on its own, so both jobs start, or each one is refused or held
+       pending by its own state.
+   * - START after ``rst_fab_n`` alone while the core still runs an old job of that direction
+     - The start is held pending until the old job ends in the core, then sent. The old job's
+       done event is not reported.
+   * - Pixels offered while no encode job is active, after a job's last beat, or while the
+       encoder is stopped
+     - The beat waits at the port with ``pix_tready`` low. It is taken when a job is active and
+       expects pixels, and it opens a stopped encoder.
+   * - R beats of ID 0 and ID 1 interleaved
+     - Accepted beat by beat. Headers and data go to their own destinations.
+   * - IRQ_STATUS write of 1 in the same cycle as a new event on that bit
+     - The event wins and the bit stays set.
+   * - IRQ_ENABLE written in the same cycle as an event
+     - ``irq`` follows the new status and enable one cycle later. The order is free.
+   * - A register read in the same cycle as the value changes (STATUS, ENC_LAST_WORDS)
+     - The read returns either the old or the new value, never a mix. The order is free.
+   * - A display entry is offered when ``rst_core_n`` is asserted
+     - The entry is held until ``disp_ready`` takes it, then ``disp_valid`` stays low until
+       the core is out of reset and new entries arrive.
+   * - Decode running while ``rst_disp_n`` is asserted
+     - The job goes on. The entries in the FIFO and in the output register are lost, and the
+       stream resumes with the next entry not yet moved to the FIFO.
+
+Reset of one domain in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Ports while asserted
+     - After release
+   * - ``rst_core_n``
+     - ``pix_tready``, every AXI4 valid and ready, low. ``disp_valid`` holds an offered entry
+       until taken, then low. AHB transfers continue, with STATUS bit 4 set.
+     - Busy jobs are reported aborted (IRQ_STATUS bit 2 or 3) and their busy bits clear. No
+       AR or AW is issued until the next START. A pending START is sent once the fab side no
+       longer sees the core reset.
+   * - ``rst_disp_n``
+     - ``disp_valid`` low. Core and AHB traffic continue, with STATUS bit 5 set.
+     - ``disp_valid`` stays low until both sides are out of reset, then the stream resumes
+       with the next unread line-buffer entries.
+   * - ``rst_fab_n``
+     - ``ahb_hreadyout`` high, no transfer taken, ``irq`` low. Pixel, AXI4 and display traffic
+       continue.
+     - Registers read as reset values. Jobs in flight complete without done events. The core
+       sees no start. A transfer in the first cycle after release is taken.
