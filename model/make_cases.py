@@ -1,0 +1,141 @@
+import json
+import sys
+from pathlib import Path
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model.content import CASE_DIRECTORY, expand
+
+# Hand-built block: R flat, G residuals all +1, B all -2, A all +16. Sample (r, c) of G is
+# 10 + (r + 1)(c + 1) - 1, of B 100 - 2((r + 1)(c + 1) - 1), of A 5 + 16((r + 1)(c + 1) - 1).
+TINY_LINES = [
+    ["05640a5a", "15620b5a", "25600c5a", "355e0d5a"],
+    ["15620b5a", "355e0d5a", "555a0f5a", "7556115a"],
+    ["25600c5a", "555a0f5a", "8554125a", "b54e155a"],
+    ["355e0d5a", "7556115a", "b54e155a", "f546195a"],
+]
+
+
+def gradient(start, step_x, step_y, amplitude=0):
+    spec = {"kind": "noise" if amplitude else "gradient", "start": start, "step_x": step_x, "step_y": step_y}
+    if amplitude:
+        spec["amplitude"] = amplitude
+    return spec
+
+
+def cases():
+    yield "tiny", {
+        "width": 1, "strips": 1,
+        "content": [{"kind": "pixels", "lines": TINY_LINES}],
+        # R 23 bits k 0, G 53 bits k 0 (three-way tie), B 53 bits k 1, A raw
+        "expect": {"headers": ["005aa6a0b8000000"], "strip_words": [3]},
+    }
+
+    # 92 bits a block, so 128 blocks fill 92 words exactly
+    yield "flat", {
+        "width": 128, "strips": 4, "seed": 11,
+        "content": [
+            {"kind": "flat", "colour": "ff000000"},
+            {"kind": "flat", "colour": "80c04020"},
+            {"kind": "flat"},
+            {"kind": "flat"},
+        ],
+        "expect": {"strip_words": [92] * 4},
+    }
+
+    # every segment of strip s is 23 + s bits, so the strip holds 4 * (23 + s) words
+    yield "uniform", {
+        "width": 128, "strips": 10, "seed": 23,
+        "content": [{"kind": "uniform", "length": length} for length in range(23, 33)],
+        "expect": {"strip_words": [4 * length for length in range(23, 33)]},
+    }
+
+    yield "raw", {
+        "width": 128, "strips": 2, "seed": 5,
+        "content": [{"kind": "random"}, {"kind": "random"}],
+        "expect": {"strip_words": [512, 512]},
+    }
+
+    yield "gradient", {
+        "width": 128, "strips": 4, "seed": 3,
+        "content": [
+            gradient([0, 0, 0, 255], [8, 4, 2, 0], [2, 4, 8, 0]),
+            gradient([200, 30, 90, 255], [-5, 3, 1, 0], [0, 16, 7, 0]),
+            gradient([10, 240, 128, 128], [7, -6, 0, 1], [13, -9, 3, 0]),
+            gradient([0, 0, 0, 0], [24, 40, 56, 0], [-3, 5, 60, 0]),
+        ],
+    }
+
+    for name, amplitude in (("noise_low", 2), ("noise_mid", 8), ("noise_high", 32)):
+        yield name, {
+            "width": 64, "strips": 2, "seed": amplitude,
+            "content": [
+                gradient([40, 90, 160, 255], [3, 2, 1, 0], [1, 2, 3, 0], amplitude),
+                gradient([220, 120, 20, 255], [-2, 0, 3, 0], [2, -1, 0, 0], amplitude),
+            ],
+        }
+
+    yield "short_mix", {
+        "width": 128, "strips": 2, "seed": 41,
+        "content": [{"kind": "lengths", "low": 23, "high": 40}, {"kind": "lengths", "low": 23, "high": 32}],
+    }
+
+    yield "workload", {
+        "width": 128, "strips": 8, "seed": 2024,
+        "content": [
+            gradient([0, 64, 128, 255], [6, 3, 1, 0], [1, 2, 4, 0]),
+            gradient([90, 60, 30, 255], [2, 1, 3, 0], [1, 1, 1, 0], 4),
+            {"kind": "mix"},
+            {"kind": "flat"},
+            {"kind": "lengths", "low": 23, "high": 53},
+            gradient([128, 128, 128, 255], [1, -1, 2, 0], [3, 0, -2, 0], 16),
+            {"kind": "random"},
+            {"kind": "mix"},
+        ],
+    }
+
+    yield "odd_width", {
+        "width": 127, "strips": 2, "seed": 127,
+        "content": [{"kind": "mix"}, gradient([30, 60, 90, 200], [5, 7, 9, 0], [2, 2, 2, 0], 3)],
+    }
+
+    yield "odd_width_3", {
+        "width": 3, "strips": 3, "seed": 3,
+        "content": [{"kind": "flat"}, {"kind": "mix"}, {"kind": "random"}],
+    }
+
+    yield "odd_width_1", {
+        "width": 1, "strips": 4, "seed": 1,
+        "content": [
+            {"kind": "flat", "colour": "12345678"},
+            {"kind": "lengths", "low": 23, "high": 53},
+            {"kind": "random"},
+            gradient([10, 20, 30, 40], [16, 16, 16, 16], [16, 16, 16, 16], 5),
+        ],
+    }
+
+
+def case_text(description):
+    # one line for each strip description, so that a case reads strip by strip
+    lines = []
+    for key, value in description.items():
+        if key == "content":
+            items = ",\n".join("  " + json.dumps(item) for item in value)
+            lines.append(f' "{key}": [\n{items}\n ]')
+        else:
+            lines.append(f' "{key}": {json.dumps(value)}')
+    return "{\n" + ",\n".join(lines) + "\n}\n"
+
+
+def main():
+    CASE_DIRECTORY.mkdir(parents=True, exist_ok=True)
+    for name, description in cases():
+        expand(description, name)
+        (CASE_DIRECTORY / f"{name}.json").write_text(case_text(description))
+        print(f"{name}: W {description['width']} S {description['strips']}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
