@@ -14,6 +14,15 @@ set supply_layers {M8 M9}
 
 # PLACEMENT
 set placement_density 0.6
+set unary_padding 1
+
+# REPAIR AT PLACEMENT
+# Slew and load keep a tenth of their limits for routing detours, and setup
+# keeps 20 ps for legalization.
+set max_fanout 24
+set slew_margin 10
+set cap_margin 10
+set setup_margin 20
 
 # SCAN
 # Bands of 8.1 um (30 rows) give chains that run across the die in one or two
@@ -69,6 +78,9 @@ if {[file extension $design_input] eq ".odb"} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* DLL* DHL*}
 
 # PARASITICS
+# Signals are estimated with the platform's average, which is close to M3. M4
+# and M5 values made the dense decoder logic 20 ps faster than on its global
+# routes.
 source $platform_dir/setRC.tcl
 
 # Clock nets are routed on M5 and above, so they are estimated with M5 and not with

@@ -94,3 +94,80 @@ proc flow_checks {report_file} {
   incr failures $open_pins
   return $failures
 }
+
+# WORST PATHS BY UNIT
+# A pin's unit is the first level of its name (u_block_decoder), "port" for a
+# port and "top" for cells of the top level. The wire share is the delay from
+# each driver pin to the next input pin along the path.
+proc pin_unit {name} {
+  if {[regexp {^(u_[A-Za-z0-9_]+)[./]} $name -> unit]} {
+    return $unit
+  }
+  if {[string first / $name] < 0} {
+    return port
+  }
+  return top
+}
+
+proc path_wire_delay {path} {
+  set wire 0.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "input"} {
+      set wire [expr {$wire + $arrival - $previous}]
+    }
+    set previous $arrival
+  }
+  return $wire
+}
+
+proc report_path_units {corner count} {
+  set paths [find_timing_paths -corner $corner -path_delay max -group_path_count $count \
+    -endpoint_path_count 1 -sort_by_slack]
+  set paths [lrange $paths 0 [expr {$count - 1}]]
+  set groups [dict create]
+  puts [format "%8s %8s  %-18s %-18s %s" "slack" "wire" "start unit" "end unit" "start -> end"]
+  foreach path $paths {
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set key "[pin_unit $from] -> [pin_unit $to]"
+    puts [format "%8.1f %8.1f  %-18s %-18s %s -> %s" $slack [path_wire_delay $path] \
+      [pin_unit $from] [pin_unit $to] $from $to]
+    if {![dict exists $groups $key]} {
+      dict set groups $key [list 0 $slack]
+    }
+    lassign [dict get $groups $key] number worst
+    dict set groups $key [list [incr number] [expr {min($worst, $slack)}]]
+  }
+  puts [format "%-40s %6s %10s" "units" "paths" "worst (ps)"]
+  dict for {key value} $groups {
+    puts [format "%-40s %6d %10.1f" $key {*}$value]
+  }
+}
+
+# CELL MIX
+# Cells are counted without macros and taps. The SLVT share is held to 28%.
+proc report_cell_mix {} {
+  set counts [dict create L 0 R 0 SL 0]
+  set cells 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [master_area $master]}]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  puts [format "cells: %d placed, %.1f um2" $cells $area]
+  foreach {vt label} {L LVT R RVT SL SLVT} {
+    puts [format "cells: %-4s %6d %5.1f%%" $label [dict get $counts $vt] \
+      [expr {100.0 * [dict get $counts $vt] / max(1, $cells)}]]
+  }
+}

@@ -10,6 +10,15 @@ file mkdir $output_dir
 source $::env(LAYOUT_DESIGN)/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# CELL PADDING
+# The unary decoder's cone, from the aligner's registers to the decoded values,
+# is the densest logic on the die and overflowed the global routes. Its cells
+# keep free sites beside them.
+set unary_values [get_pins -of_objects [get_cells {u_block_decoder.u_unary_decoder.values*}] -filter "direction == input"]
+set unary_cone [get_fanin -to $unary_values -only_cells]
+set_placement_padding -instances $unary_cone -left $unary_padding -right $unary_padding
+puts "place: [llength $unary_cone] cells of the unary decoder padded by $unary_padding sites"
+
 # FIRST PLACEMENT
 global_placement -density $placement_density
 puts "place: first placement done after [elapsed $start]"
@@ -23,9 +32,31 @@ buffer_ports -inputs
 global_placement -timing_driven -incremental -density $placement_density
 puts "place: timing-driven placement done after [elapsed $start]"
 
-# REPAIR AND LEGALIZATION
+# DESIGN REPAIR
+# High-fanout nets (synchronous resets, register enables) are buffered along
+# with the slew and load repair.
 estimate_parasitics -placement
-repair_design
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+puts "place: design repaired after [elapsed $start]"
+
+# TIMING REPAIR
+# Setup is repaired against the SS corner with a margin for legalization and
+# the clock tree. Hold waits for the tree.
+repair_timing -setup -setup_margin $setup_margin
+puts "place: timing repaired after [elapsed $start]"
+
+# LEGALIZATION
+# Timing repair moves cells along late paths without regard to macros and
+# fences. Legalization then carries some of them up to 130 um (R port
+# registers from over the line buffer, decoder cells from the east column),
+# which leaves long nets on small drivers. Both repairs run once more on the
+# legal placement.
+claim_fence_cells
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 claim_fence_cells
 detailed_placement
 check_placement -verbose
@@ -37,7 +68,9 @@ puts "place: legal after [elapsed $start]"
 # REPORTS
 estimate_parasitics -placement
 report_clock_slack ss
+report_path_units ss 20
 report_worst_paths ss 1
+report_cell_mix
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -48,6 +81,11 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -allow_congestion -verbose -congestion_report_file $output_dir/congestion.rpt
 report_congestion_summary $output_dir/congestion.rpt
 puts "place: global route done after [elapsed $start]"
+
+# Timing again on the global routes' layers
+estimate_parasitics -global_routing
+report_clock_slack ss
+report_path_units ss 20
 
 # FLOW CHECKS
 set failures [flow_checks $output_dir/check_setup.rpt]
