@@ -27,6 +27,7 @@ module axi_master (
   output logic [127:0] rbeat_data,
   output logic [3:0]   rbeat_id,
   output logic         rbeat_last,
+  input  logic [1:0]   rbeat_request,  // bit 1 after a data beat is accepted, bit 0 otherwise
 
   // Status
   output logic         writes_outstanding_zero,
@@ -139,19 +140,38 @@ module axi_master (
   );
 
   // READ DATA
-  skid_buffer #(
-    .WIDTH (133)
-  ) u_read_data (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (axi_rvalid),
-    .in_ready  (axi_rready),
-    .in_data   ({axi_rid, axi_rlast, axi_rdata}),
-    .in_enable (1'b1),
-    .out_valid (rbeat_valid),
-    .out_data  ({rbeat_id, rbeat_last, rbeat_data}),
-    .out_ready (rbeat_ready)
-  );
+  // Single port register, rready set a cycle ahead from the decoder's request
+  localparam logic [3:0] READ_DATA_ID = 4'd0;
+
+  logic read_accept;
+  logic read_held;
+  logic read_chained;
+
+  assign read_accept  = axi_rvalid && axi_rready;
+  assign read_held    = rbeat_valid && !rbeat_ready;
+  assign read_chained = axi_rready ? (rbeat_request[1] && (axi_rid == READ_DATA_ID)) : rbeat_request[0];
+
+  // axi_rvalid selects directly here, apart from the wide data enable, to keep its path short
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rbeat_valid <= 1'b0;
+      axi_rready  <= 1'b0;
+    end else if (axi_rvalid) begin
+      rbeat_valid <= axi_rready || read_held;
+      axi_rready  <= read_chained;
+    end else begin
+      rbeat_valid <= read_held;
+      axi_rready  <= rbeat_request[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_accept) begin
+      rbeat_id   <= axi_rid;
+      rbeat_last <= axi_rlast;
+      rbeat_data <= axi_rdata;
+    end
+  end
 
   // RESPONSE CAPTURE
   logic b_done;
@@ -226,6 +246,8 @@ module axi_master (
     if (rst_n) begin
       assert (!(b_done && write_bursts == 8'd0 && !write_issue));
       assert (!(read_retire && read_bursts == 8'd0 && !read_issue));
+      assert (!(read_accept && rbeat_valid && !rbeat_ready))
+        else $error("R beat accepted while the port register holds one");
     end
   end
 

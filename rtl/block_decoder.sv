@@ -22,6 +22,7 @@ module block_decoder (
   input  logic [127:0] rbeat_data,
   input  logic [3:0]   rbeat_id,
   input  logic         rbeat_last,
+  output logic [1:0]   rbeat_request,
 
   output logic         lb_write,
   output logic         lb_strip,
@@ -317,25 +318,36 @@ module block_decoder (
   logic [6:0]   queue_block  [2];
   logic [1:0]   head_component;
 
-  // Segment waiting for alignment
-  logic         segment_valid;
-  logic [7:0]   segment_length;
-  logic         segment_raw;
-  logic [1:0]   segment_k;
-  logic [1:0]   segment_component;
-  logic [6:0]   segment_block;
-  logic         segment_parity;
-  logic         segment_strip_last;
-  logic         segment_job_last;
+  // Segment plan: the offset loop runs at its tail and entry 0 is the segment being aligned. The
+  // beat flags of the entries tell the R port a cycle ahead when the aligner will want a new beat.
+  typedef struct packed {
+    logic [7:0] length;
+    logic       raw;
+    logic [1:0] k;
+    logic [1:0] component;
+    logic [6:0] block;
+    logic       parity;
+    logic       strip_last;
+    logic       job_last;
+    logic [6:0] position;                   // start within the previous beat
+    logic       takes_beat;                 // ends at or beyond the beat boundary
+    logic       needs_beat;                 // reads the port beat
+  } segment_t;
 
-  // Bit-offset loop
+  localparam int PLAN_DEPTH = 3;
+
+  segment_t                plan [PLAN_DEPTH];
+  logic [PLAN_DEPTH-1:0]   plan_valid;
+  logic [6:0]              tail_position;
+  segment_t                incoming;
+  logic [7:0]              incoming_end;
+  logic                    plan_load;
+
   logic         previous_valid;
-  logic [6:0]   position;
   logic [127:0] previous_beat;
 
   logic [1:0]   queue_used;
   logic         sequence_start;
-  logic         segment_load;
   logic         queue_pop;
   logic [9:0]   head_field;
 
@@ -345,31 +357,38 @@ module block_decoder (
   assign sequence_start = !sequence_active && (sequence_strip == fetch_strip)
                           && ((fetch_state == FETCH_DATA) || (fetch_state == FETCH_DRAIN));
 
-  // Offset loop: the segment ends at position + length within the two-beat window
-  logic [7:0]   segment_end;
-  logic         reaches_port;               // next segment starts in the port beat
-  logic         crosses_port;               // this segment reads the port beat
+  // Offset loop
+  assign head_field = queue_fields[0][10*head_component +: 10];
+
+  always_comb begin
+    incoming.raw        = head_field[0];
+    incoming.k          = head_field[0] ? 2'd0 : head_field[2:1];
+    incoming.length     = head_field[0] ? 8'd128 : {1'b0, head_field[9:3]};
+    incoming.component  = head_component;
+    incoming.block      = queue_block[0];
+    incoming.parity     = sequence_strip[0];
+    incoming.strip_last = (head_component == 2'd3) && (queue_block[0] == desc_width_m1);
+    incoming.job_last   = incoming.strip_last && (sequence_strip == desc_height_m1);
+    incoming.position   = tail_position;
+    incoming_end        = {1'b0, tail_position} + incoming.length;
+    incoming.needs_beat = incoming_end[7] && (incoming_end[6:0] != 7'd0);
+    incoming.takes_beat = incoming_end[7] && ((incoming_end[6:0] != 7'd0) || !incoming.strip_last);
+  end
+
+  // Window control
   logic         port_has_data;
+  logic         load_wanted;
   logic         data_wanted;
   logic         go;
 
-  assign segment_end   = {1'b0, position} + segment_length;
-  assign reaches_port  = segment_end[7];
-  assign crosses_port  = segment_end[7] && (segment_end[6:0] != 7'd0);
   assign port_has_data = rbeat_valid && (rbeat_id == DATA_ID);
 
-  // A beat is wanted for the segment of the next cycle, or as the first beat of the strip. A
-  // segment ending exactly at the beat boundary takes the next beat only if it is there.
-  always_comb begin
-    if (previous_valid) begin
-      data_wanted = segment_valid && reaches_port && (crosses_port || !segment_strip_last);
-    end else begin
-      data_wanted = sequence_active && (data_to_receive != 18'd0);
-    end
-  end
-
-  assign go       = segment_valid && previous_valid && (!crosses_port || port_has_data);
-  assign data_pop = data_wanted && port_has_data;
+  // A segment that ends exactly at the beat boundary goes without the port beat and takes it only
+  // if it is there. Otherwise the next beat is loaded on its own, as is the first beat of a strip.
+  assign load_wanted = !previous_valid && sequence_active && (data_to_receive != 18'd0);
+  assign data_wanted = previous_valid ? (plan_valid[0] && plan[0].takes_beat) : load_wanted;
+  assign go          = plan_valid[0] && previous_valid && (!plan[0].needs_beat || port_has_data);
+  assign data_pop    = data_wanted && port_has_data;
 
   always_comb begin
     rbeat_ready = 1'b0;
@@ -381,9 +400,8 @@ module block_decoder (
     end
   end
 
-  assign head_field   = queue_fields[0][10*head_component +: 10];
-  assign segment_load = queue_valid[0] && (!segment_valid || go);
-  assign queue_pop    = segment_load && (head_component == 2'd3);
+  assign plan_load = queue_valid[0] && (!plan_valid[PLAN_DEPTH-1] || go);
+  assign queue_pop = plan_load && (head_component == 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -394,9 +412,9 @@ module block_decoder (
       read_block      <= '0;
       queue_valid     <= '0;
       head_component  <= '0;
-      segment_valid   <= 1'b0;
+      plan_valid      <= '0;
+      tail_position   <= '0;
       previous_valid  <= 1'b0;
-      position        <= '0;
     end else begin
 
       // Header reads
@@ -438,40 +456,38 @@ module block_decoder (
         queue_block  <= block_next;
       end
 
-      // Segment register
-      if (segment_load) begin
-        segment_valid      <= 1'b1;
-        segment_raw        <= head_field[0];
-        segment_k          <= head_field[0] ? 2'd0 : head_field[2:1];
-        segment_length     <= head_field[0] ? 8'd128 : {1'b0, head_field[9:3]};
-        segment_component  <= head_component;
-        segment_block      <= queue_block[0];
-        segment_parity     <= sequence_strip[0];
-        segment_strip_last <= (head_component == 2'd3) && (queue_block[0] == desc_width_m1);
-        segment_job_last   <= (head_component == 2'd3) && (queue_block[0] == desc_width_m1)
-                              && (sequence_strip == desc_height_m1);
-        head_component     <= head_component + 2'd1;
-      end else if (go) begin
-        segment_valid <= 1'b0;
+      // Plan shift and append
+      begin
+        logic [PLAN_DEPTH-1:0] kept;
+        kept = go ? {1'b0, plan_valid[PLAN_DEPTH-1:1]} : plan_valid;
+        for (int i = 0; i < PLAN_DEPTH; i++) begin
+          if (kept[i]) begin
+            plan[i] <= go ? plan[(i + 1) % PLAN_DEPTH] : plan[i];
+          end else if (plan_load && ((i == 0) || kept[(i + PLAN_DEPTH - 1) % PLAN_DEPTH])) begin
+            plan[i] <= incoming;
+          end
+        end
+        plan_valid <= kept | (plan_load ? ~kept & {kept[PLAN_DEPTH-2:0], 1'b1} : '0);
       end
 
-      // Bit offset and beat window
+      if (plan_load) begin
+        tail_position  <= incoming.strip_last ? 7'd0 : incoming_end[6:0];
+        head_component <= head_component + 2'd1;
+      end
+
+      // Beat window
       if (go) begin
-        if (segment_strip_last) begin
-          position       <= '0;
+        if (plan[0].strip_last) begin
           previous_valid <= 1'b0;
-        end else begin
-          position <= segment_end[6:0];
-          if (reaches_port) begin
-            previous_valid <= port_has_data;
-          end
+        end else if (plan[0].takes_beat) begin
+          previous_valid <= port_has_data;
         end
       end else if (data_pop) begin
         previous_valid <= 1'b1;
       end
 
       // Strip boundaries
-      if (go && segment_strip_last) begin
+      if (go && plan[0].strip_last) begin
         sequence_active <= 1'b0;
         sequence_strip  <= sequence_strip + 10'd1;
       end else if (sequence_start) begin
@@ -486,9 +502,9 @@ module block_decoder (
         sequence_strip  <= '0;
         read_done       <= 1'b0;
         queue_valid     <= '0;
-        segment_valid   <= 1'b0;
+        plan_valid      <= '0;
+        tail_position   <= '0;
         previous_valid  <= 1'b0;
-        position        <= '0;
       end
     end
   end
@@ -496,6 +512,60 @@ module block_decoder (
   always_ff @(posedge clk) begin
     if (data_pop) begin
       previous_beat <= rbeat_data;
+    end
+  end
+
+  // R PORT REQUEST
+
+  // The AXI master loads its rready flop from bit 1 when a data beat is accepted in this cycle and
+  // from bit 0 otherwise. A data beat is asked for only if the port register will be free next
+  // cycle and the aligner takes the beat on arrival, and a header beat only into an empty register.
+  logic [1:0]   next_valid;                 // plan entries 0 and 1 of the next cycle
+  logic         next_previous_valid;
+  logic         next_load;
+  logic [1:0]   next_takes;
+  logic         next_pops;                  // a data beat in the port register is taken
+  logic         next_wants;                 // a beat accepted then is taken on arrival
+  logic         next_wants_more;            // the same, after that pop
+  logic         port_held;
+  logic         header_wanted;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      next_valid[i] = go ? plan_valid[i + 1] : plan_valid[i];
+      next_takes[i] = next_valid[i] && (go ? plan[i + 1].takes_beat : plan[i].takes_beat);
+    end
+
+    if (previous_valid) begin
+      next_previous_valid = !(go && (plan[0].strip_last || (plan[0].takes_beat && !port_has_data)));
+      next_load           = go && !plan[0].strip_last && plan[0].takes_beat && !port_has_data;
+    end else begin
+      next_previous_valid = data_pop;
+      next_load           = load_wanted && !port_has_data;
+    end
+
+    if (next_previous_valid) begin
+      next_pops       = next_takes[0];
+      next_wants      = next_takes[0] || next_takes[1];
+      next_wants_more = next_takes[1];
+    end else begin
+      next_pops       = next_load;
+      next_wants      = next_load;
+      next_wants_more = next_takes[0];
+    end
+  end
+
+  assign port_held     = rbeat_valid && !rbeat_ready;
+  assign header_wanted = (fetch_state == FETCH_HEADERS) && (header_to_receive != 7'd0)
+                         && !((header_to_receive == 7'd1) && header_accept);
+
+  assign rbeat_request[1] = next_pops && next_wants_more;
+
+  always_comb begin
+    if (port_held) begin
+      rbeat_request[0] = (rbeat_id == DATA_ID) && next_pops && next_wants_more;
+    end else begin
+      rbeat_request[0] = next_wants || header_wanted;
     end
   end
 
@@ -519,9 +589,9 @@ module block_decoder (
     .advance       (go),
     .previous_beat (previous_beat),
     .port_beat     (rbeat_data),
-    .position      (position),
-    .length        (segment_length),
-    .k             (segment_k),
+    .position      (plan[0].position),
+    .length        (plan[0].length),
+    .k             (plan[0].k),
     .segment       (align_segment),
     .unary_field   (align_field),
     .chunk_zeros   (align_chunk_zeros)
@@ -560,13 +630,13 @@ module block_decoder (
 
   always_ff @(posedge clk) begin
     if (go) begin
-      align_raw        <= segment_raw;
-      align_k          <= segment_k;
-      align_component  <= segment_component;
-      align_block      <= segment_block;
-      align_parity     <= segment_parity;
-      align_strip_last <= segment_strip_last;
-      align_job_last   <= segment_job_last;
+      align_raw        <= plan[0].raw;
+      align_k          <= plan[0].k;
+      align_component  <= plan[0].component;
+      align_block      <= plan[0].block;
+      align_parity     <= plan[0].parity;
+      align_strip_last <= plan[0].strip_last;
+      align_job_last   <= plan[0].job_last;
     end
     if (align_valid) begin
       unary_raw        <= align_raw;
@@ -677,7 +747,7 @@ module block_decoder (
   end
 
   assign dec_idle = !(job_start || fetch_busy || rd_addr_valid || upper_pending || read_pending
-                      || sequence_active || segment_valid || align_valid || unary_valid
+                      || sequence_active || (plan_valid != '0) || align_valid || unary_valid
                       || lb_write || second_pending);
 
 endmodule

@@ -354,6 +354,7 @@ module fbc #(
   logic [127:0] rbeat_data;
   logic [3:0]   rbeat_id;
   logic         rbeat_last;
+  logic [1:0]   rbeat_request;
   logic         lb_write;
   logic         lb_strip;
   logic [6:0]   lb_block;
@@ -383,6 +384,7 @@ module fbc #(
     .rbeat_data        (rbeat_data),
     .rbeat_id          (rbeat_id),
     .rbeat_last        (rbeat_last),
+    .rbeat_request     (rbeat_request),
     .lb_write          (lb_write),
     .lb_strip          (lb_strip),
     .lb_block          (lb_block),
@@ -419,6 +421,7 @@ module fbc #(
     .rbeat_data              (rbeat_data),
     .rbeat_id                (rbeat_id),
     .rbeat_last              (rbeat_last),
+    .rbeat_request           (rbeat_request),
     .writes_outstanding_zero (writes_outstanding_zero),
     .reads_outstanding_zero  (reads_outstanding_zero),
     .axi_error               (axi_error),
