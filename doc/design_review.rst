@@ -7,11 +7,10 @@ was then fixed, and the fix is part of *Thetford-FBC specification* and *Thetfor
 interface*. A second review of the fixed plan, on resets and job starts, gave findings R2.1 to
 R2.4.
 
-The testbench runs named below are planned, and none of them has run yet. The runs are
-``test=workload``, ``test=idle``, ``test=flat``, ``test=uniform``, ``test=raw``,
-``test=reset_core``, ``test=reset_disp``, ``test=reset_fab``, ``test=pause``,
-``test=header_burst``, ``test=start_rules`` and ``test=odd_width``. The latency monitor checks
-every run against the 12-cycle limit.
+The runs named below are tests of the top-level testbench (``test=NAME``), and none of them has
+been run yet. The latency monitor checks every run against the 12-cycle limit. Figures marked
+as unit bench figures come from the unit benches of the encoder and decoder, not from the
+top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -29,16 +28,17 @@ every run against the 12-cycle limit.
      - high
      - The aligner reads the previous beat and the port register directly, unary decode
        includes unfold, and inverse residuals take one stage, so 1 + 5 + 3 + 2 = 11 of 12
-       cycles. If unary decode misses one cycle at SS, two short segments are decoded per
-       cycle.
-     - ``test=flat``, ``test=uniform`` (strips of 23 to 32-bit segments), ``test=workload``
-       (mixed short segments), with the latency monitor (planned)
+       cycles. As built, the R port is one register whose ``axi_rready`` is set a cycle ahead
+       from the decoder's segment plan, so a data beat never waits inside the block. The
+       two-segment fallback was not needed.
+     - ``test=flat``, ``test=uniform``, ``test=workload``, with the latency monitor (planned).
+       Unit bench figure: 10 cycles on flat and uniform 23 to 25-bit content.
    * - DR2
      - At 8 or 12 samples per cycle each component takes two cycles, and the flat case takes
        about 20 cycles.
      - medium
      - ``LANES`` sets the encoder width only. The decoder stays at 16 samples per cycle.
-     - trial synthesis cell counts at ``LANES`` 8 and 16 in the run records, and the latency
+     - trial synthesis at ``LANES`` 8 and 16 (run record Trial synthesis), and the latency
        monitor at the chosen width (planned)
    * - DR3
      - A decoder stopped between strips never sees the synchronous core reset. After release
@@ -47,7 +47,7 @@ every run against the 12-cycle limit.
      - Both gates are forced open during the core reset and for four cycles after it, and the
        enable flops reset to open. The minimum reset length is specified.
      - four-state reset simulation from unknown state, ``test=reset_core`` with the decoder
-       stopped between strips and the encoder stopped in mid-job (planned)
+       stopped between strips and the encoder stopped in mid-job (both planned)
    * - DR4
      - A reset of one domain alone returns its toggles to 0 and makes a false start or done.
        A display reset drops the read pointer from 72 to 0 in one edge, changing several Gray
@@ -65,7 +65,7 @@ every run against the 12-cycle limit.
      - medium
      - A beat waiting at the pixel port also opens the encoder, and the specification states
        the wake latency.
-     - ``test=pause``, about 2 us between strips of one job (planned)
+     - ``test=pause``, 2 us between strips of one job (planned)
    * - DR6
      - An AHB write in the first cycle after ``rst_fab_n`` is lost behind the two-flop reset
        synchronizer.
@@ -81,16 +81,17 @@ every run against the 12-cycle limit.
      - medium
      - Headers go out in two-beat bursts between data bursts, and an 8-word FIFO sits behind
        the packer.
-     - ``test=workload``, ``test=flat`` and ``test=raw`` sustained over at least eight strips,
-       3.9 Gpixel/s on flat and 2:1 content and 3.5 on random content (planned)
+     - ``test=workload``, which reports ``encode_gpixel_s`` (planned). Unit bench figures at
+       ``LANES`` = 16: 3.98 Gpixel/s on flat and 2:1 content, 3.55 on raw content.
    * - DR8
      - The next strip's 64 header beats arrive in one run during a strip and hold data beats
        back for about 128 cycles (3.2 Gpixel/s).
      - medium
      - The next strip's headers are requested only after the current strip's last data beat
        has arrived.
-     - ``test=header_burst``, header bursts returned in one run at random points, 3.9
-       Gpixel/s within a strip (planned)
+     - ``test=header_burst``, header bursts returned in one run, which reports
+       ``decode_gpixel_s`` (planned). Unit bench figure: 0.99 segments per cycle within a
+       strip.
    * - R2.1
      - A reset of one domain alone can still make a false start or done event. The toggle and
        the reset level pass through separate synchronizers and can be caught on different
@@ -106,14 +107,14 @@ every run against the 12-cycle limit.
      - The fab side holds the START pending while it sees the core reset level and sends it
        after the level clears. A busy job is reported aborted when the core reset level
        appears.
-     - ``test=start_rules``, ``test=reset_core`` (planned)
+     - ``test=start_rules`` (START during a core reset), ``test=reset_core`` (planned)
    * - R2.3
      - Pixels that arrive between encode jobs would be accepted with no descriptor behind
        them.
      - medium
      - ``pix_tready`` is high only while an encode job is active and still expects pixels,
        and only then does a waiting beat open the encoder.
-     - ``test=start_rules``, ``test=idle`` (planned)
+     - ``test=start_rules`` (pixels offered before any START), ``test=idle`` (planned)
    * - R2.4
      - A core reset alone would withdraw a display beat that is offered and not yet taken.
      - medium

@@ -76,9 +76,9 @@ An encode job of W x S blocks takes exactly 4WS beats in this order: strip by st
 block from the left, and rows 0 to 3 of each block. Beat k of a block carries pixels 0 to 3 of
 the block's row k.
 
-- ``pix_tready`` is high only while an encode job is active and still expects pixels, the
-  encoder clock runs and the port has room. It is low in every other state, including the
-  core reset.
+- ``pix_tready`` comes from a flop. It is high only while an encode job is active and still
+  expects pixels, the encoder clock runs and the port has room. It is low in every other state,
+  including the core reset.
 - A beat offered while no encode job is active, or after the job's last beat, waits at the port
   until the next job starts and is then taken as that job's first beat. The source must keep
   it offered, as the AXI4-Stream protocol requires.
@@ -146,7 +146,8 @@ AXI4 master (clk_core)
    * - ``axi_bvalid``, ``axi_bready``
      - in, out
      - 1
-     - ``axi_bready`` is high whenever the core is out of reset
+     - ``axi_bready`` comes from a flop. It is low in the core reset and high from the first
+       clk_core cycle after it.
    * - ``axi_arid``
      - out
      - 4
@@ -174,7 +175,7 @@ AXI4 master (clk_core)
    * - ``axi_rvalid``, ``axi_rready``
      - in, out
      - 1
-     - ``axi_rready`` comes from a flop
+     - ``axi_rready`` comes from a flop, see section Read data
 
 Bursts
 ~~~~~~
@@ -211,14 +212,35 @@ Because the bases and the pitch are multiples of 256 bytes, no burst crosses a 4
 The encoder writes exactly the strip's words and header beats, and never the gap up to the
 pitch.
 
+AW, W and AR each pass one register slice, and each of them can carry one transfer per cycle.
+
+Read data
+~~~~~~~~~
+
+``axi_rready`` is asserted only when the block will take a beat, and the block keeps no data
+beats in reserve. A memory sees the following.
+
+- A data beat (ID 0) is accepted only when the decoder will use it in the next cycle. While
+  the decoder uses a beat every cycle, ``axi_rready`` stays high on consecutive cycles.
+- ``axi_rready`` is low in the cycle after a header beat (ID 1) is accepted, so header beats
+  are accepted at most every other cycle.
+- ``axi_rready`` may be high while no beat is offered, and may fall again without a beat
+  having been taken. The memory must not wait for ``axi_rready`` before it asserts
+  ``axi_rvalid``, as AXI4 requires.
+
 Order
 ~~~~~
 
 - Data bursts of a strip go out in address order, and strips in order. Header bursts of strip
-  s go out in address order between data bursts of strip s+1, and after the last strip's data
-  at the end of a job.
+  s go out in address order once the strip is packed. They are placed between the remaining
+  data bursts of strip s and those of strip s+1, and all of them go out before the first data
+  burst of strip s+2.
 - W data follows AW order, burst after burst. Whether a burst's AW or its first W beat is
-  presented first is free.
+  presented first is free, so W beats may be presented before their address is accepted, as
+  AXI4 allows.
+- ``axi_wvalid`` may drop between beats of one data burst. A full data burst can be issued once
+  six of its words are complete, and its last words follow as the encoder packs them. If the
+  pixel source pauses, such a burst waits in mid-burst for the length of the pause.
 - The block accepts B responses at any time and in any order of IDs. A job is done when every
   burst has been issued and every B response has arrived.
 - The decoder reads the headers of strip 0 at job start. It requests the headers of strip s+1
@@ -258,8 +280,8 @@ entries, then lines 1, 2 and 3. There are no frame markers, and the display engi
 entries. The entries of consecutive decode jobs follow each other in the stream.
 
 Once ``disp_valid`` is high, ``disp_valid`` and ``disp_data`` hold until ``disp_ready`` takes
-the entry. The one exception is ``rst_disp_n``, which clears the output register at the next
-``clk_disp`` edge.
+the entry. The one exception is ``rst_disp_n``, which clears the output register at the first
+``clk_disp`` edge of the reset.
 
 
 AHB-Lite slave and interrupt (clk_fab)
@@ -317,12 +339,16 @@ AHB-Lite slave and interrupt (clk_fab)
      - 1
      - level, active high, OR of IRQ_STATUS AND IRQ_ENABLE, registered once
 
-Reads and writes complete with no wait state. A read in the cycle after a write to the same
-register returns the written value. While ``rst_fab_n`` is low ``ahb_hreadyout`` is high and
-no transfer is taken. The address phase is sampled from the first ``clk_fab`` edge after
-release, and a transfer taken before the register file is out of reset gets wait states until
-it is. Its data phase ends no later than the fourth ``clk_fab`` edge after release, and a write
-takes effect.
+In normal operation reads and writes complete with no wait state. A read returns the value
+that the register holds at the end of its address phase, so it includes a write of the
+previous transfer and an event of the same cycle. ``irq`` is a flop that follows IRQ_STATUS
+and IRQ_ENABLE one cycle later.
+
+While ``rst_fab_n`` is low, ``ahb_hreadyout`` is high and no transfer is taken. The address
+phase is sampled from the first ``clk_fab`` edge after release. A transfer sampled at that edge
+gets exactly two wait states, one sampled at the second edge gets one, and later transfers get
+none. The first data phase therefore ends no later than the fourth ``clk_fab`` edge after
+release, and a write takes effect.
 
 Registers
 ~~~~~~~~~
@@ -397,10 +423,19 @@ registers are ignored.
      - RO
      - data words written by the last completed encode job, summed over its strips
 
-A direction is busy from the START that sends its job until the job's done or abort event, and
-pending while a START waits for the core. The two bits are never both set. STATUS bits 4 and 5
-show the synchronized reset levels of the core and display domains. ENC_LAST_WORDS changes
-only with an encode done event.
+A direction is busy from the START that sends its job until the job's done or abort event. A
+done event counts only while its direction is busy. A direction is pending while its START
+waits, for one of two reasons.
+
+- The fab side sees the core reset level, which it holds for four ``clk_fab`` cycles after the
+  level clears. STATUS bit 4 shows the same level.
+- The core still runs an older job of that direction, which can happen only after
+  ``rst_fab_n`` alone.
+
+The busy and pending bits of a direction are never both set. A START written while its
+direction is busy or pending is ignored and sets IRQ_STATUS bit 4. A busy direction that sees
+the core reset level is reported aborted. STATUS bit 5 shows the synchronized display reset
+level. ENC_LAST_WORDS changes only with an encode done event.
 
 An encode job is done when its last burst has been issued and every B response has arrived. A
 decode job is done when every strip of the surface has been written into the line buffer,
@@ -452,13 +487,18 @@ Requests that meet
      - It counts as written while busy, so it is ignored and sets bit 4.
    * - START written while the core is in reset
      - The start is held pending (STATUS bit 2 or 3) with the descriptor captured at the write,
-       and is sent when the core reset level clears.
+       and is sent when the fab side no longer sees the core reset level.
    * - Both START bits in one write
      - Each direction is handled on its own, so both jobs start, or each one is refused or held
        pending by its own state.
    * - START after ``rst_fab_n`` alone while the core still runs an old job of that direction
      - The start is held pending until the old job ends in the core, then sent. The old job's
        done event is not reported.
+   * - Core reset within about 2 to 4 ``clk_fab`` cycles of a job's done event
+     - The job is reported aborted, not done.
+   * - START sent in the 2 to 3 ``clk_fab`` cycles before the fab side sees a core reset
+     - The job is reported aborted, although the core may still run it. Its done event is
+       ignored, and the next START of that direction is held pending until the job ends.
    * - Pixels offered while no encode job is active, after a job's last beat, or while the
        encoder is stopped
      - The beat waits at the port with ``pix_tready`` low. It is taken when a job is active and
@@ -469,14 +509,20 @@ Requests that meet
      - The event wins and the bit stays set.
    * - IRQ_ENABLE written in the same cycle as an event
      - ``irq`` follows the new status and enable one cycle later. The order is free.
-   * - A register read in the same cycle as the value changes (STATUS, ENC_LAST_WORDS)
-     - The read returns either the old or the new value, never a mix. The order is free.
+   * - A register read in the same cycle as the value changes (STATUS, IRQ_STATUS,
+       ENC_LAST_WORDS)
+     - The read returns the new value. Events come from clk_core, so whether one lands in the
+       same cycle as a read is free.
+   * - AXI4 error responses or tlast mismatches less than 16 ``clk_core`` cycles apart
+     - They set their sticky IRQ_STATUS bit once.
    * - A display entry is offered when ``rst_core_n`` is asserted
-     - The entry is held until ``disp_ready`` takes it, then ``disp_valid`` stays low until
-       the core is out of reset and new entries arrive.
+     - The entry is held until ``disp_ready`` takes it, unless ``rst_disp_n`` is asserted.
+       ``disp_valid`` then stays low until the display side sees the core out of reset and new
+       entries arrive.
    * - Decode running while ``rst_disp_n`` is asserted
-     - The job goes on. The entries in the FIFO and in the output register are lost, and the
-       stream resumes with the next entry not yet moved to the FIFO.
+     - The job goes on. The entries in the FIFO, in the output and spare registers, and up to 4
+       entries already read from the line buffer are lost. The stream resumes with the first
+       entry of the next line-buffer word not yet read.
 
 Reset of one domain in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,13 +538,15 @@ Reset of one domain in mid-traffic
        until taken, then low. AHB transfers continue, with STATUS bit 4 set.
      - Busy jobs are reported aborted (IRQ_STATUS bit 2 or 3) and their busy bits clear. No
        AR or AW is issued until the next START. A pending START is sent once the fab side no
-       longer sees the core reset.
+       longer sees the core reset, four ``clk_fab`` cycles after the level clears.
    * - ``rst_disp_n``
-     - ``disp_valid`` low. Core and AHB traffic continue, with STATUS bit 5 set.
-     - ``disp_valid`` stays low until both sides are out of reset, then the stream resumes
-       with the next unread line-buffer entries.
+     - ``disp_valid`` low from the first ``clk_disp`` edge of the reset. Core and AHB traffic
+       continue, with STATUS bit 5 set.
+     - ``disp_valid`` stays low until both sides are out of reset and new entries arrive. The
+       stream resumes with the next unread line-buffer word.
    * - ``rst_fab_n``
      - ``ahb_hreadyout`` high, no transfer taken, ``irq`` low. Pixel, AXI4 and display traffic
        continue.
      - Registers read as reset values. Jobs in flight complete without done events. The core
-       sees no start. A transfer in the first cycle after release is taken.
+       sees no start. A transfer in the first cycle after release is taken with two wait
+       states.

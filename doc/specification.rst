@@ -219,30 +219,33 @@ The decoder always works on 16 samples per cycle.
    * - Pixel port
      - ``pixel_port``
      - always-on
-     - AXI4-Stream port register, job beat count, tlast check, wake request
+     - AXI4-Stream port register with one skid entry, job beat count, tlast check, wake request
    * - Tile former
      - ``tile_former``
      - encoder
-     - collects four beats into a block while the previous block leaves as four component
-       blocks, one per cycle (double buffered)
+     - two 4-row block buffers and an output register. The next block is collected while the
+       previous one leaves as four component blocks, one per cycle.
    * - Block encoder
      - ``block_encoder``
      - encoder
-     - residuals and folding, length sums, k and raw choice, unary positions, code generation
+     - six stages from residuals to code generation
    * - Bit packer
      - ``bit_packer``
      - encoder
-     - one-cycle bit-offset loop, 256-bit window barrel shifter, 8-word output FIFO, header
-       table (``u_header_table``, 256x64, strip parity x 128 + block) and header bursts
+     - one-cycle bit-offset loop, 256-bit window shifter, 8-word output FIFO, write-data
+       register, header table (``u_header_table``, 256x64, strip parity x 128 + block), header
+       bursts and burst order queue
    * - Block decoder
      - ``block_decoder``
      - decoder
-     - header fetch into its own 256x64 header table, one-cycle offset loop, alignment, unary
-       decode with unfold, inverse residuals, line-buffer writes
+     - header fetch into its own 256x64 header table, three-entry segment plan with the
+       offset loop at its tail, alignment, unary decode with unfold, inverse residuals,
+       line-buffer writes
    * - AXI4 master
      - ``axi_master``
      - always-on
-     - port registers of the five channels, write order, outstanding counts, error flag
+     - one register slice each on AW, W and AR, one R port register, B capture, outstanding
+       counts, error pulse
    * - Line buffer
      - ``line_buffer``
      - always-on
@@ -250,64 +253,135 @@ The decoder always works on 16 samples per cycle.
    * - Display FIFO
      - ``display_fifo``
      - write clk_core, read clk_disp
-     - 128x64 register file, Gray pointers, ``disp_`` output register
+     - 128x64 register file, Gray pointers, ``disp_`` output register and one spare register
    * - Control
      - ``control``
      - clk_fab and always-on
      - AHB-Lite slave, registers, start and done crossings, interrupt, regional gate
        controller
 
+The pixel port counts the beats of a job in 20 bits, because the largest job has
+4 x 128 x 1024 = 2^19 beats.
+
 Encoder pipeline
 ~~~~~~~~~~~~~~~~
 
-The encoder runs port register, tile former, residuals and folding, length sums, k and raw
-choice, unary positions, code generation, bit packer and word register. At ``LANES`` = 16 a
-component block enters every cycle and a pixel block every four cycles, which matches the
-pixel port at one beat of four pixels per cycle. At ``LANES`` = 8 each component takes two
-cycles.
+A beat goes from the pixel port register into a block buffer of the tile former, and a
+component block leaves from the tile former's output register into the block encoder. The
+block encoder has six stages. They all move together, and a stall from the packer holds the
+whole pipeline.
 
-The code generator places each unary field from prefix sums of q_i + 1, so the segment is
-formed in parallel. The packer keeps the strip bit offset in a loop that closes in one cycle
-(offset plus segment length), because each segment's place depends on the one before. It
-shifts the segment into a 256-bit window and moves every completed 128-bit word into the
-output FIFO.
+.. list-table::
+   :header-rows: 1
 
-Headers collect in the header table while the strip is coded. They leave as two-beat AXI4
-bursts between data bursts, so the headers of strip s drain while strip s+1 is coded. The
-8-word FIFO absorbs the cycles that a header beat takes, two reads of the 64-bit table.
+   * - Stage
+     - Work
+   * - 1
+     - residuals and folding, ``LANES`` samples per pass
+   * - 2
+     - bit-plane counts of the folded values, shared by the four length sums
+   * - 3
+     - length sums L(0) to L(3), saturated at 128 because any such length means raw
+   * - 4
+     - k and raw choice, with the steps q_i + 1 and the remainder field of the chosen k
+   * - 5
+     - unary positions, as prefix sums of the steps
+   * - 6
+     - code generation into the 128-bit segment
+
+At ``LANES`` = 16 a component block enters every cycle and a pixel block every four cycles,
+which matches the pixel port at one beat of four pixels per cycle. At ``LANES`` = 8 each
+component takes two passes through stage 1.
+
+The packer keeps the strip bit offset in a loop that closes in one cycle (offset plus segment
+length), because each segment's place depends on the one before. The shifter takes its amount
+straight from the offset register, so the adder is not in front of it. The segment is shifted
+into a 256-bit window, and each completed 128-bit word goes into the 8-word FIFO. A word that
+completes while the FIFO is full is held in the window for a cycle, which makes room for nine
+words in all.
+The FIFO feeds the write-data register.
+
+The header fields of a block are collected as its four segments pass and written into the
+header table in the cycle after its A segment. Once a strip is packed, its headers are read
+into a 4-entry header buffer, one 2-beat burst at a time, and leave as header bursts between
+data bursts. An arbiter alternates the two kinds when both wait. Every issued burst enters a
+4-entry order queue, which keeps the write data in burst order.
+
+A data burst is normally issued once its eighth word has started. While at least 16 blocks of
+the strip remain, a full burst may be issued once six of its words are complete, because those
+blocks still add at least 64 x 23 bits. This keeps the write channel busy on raw content,
+where the FIFO alone holds too few words. The next strip starts after the last data burst of
+the previous strip has been issued, and only while at most one strip's headers wait.
+
+The encoder region reports idle (``enc_idle``) when the tile former (``former_idle``), the
+block encoder (``coder_idle``) and the packer's own state all show nothing left to do.
 
 Decoder pipeline
 ~~~~~~~~~~~~~~~~
 
-The decoder runs R port register, alignment, unary decode with unfold and remainder merge,
-inverse residuals, and two line-buffer write cycles. Three rules keep the latency inside its
-budget:
+The R channel has a single port register in the AXI4 master. Its ``axi_rready`` flop loads
+the decoder's look-ahead request ``rbeat_request[1:0]``. Bit 1 applies when a data beat is
+accepted at the port in that cycle and bit 0 otherwise. The decoder asks for a data beat only
+when the aligner will take it in the cycle after it is accepted, so a data beat never waits
+inside the block. Header beats (ID 1) are asked for one at a time into an empty port register,
+at most one every other cycle, and each takes two writes of the single-port header table.
 
-- The aligner reads the previous beat and the port register directly, with no window stage
-  between.
-- The decoder accepts an R data beat only when the segment to be aligned in the next cycle
-  needs it. The lengths come from the header table, so this is known ahead.
-- R, G and B of a block wait in registers while A passes the inverse stage into the write data.
-  The two macros of a strip take one row pair each (rows 0 and 2, then rows 1 and 3), so the
-  four rows go in two cycles.
+The decoder reads the headers of a strip from its table into a three-entry segment plan. The
+bit-offset loop runs at the plan's tail, and entry 0 is the segment being aligned. The plan
+tells a cycle ahead whether the aligner will need a new beat, which is where ``rbeat_request``
+comes from. The aligner reads the previous beat and the port register directly, with no window
+stage between.
 
-If unary decode with unfold does not fit one cycle at SS in the placed trial netlist, the
-decoder takes two segments per cycle when both are 64 bits or shorter. That halves the
-segments ahead of the last one and frees two stages.
+The cycles below follow the beat that holds the last bit of a block, counted from the edge
+that accepts it, in the flat worst case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - beat captured in the R port register
+   * - 1
+     - the segment whose tail the beat holds is aligned
+   * - 2 to 6
+     - five further segments aligned, the block's A segment last
+   * - 7
+     - unary decode with unfold and remainder merge
+   * - 8
+     - inverse residuals. A goes straight into the write registers while R, G and B wait in
+       registers.
+   * - 9
+     - line-buffer write of rows 0 and 2
+   * - 10
+     - line-buffer write of rows 1 and 3
+
+The two macros of a strip take one row pair each, and the four rows go in two cycles. The
+fallback of two short segments per cycle is not built, because unary decode with unfold meets
+clk_core at SS in the placed netlist (run record Placement timing).
 
 The decoder fetches the headers of strip 0 at job start. It requests the headers of strip s+1
-only after the last data beat of strip s has been accepted, and the data of a strip once all
-its headers are in the table and its line-buffer strip is free. Header beats therefore never
-hold data beats back inside a strip.
+one or two cycles after the last data beat of strip s is taken, and the data of a strip once
+all its headers are in the table and its line-buffer strip is free. Header beats therefore
+never hold data beats back inside a strip.
 
 Line buffer and display
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A line-buffer strip is four lines of 512 pixels, held in two 256x128 macros: the upper one has
+A line-buffer strip is four lines of 512 pixels, held in two 256x128 macros. The upper one has
 lines 0 and 1 and the lower one lines 2 and 3, at address line x 128 + block. Each entry is one
-block row of four pixels. A full strip is read in raster order, each 128-bit word split into
-two 64-bit FIFO entries (pixels 0 and 1 first), and the strip is freed after its last read.
-The display FIFO holds 128 entries of two pixels.
+block row of four pixels. The decoder's write registers drive the macros directly, two macros
+per write.
+
+A full strip is read in raster order, and strips are read in the order they were filled. The
+readout issues one macro read every other cycle while the display FIFO is not full, and splits
+each 128-bit word into two 64-bit FIFO entries (pixels 0 and 1 first). A strip is freed at the
+edge that issues its last read. A macro is enabled only in a cycle that accesses it.
+
+The display FIFO holds 128 entries of two pixels. It shows full from 124 entries, which leaves
+room for the words already read. An entry written at clk_core reaches ``disp_valid`` about five
+clk_disp edges later. Each Gray pointer crosses through one stage more than the peer's reset
+level. The level is therefore always seen before a pointer that the peer reset has cleared.
 
 Throughput
 ~~~~~~~~~~
@@ -330,6 +404,34 @@ The coders outrun the display by a factor of about 3.4, so each coder region is 
 most of a frame. Sustained encode runs must reach 3.9 Gpixel/s on flat and 2:1 content and
 3.5 Gpixel/s on random content, and decode must reach 3.9 Gpixel/s within a strip while header
 bursts arrive.
+
+The unit benches of the encoder and decoder gave the figures below. The top-level testbench
+figures (``encode_gpixel_s``, ``decode_gpixel_s``) have not been measured yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit bench
+     - Case
+     - Rate
+   * - encoder, ``LANES`` = 16
+     - flat, 2:1
+     - 3.98 Gpixel/s
+   * - encoder, ``LANES`` = 16
+     - raw
+     - 3.55 Gpixel/s
+   * - encoder, ``LANES`` = 16
+     - noise of ±16
+     - 3.80 Gpixel/s
+   * - encoder, ``LANES`` = 8
+     - flat
+     - 2.00 Gpixel/s
+   * - encoder, ``LANES`` = 8
+     - raw
+     - 1.86 Gpixel/s
+   * - decoder
+     - within a strip
+     - 0.99 segments per cycle, about 3.96 Gpixel/s
 
 
 Clocks and regions
@@ -406,15 +508,39 @@ the flop and the gate's enable. The gate's test enable is ``scan_en``.
      - the decoder reports idle (no segment to decode, no read outstanding, line-buffer write
        enables low)
 
-Wake latency is two cycles. When the enable flop rises at edge t, the gate passes edge t+1 and
-the region may act at edge t+2, so a start pulse or unit input is presented no earlier than
-that. A beat that waits while the encoder is stopped passes the port register, the wake
-request, the enable flop, two cycles of wake latency and the ``pix_tready`` flop, six cycles in
-all. The bound given for ``pix_tready`` in *Thetford-FBC interface* keeps two cycles in hand.
+A region closes only after it has been idle for 4 cycles in a row, and a start that waits for
+its region keeps the region open.
 
-Both gates are forced open while the core reset is asserted and for four cycles after its
-release, and the enable flops reset to open. A stopped region therefore still sees the edges
-of its synchronous reset.
+The timing below counts from the clk_core edge t0 that registers a wake cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - t0
+     - wake cause registered
+   * - t0+1
+     - enable flop rises
+   * - t0+2
+     - first edge passed by the gate
+   * - t0+3
+     - ``encoder_running`` or ``decoder_running`` rises, so a start pulse or ``pix_tready``
+       may follow
+   * - t0+4
+     - job start pulse issued
+   * - t0+5
+     - job start taken by the units
+
+When the region is already running, the start pulse is issued at t0+1. A START reaches the core
+as a start event 4 to 5 clk_core cycles after the clk_fab edge that sends its toggle. A pixel
+beat that waits while the encoder is stopped is sampled at edge e, shows as a wake request at
+e+1 (t0) and gets ``pix_tready`` at e+5. The bound for ``pix_tready`` in *Thetford-FBC
+interface*, section Pixel input, leaves three cycles in hand.
+
+The enable flops reset to 1. Both gates are open from the first clk_core edge of a core reset
+to at least four cycles after its release, and a stopped region still sees the edges of its
+synchronous reset.
 
 
 Resets
@@ -423,27 +549,49 @@ Resets
 Each domain has its own reset pin and a ``reset_synchronizer``. The reset is asserted
 asynchronously and released after two edges of the domain's clock. Every flop of the domain
 uses the synchronizer output as a synchronous reset, because no ASAP7 scan flop has an
-asynchronous reset. The AHB address-phase registers are the exception: they use ``rst_fab_n``
+asynchronous reset. The AHB address-phase registers are the exception. They use ``rst_fab_n``
 directly, which the fabric releases synchronously to ``clk_fab``, so a transfer in the first
-cycle after release is taken and completes with wait states.
+cycle after release is taken. It gets exactly two wait states, which last until the register
+file is out of reset.
 
 Crossings under reset
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each domain's synchronized reset goes as a level into the other two through two-flop
-synchronizers. A toggle receiver synchronizes the toggle in two flops, delays it by two more
-flops, and then compares it with its seen copy. While the peer's reset level is seen, and at
-its own release, the receiver reloads the seen copy from the delayed toggle. A peer reset
-changes the level first and the toggle at the next sender edge at the earliest, and the toggle
-takes two more receiver cycles to reach the compare, so the reload always covers it. We hold
-the seen level for four receiver cycles after it clears, so a toggle caught one edge later
-than the level is still covered. No reset of one domain alone therefore creates or loses a
-start or done event.
+synchronizers. In the control, the fab side and the core side each hold a seen reset level for
+four of their own cycles after it clears. A toggle receiver synchronizes the toggle in two flops, delays it by
+two more flops, and then compares it with its seen copy. The seen copy follows the delayed
+toggle every cycle, and changes are dropped while the receiver is in reset or sees the peer's
+reset level. A peer reset changes the level first and the toggle at the next sender edge at the
+earliest, and the toggle takes two more receiver cycles to reach the compare. No reset of one
+domain alone therefore creates or loses a start or done event.
+
+The AXI error and tlast error pulses also cross to clk_fab as toggles. Pulses less than 16
+clk_core cycles apart are merged into one change, which is enough for the sticky status bits
+they set.
+
+Job starts
+~~~~~~~~~~
 
 The descriptor crosses as held data. The fab side copies the descriptor registers into launch
-registers when START is written, sends the toggle, and holds the launch registers until the
-job ends. A START written while the core reset level is seen is held pending and sent after
-the level clears. A job that is busy when the core reset level appears is reported aborted.
+registers when START is written, sends the toggle, and holds the launch registers until the job
+ends. The launch registers have no reset, because a fab reset must not change them while the
+core may still be taking a descriptor.
+
+A START is held pending while the fab side sees the core reset level, or while the core still
+runs an older job of that direction, which can happen only after ``rst_fab_n`` alone. The core's
+job level is held six clk_fab cycles after it clears, which lets the old job's done event
+arrive before the waiting start is sent. A START written while its direction is busy or pending is
+ignored and sets IRQ_STATUS bit 4. A done event counts only while its direction is busy, and a
+busy direction that sees the core reset level is reported aborted.
+
+Two races are known.
+
+- A job whose done event arrives within about 2 to 4 clk_fab cycles of a core reset is reported
+  aborted.
+- A START sent in the 2 to 3 clk_fab cycles before the fab side sees a core reset is reported
+  aborted, although the core may still run it. Its done event is then ignored, and the next
+  START of that direction waits until that job ends.
 
 What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,16 +604,18 @@ What each reset alone does
      - Other domains
    * - ``rst_core_n``
      - Every clk_core flop returns to reset and running jobs are lost. The pixel and AXI4
-       ports are idle (the interconnect shares this reset). Both gates are forced open.
+       ports are idle (the interconnect shares this reset). Both gates are open.
      - The fab side reports busy jobs aborted and holds new STARTs pending. Both FIFO pointers
-       are cleared. An offered display beat stays in the clk_disp output register until
-       ``disp_ready`` takes it, then ``disp_valid`` stays low until the core is out of reset
-       and new data arrive.
+       are cleared. An offered display beat keeps ``disp_valid`` high until ``disp_ready``
+       takes it, unless ``rst_disp_n`` is asserted. ``disp_valid`` then stays low until the
+       display side sees the core out of reset and new data arrive.
    * - ``rst_disp_n``
-     - The clk_disp side and both FIFO pointers are cleared and ``disp_valid`` goes low.
-     - FIFO contents are discarded. The line-buffer readout sees the FIFO full and waits,
-       then continues with the next unread entries. Jobs continue. ``disp_valid`` stays low
-       until both sides are out of reset.
+     - ``disp_valid`` drops at the first clk_disp edge of the reset. The read-side pointers and
+       the spare register are cleared.
+     - The core side holds its pointers at 0 and shows the FIFO full within 2 to 3 clk_core
+       edges. The FIFO contents, the output and spare registers, and up to 4 entries already
+       read from the line buffer are discarded. After the reset the readout continues with the
+       next unread line-buffer word. Jobs continue.
    * - ``rst_fab_n``
      - Registers, IRQ_STATUS and ``irq`` clear.
      - Jobs in flight run to completion, and their done events are not reported. The core
@@ -475,8 +625,8 @@ What each reset alone does
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-A reset must last eight cycles of its own clock, and a reset whose level another domain must
-act on must also last long enough for that domain's synchronizer to catch it.
+Each reset has one minimum low time. It covers eight cycles of the domain's own clock and the
+time that every domain acting on the level needs to catch it.
 
 .. list-table::
    :header-rows: 1
@@ -485,15 +635,15 @@ act on must also last long enough for that domain's synchronizer to catch it.
      - Minimum low time
      - Reason
    * - ``rst_core_n``
-     - 14 clk_core cycles (8 clk_disp cycles, 13.5 ns)
-     - The display side must see it to clear its pointer. The level then also lasts more than
-       two clk_fab periods, so the fab side always catches it.
+     - 15 ns
+     - The fab side must see the level, which takes 3 clk_fab cycles. This also covers 8
+       clk_disp cycles (13.5 ns), which the display side needs to clear its pointers.
    * - ``rst_disp_n``
-     - 8 clk_disp cycles (13.5 ns)
-     - The faster clk_core catches the level within this time.
+     - 13.5 ns
+     - 8 clk_disp cycles. The faster clk_core catches the level within this time.
    * - ``rst_fab_n``
-     - 8 clk_fab cycles (40 ns), released synchronously to clk_fab
-     - The faster clk_core catches the level within this time.
+     - 40 ns, released synchronously to clk_fab
+     - 8 clk_fab cycles. The faster clk_core catches the level within this time.
 
 
 Floorplan and clock trunk
@@ -599,17 +749,23 @@ write.
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Budget
+     - Measured
    * - R port register
      - 1
+     - 0
    * - segments ahead of the block's last one, one per cycle
+     - 5
      - 5
    * - alignment, unary decode with unfold, inverse residuals of the last segment
      - 3
+     - 3
    * - line-buffer writes (rows 0 and 2, then rows 1 and 3)
+     - 2
      - 2
    * - total, of 12
      - 11
+     - 10
 
 Five segments ahead is the worst case. The block's last segment needs at least 23 bits of its
 beat, which leaves 105 bits, room for one segment tail and four whole 23-bit segments. Flat
@@ -617,7 +773,14 @@ content reaches it. There every segment is 23 bits and block b takes bits 92b to
 Block 10 ends at bit 1011, in beat 7 (bits 896 to 1023). That beat holds the last bit of block
 9's B segment (874 to 896), block 9's A (897 to 919), then R, G, B and A of block 10 (920 to
 1011). When beat 7 is accepted, B and A of block 9 and R, G and B of block 10 are still to be
-decoded ahead of A of block 10, five segments, so 1 + 5 + 3 + 2 = 11 cycles.
+decoded ahead of A of block 10, five segments, so the budget is 1 + 5 + 3 + 2 = 11 cycles.
+
+The measured column comes from the decoder's unit bench, counted from the edge that accepts the
+beat at the ``axi_`` pins. The worst case was 10 cycles on flat content and on uniform 23 to
+25-bit segments, and 9 cycles on uniform 26 to 32-bit segments. The port register costs no
+cycle of its own, because the beat is captured at the edge that the count starts from and the
+aligner takes it in the next cycle (section Decoder pipeline). The top-level testbench checks
+every run against the 12-cycle limit, and its figure has not been measured yet.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
