@@ -1,0 +1,135 @@
+LAYOUT_DESIGN ?= flow/fbc
+LAYOUT_BUILD ?= build/fbc
+LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/synth/fbc.v
+LAYOUT_SDC ?= constraints/fbc_func.sdc
+LAYOUT_THREADS ?= 4
+ROUTE_THREADS ?= $(LAYOUT_THREADS)
+LAYOUT_PICTURE ?= doc/images/fbc_placed.png
+LAYPNR ?= laypnr
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+
+LAYOUT_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+FLOORPLAN_DIR := $(LAYOUT_BUILD)/floorplan
+PLACE_DIR := $(LAYOUT_BUILD)/place
+CTS_DIR := $(LAYOUT_BUILD)/cts
+ROUTE_DIR := $(LAYOUT_BUILD)/route
+FINISH_DIR := $(LAYOUT_BUILD)/finish
+SIGNOFF_CONFIG ?= signoff/fbc.toml
+
+# Early sign-off judges the placed layout, with its taps.
+EARLY_INPUT ?= $(PLACE_DIR)/fbc.def
+
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
+  $(LAYOUT_DESIGN)/floorplan.tcl flow/scripts/floorplan.tcl $(LAYOUT_LIBRARY)
+PLACE_INPUTS := $(FLOORPLAN_DIR)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
+  flow/scripts/place.tcl $(LAYOUT_LIBRARY)
+CTS_INPUTS := $(PLACE_DIR)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
+  $(LAYOUT_DESIGN)/clock.tcl flow/scripts/cts.tcl $(LAYOUT_LIBRARY)
+ROUTE_INPUTS := $(CTS_DIR)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
+  flow/scripts/route.tcl $(LAYOUT_LIBRARY)
+FINISH_INPUTS := $(ROUTE_DIR)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
+  flow/scripts/finish.tcl $(LAYOUT_LIBRARY)
+
+# A stage runs again only when the content of its inputs or the tool's version
+# changes: each stage depends on a list of checksums that is rewritten only when
+# a line differs.
+define input_sums
+	@mkdir -p $(@D)
+	@{ md5sum $(1); $(LAYPNR) -version; } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+define run_laypnr
+	LAYOUT_INPUT=$(abspath $(1)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+	LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) LAYOUT_OUTPUT=$(abspath $(@D)) \
+	  $(LAYPNR) -exit -no_init -threads $(or $(3),$(LAYOUT_THREADS)) flow/scripts/$(2).tcl \
+	  > $(@D)/$(2).log 2>&1 || (rm -f $(@D)/inputs.md5; tail -20 $(@D)/$(2).log; false)
+	@grep -E '^$(2): ' $(@D)/$(2).log
+endef
+
+.PHONY: floorplan place cts route finish clock-report signoff layout-check picture layout-always
+
+floorplan: $(FLOORPLAN_DIR)/fbc.odb
+place: $(PLACE_DIR)/fbc.odb
+cts: $(CTS_DIR)/fbc.odb
+route: $(ROUTE_DIR)/fbc.odb
+finish: $(FINISH_DIR)/fbc.gds
+
+$(FLOORPLAN_DIR)/inputs.md5: $(FLOORPLAN_INPUTS) layout-always
+	$(call input_sums,$(FLOORPLAN_INPUTS))
+
+$(FLOORPLAN_DIR)/fbc.odb: $(FLOORPLAN_DIR)/inputs.md5
+	$(call run_laypnr,$(LAYOUT_NETLIST),floorplan)
+
+$(PLACE_DIR)/inputs.md5: $(PLACE_INPUTS) layout-always
+	$(call input_sums,$(PLACE_INPUTS))
+
+$(PLACE_DIR)/fbc.odb: $(PLACE_DIR)/inputs.md5
+	$(call run_laypnr,$(FLOORPLAN_DIR)/fbc.odb,place)
+
+$(PLACE_DIR)/fbc.def: $(PLACE_DIR)/fbc.odb
+
+$(CTS_DIR)/inputs.md5: $(CTS_INPUTS) layout-always
+	$(call input_sums,$(CTS_INPUTS))
+
+$(CTS_DIR)/fbc.odb: $(CTS_DIR)/inputs.md5
+	$(call run_laypnr,$(PLACE_DIR)/fbc.odb,cts)
+
+$(ROUTE_DIR)/inputs.md5: $(ROUTE_INPUTS) layout-always
+	$(call input_sums,$(ROUTE_INPUTS))
+
+$(ROUTE_DIR)/fbc.odb: $(ROUTE_DIR)/inputs.md5
+	$(call run_laypnr,$(CTS_DIR)/fbc.odb,route,$(ROUTE_THREADS))
+
+$(FINISH_DIR)/inputs.md5: $(FINISH_INPUTS) layout-always
+	$(call input_sums,$(FINISH_INPUTS))
+
+# The final stage writes the filled database, its DEF and the SPEF, and
+# KLayout merges the cells' layouts into the GDS. The macros have no layout
+# and stay empty.
+GDS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(GDS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(GDS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(GDS_PLATFORM)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(GDS_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT ?= klayout
+
+$(FINISH_DIR)/fbc.gds: $(FINISH_DIR)/inputs.md5 scripts/merge_gds.py
+	$(call run_laypnr,$(ROUTE_DIR)/fbc.odb,finish)
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def=$(FINISH_DIR)/fbc.def \
+	  -rd lyt=$(GDS_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" \
+	  -rd empty='^fake' -rd out=$@.part > $(FINISH_DIR)/merge_gds.log 2>&1 \
+	  || (tail -20 $(FINISH_DIR)/merge_gds.log; false)
+	mv $@.part $@
+	@tail -1 $(FINISH_DIR)/merge_gds.log
+
+$(FINISH_DIR)/fbc.def $(FINISH_DIR)/fbc.spef: $(FINISH_DIR)/fbc.gds
+
+# CLOCK REPORT
+clock-report: $(FINISH_DIR)/fbc.def $(FINISH_DIR)/fbc.spef
+	CLOCK_REPORT_DESIGN=$(abspath $(FINISH_DIR)/fbc.odb) CLOCK_REPORT_SPEF=$(abspath $(FINISH_DIR)/fbc.spef) \
+	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) \
+	CLOCK_REPORT_OUTPUT=$(abspath $(FINISH_DIR)/clock_report.txt) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/clock_report.tcl \
+	  > $(FINISH_DIR)/clock_report.log 2>&1 || (tail -20 $(FINISH_DIR)/clock_report.log; false)
+	@cat $(FINISH_DIR)/clock_report.txt
+
+# SIGN-OFF
+# The whole check reads the synthesized netlist, the final DEF and the GDS named
+# in the configuration, and the clock report covers the targets that it does
+# not measure.
+signoff: $(FINISH_DIR)/fbc.gds $(SYNTH_NETLIST)
+	$(MAKE) clock-report
+	signoff run $(SIGNOFF_CONFIG)
+
+layout-check: $(PLACE_DIR)/fbc.def
+	$(PYTHON) scripts/check_layout.py --def $(PLACE_DIR)/fbc.def --flow $(LAYOUT_DESIGN)
+
+picture: $(PLACE_DIR)/fbc.def
+	@mkdir -p $(dir $(LAYOUT_PICTURE))
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(PLACE_DIR)/fbc.def --out $(LAYOUT_PICTURE) \
+	  > $(PLACE_DIR)/picture.log 2>&1 || (tail -5 $(PLACE_DIR)/picture.log; false)
+
+layout-always:
