@@ -1,0 +1,141 @@
+# CLOCKS
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_disp -period 1683.5 [get_ports clk_disp]
+create_clock -name clk_fab -period 5000 [get_ports clk_fab]
+
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -setup 50 [get_clocks clk_disp]
+set_clock_uncertainty -setup 150 [get_clocks clk_fab]
+set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_disp clk_fab}]
+
+# MODE
+# Scan shift is off in this mode. The clock gates' test enables and the macro enable masks
+# follow scan_en.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_core clk_disp clk_fab}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM and register file macros have a typical view only, so they get twice the derate.
+set macros [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
+
+# Port budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+
+# CLK_CORE: PIXEL INPUT
+set core [at_mean_arrival clk_core]
+set_input_delay {*}$core -max 400 [get_ports {pix_tdata* pix_tvalid pix_tlast}]
+set_input_delay {*}$core -min 0 [get_ports {pix_tdata* pix_tvalid pix_tlast}]
+set_output_delay {*}$core -max 450 [get_ports pix_tready]
+set_output_delay {*}$core -min 0 [get_ports pix_tready]
+
+# CLK_CORE: AXI4 MASTER
+set axi_inputs [get_ports axi_* -filter "direction == input"]
+set axi_outputs [get_ports axi_* -filter "direction == output"]
+set_input_delay {*}$core -max 500 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 550 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# CLK_DISP: DISPLAY PORT
+set disp [at_mean_arrival clk_disp]
+set_input_delay {*}$disp -max 670 [get_ports disp_ready]
+set_input_delay {*}$disp -min 0 [get_ports disp_ready]
+set_output_delay {*}$disp -max 750 [get_ports {disp_data* disp_valid}]
+set_output_delay {*}$disp -min 0 [get_ports {disp_data* disp_valid}]
+
+# CLK_FAB: AHB-LITE SLAVE AND INTERRUPT
+# rst_fab_n is released synchronously to clk_fab and also resets the address phase flops, so it is
+# timed as a bus input, recovery at its reset synchronizer included.
+set fab [at_mean_arrival clk_fab]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready rst_fab_n}]
+set_input_delay {*}$fab -max 2000 $ahb_inputs
+set_input_delay {*}$fab -min 0 $ahb_inputs
+set_output_delay {*}$fab -max 2000 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
+set_output_delay {*}$fab -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
+
+# ASYNCHRONOUS RESETS
+# rst_core_n and rst_disp_n are asserted and released at any time and reach only the asynchronous
+# clears of their reset synchronizers. A bound of one core period keeps each wire short, and hold
+# does not apply.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_disp_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_disp_n}]
+
+# CROSSINGS FROM CLK_FAB TO CLK_CORE
+# The start toggles and the fab reset level enter two-flop synchronizers. Each path is bounded by
+# the core period, and hold does not apply between unrelated clocks.
+set fab_to_core [get_cells {
+    u_control.u_start_receiver.u_synchronizer.stage1*
+    u_control.u_fab_reset_core.u_synchronizer.stage1*
+}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to $fab_to_core
+set_false_path -hold -from [get_clocks clk_fab] -to $fab_to_core
+
+# The launch registers hold each descriptor from before its start toggle until the job ends, and
+# the core takes it two cycles after the synchronized toggle. Bounded by the core period.
+set launch [get_cells {u_control.u_register_file.encode_launch* u_control.u_register_file.decode_launch*}]
+set_max_delay 1000 -ignore_clock_latency -from $launch -to [get_clocks clk_core]
+set_false_path -hold -from $launch -to [get_clocks clk_core]
+
+# CROSSINGS FROM CLK_CORE TO CLK_FAB
+# Done and error toggles, the job level and the core reset level enter synchronizers. Each path is
+# bounded by the core period.
+set core_to_fab [get_cells {
+    u_control.u_fab_event_receiver.u_synchronizer.stage1*
+    u_control.u_core_job_fab.u_synchronizer.stage1*
+    u_control.u_core_reset_fab.u_synchronizer.stage1*
+}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_fab
+set_false_path -hold -from [get_clocks clk_core] -to $core_to_fab
+
+# The word count is held from before the encode done toggle until the next encode job ends, and the
+# fab side takes it with the synchronized toggle. Bounded by the core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_control.core_last_words*] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_cells u_control.core_last_words*] -to [get_clocks clk_fab]
+
+# CROSSINGS FROM CLK_DISP TO CLK_FAB
+# The display reset level for STATUS enters a synchronizer, bounded by the display period.
+set_max_delay 1683.5 -ignore_clock_latency -from [get_clocks clk_disp] -to [get_cells u_control.u_display_reset_fab.stage1*]
+set_false_path -hold -from [get_clocks clk_disp] -to [get_cells u_control.u_display_reset_fab.stage1*]
+
+# CROSSINGS BETWEEN CLK_CORE AND CLK_DISP
+# The Gray pointers of the display FIFO and the two reset levels enter synchronizers. The bound of
+# one core period keeps the skew between pointer bits under one period of either clock.
+set core_to_disp [get_cells {
+    u_display_fifo.u_write_pointer_sync.stage1*
+    u_display_fifo.u_core_reset_level.stage1*
+}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_disp
+set_false_path -hold -from [get_clocks clk_core] -to $core_to_disp
+
+# The same bound on the way back to the write side
+set disp_to_core [get_cells {
+    u_display_fifo.u_read_pointer_sync.stage1*
+    u_display_fifo.u_disp_reset_level.stage1*
+}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_disp] -to $disp_to_core
+set_false_path -hold -from [get_clocks clk_disp] -to $disp_to_core
+
+# SCAN PORTS AND SCAN PATHS
+# scan_en is 0 in this mode, so scan_in is never selected and scan_out carries no
+# functional data. The chains are stitched in the layout and shift in the shift mode.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
+# The lockup latches come with the chains. They drive only scan inputs, whose setup check
+# has no condition on SE, so the case analysis alone leaves a path from clk_fab to
+# clk_disp through them. Before the chains are stitched there is nothing to cover.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+  set_false_path -through $lockup_outputs
+}
