@@ -1,4 +1,4 @@
-EQ_DIR := build/fbc/eqcheck
+EQ_DIR := build/fbc/equivalence
 EQ_INPUTS := $(EQ_DIR)/in
 EQ_LIBS := $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'in/lib/$(lib)')
 
@@ -42,5 +42,5 @@ $(EQ_DIR)/passed: $(SYNTH_NETLIST)
 	  status=$$?; tail -5 run.txt; echo "eqcheck exit $$status"; test $$status -eq 0
 	touch $@
 
-.PHONY: eqcheck
-eqcheck: $(EQ_DIR)/passed
+.PHONY: equivalence
+equivalence: $(EQ_DIR)/passed
