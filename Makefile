@@ -3,11 +3,11 @@ THREADS ?= 4
 
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth eqcheck early
+.PHONY: all synth equivalence early
 all: synth
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 -include tools/layout.mk
 -include tools/sim.mk
 

@@ -7,7 +7,7 @@ the LVT, RVT and SLVT libraries and the functional constraints, on the RTL of co
 
 - ``make synth`` at 16 and ``make synth LANES=8 SYNTH_DIR=build/synth/lanes8``, each about
   25 s on four threads.
-- ``make eqcheck`` at 16 proved the netlist equal to the RTL in 30 s, with ``scan_en`` held
+- ``make equivalence`` at 16 proved the netlist equal to the RTL in 30 s, with ``scan_en`` held
   at 0 and ``scan_out`` left out.
 - On the 16 netlist, from a scratch sign-off configuration that adds the modes, crossings
   and scan entries the project's own still lacks, the early run of both modes passed every
