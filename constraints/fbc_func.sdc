@@ -128,14 +128,24 @@ set_false_path -hold -from [get_clocks clk_disp] -to $disp_to_core
 
 # SCAN PORTS AND SCAN PATHS
 # scan_en is 0 in this mode, so scan_in is never selected and scan_out carries no
-# functional data. The chains are stitched in the layout and shift in the shift mode.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# functional data. Both are timed against clk_core so that every endpoint stays
+# constrained.
+set_input_delay {*}$core -max 0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-# The lockup latches come with the chains. They drive only scan inputs, whose setup check
-# has no condition on SE, so the case analysis alone leaves a path from clk_fab to
-# clk_disp through them. Before the chains are stitched there is nothing to cover.
-set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockup_outputs] > 0} {
-  set_false_path -through $lockup_outputs
+# Two chains end on clk_fab and clk_disp flops, unrelated to clk_core. Those paths to
+# scan_out are bounded like a crossing.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_fab clk_disp}] -to [get_ports scan_out*]
+set_false_path -hold -from [get_clocks {clk_fab clk_disp}] -to [get_ports scan_out*]
+
+# The lockup latches come with the chains and drive only scan inputs. Their setup check
+# has no condition on SE, so the case analysis alone leaves a path between unrelated
+# clocks through them (clk_fab to clk_disp). It is bounded like a crossing. Before the
+# chains are stitched there is nothing to cover.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups] > 0} {
+  set_max_delay 1000 -ignore_clock_latency -from $lockups
+  set_false_path -hold -from $lockups
 }

@@ -91,6 +91,7 @@ report_path_units ss 20
 set failures [flow_checks $output_dir/check_setup.rpt]
 
 save_stage $output_dir
+write_verilog $output_dir/$design_name.v
 puts "place: [elapsed $start]"
 if {$failures > 0} {
   error "place: $failures flow check failures, see $output_dir/check_setup.rpt"
