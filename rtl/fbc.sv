@@ -213,12 +213,20 @@ module fbc #(
   logic         beat_ready;
   logic [127:0] beat_data;
   logic         beat_last;
+  logic         encoder_accept;
+  logic         former_beat_valid;
 
   // Four beats per block
   assign block_columns = {1'b0, enc_desc_width_m1} + 8'd1;
   assign block_rows    = {1'b0, enc_desc_height_m1} + 11'd1;
   assign block_count   = 18'(block_columns) * 18'(block_rows);
   assign job_beats     = {block_count, 2'b00};
+
+  // The encoder region is clocked for two cycles before encoder_running rises. The
+  // tile former sees a beat only when the pixel port counts it as taken, so that no
+  // beat is taken twice across a wake.
+  assign encoder_accept    = encoder_running && enc_active;
+  assign former_beat_valid = beat_valid && encoder_accept;
 
   pixel_port u_pixel_port (
     .clk           (clk_core),
@@ -229,7 +237,7 @@ module fbc #(
     .pix_tready    (pix_tready),
     .job_start     (enc_job_start),
     .job_beats     (job_beats),
-    .accept_enable (encoder_running && enc_active),
+    .accept_enable (encoder_accept),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_last     (beat_last),
@@ -272,7 +280,7 @@ module fbc #(
     .job_start       (enc_job_start),
     .desc_width_m1   (enc_desc_width_m1),
     .desc_height_m1  (enc_desc_height_m1),
-    .beat_valid      (beat_valid),
+    .beat_valid      (former_beat_valid),
     .beat_ready      (beat_ready),
     .beat_data       (beat_data),
     .beat_last       (beat_last),
