@@ -17,3 +17,18 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 early: $(EARLY_INPUT)
 	signoff run signoff/fbc.toml --early $(EARLY_INPUT)
+
+# REFERENCE MODEL
+.PHONY: model-check
+model-check:
+	python3 -m model.selftest
+	python3 model/make_vectors.py --check
+
+# CONTINUOUS INTEGRATION
+# The bench groups of sign-off, then the flow through placement with its own checks,
+# equivalence of the synthesized and placed netlists, and early sign-off of the placed
+# layout. A FAIL verdict stops the run; OPEN and PARTIAL pass.
+.PHONY: ci
+ci: model-check
+	signoff run signoff/fbc.toml --only lock,design,bench,mutants
+	$(MAKE) synth place layout-check equivalence equivalence-placed early reset-x-check

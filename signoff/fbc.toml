@@ -1,0 +1,81 @@
+include = "signoff/fbc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fbc/synth/fbc.v"
+def = "build/fbc/finish/fbc.def"
+gds = "build/fbc/finish/fbc.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fbc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fbc_shift.sdc"]
+
+# MACRO MODELS
+# The line-buffer model reports its writes to the testbench package for the decode latency monitor.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after the first global placement"
+
+# PORTS
+[[timing.port]]
+name = "rst_fab_n"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_disp_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the asynchronous clears of its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_register_file.start_toggle", "u_control.u_encode_sequencer.done_toggle", "u_control.u_decode_sequencer.done_toggle", "u_control.u_error_sender.toggle"]
+reason = "start, done and error toggles, each into a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_encode_sequencer.job_accepted", "u_control.u_decode_sequencer.job_accepted", "u_core_reset_sync.stage2", "u_disp_reset_sync.stage2", "u_fab_reset_sync.stage2"]
+reason = "job and peer reset levels, each into a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_display_fifo.write_gray", "u_display_fifo.read_gray"]
+reason = "Gray-coded display FIFO pointers into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_register_file.encode_launch", "u_control.u_register_file.decode_launch"]
+reason = "descriptors held in the launch registers, taken by the core with the synchronized start toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.core_last_words"]
+reason = "word count held from before the encode done toggle, taken by the fab side with the synchronized toggle"
+
+[[crossing]]
+scheme = "static"
+modes = ["shift"]
+from = ["pix_*", "axi_*", "disp_ready", "ahb_*", "rst_core_n", "rst_disp_n", "rst_fab_n"]
+reason = "functional inputs and resets are held by the tester while it shifts"
