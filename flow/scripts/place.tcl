@@ -28,6 +28,10 @@ stitch_scan_chains $scan_chains {scan_in[%d]} {scan_out[%d]} $scan_latch $scan_b
 buffer_scan_enable scan_en $scan_enable_buffer $scan_enable_group $scan_band
 buffer_ports -inputs
 
+# The chains brought lockup latches, whose exceptions in the SDC apply only once
+# they exist, so the constraints are read again.
+read_sdc $::env(LAYOUT_SDC)
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $placement_density
 puts "place: timing-driven placement done after [elapsed $start]"
