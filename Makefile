@@ -10,6 +10,7 @@ include tools/synth.mk
 include tools/equivalence.mk
 -include tools/layout.mk
 -include tools/sim.mk
+-include tools/scan.mk
 
 # EARLY SIGN-OFF
 # The layout include points EARLY_INPUT at its placed DEF once placement exists.
@@ -31,4 +32,4 @@ model-check:
 .PHONY: ci
 ci: model-check
 	signoff run signoff/fbc.toml --only lock,design,bench,mutants
-	$(MAKE) synth place layout-check equivalence equivalence-placed early reset-x-check
+	$(MAKE) synth place layout-check equivalence equivalence-placed scan-shift early reset-x-check
