@@ -128,11 +128,11 @@ set_false_path -hold -from [get_clocks clk_disp] -to $disp_to_core
 
 # SCAN PORTS AND SCAN PATHS
 # scan_en is 0 in this mode, so scan_in is never selected and scan_out carries no
-# functional data. Both are timed against clk_core so that every endpoint stays
-# constrained.
-set_input_delay {*}$core -max 0 [get_ports scan_in*]
+# functional data. Both are timed against clk_core with half a period, like the other
+# clk_core ports, so that every endpoint stays constrained.
+set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Two chains end on clk_fab and clk_disp flops, unrelated to clk_core. Those paths to
