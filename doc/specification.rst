@@ -585,13 +585,18 @@ arrive before the waiting start is sent. A START written while its direction is 
 ignored and sets IRQ_STATUS bit 4. A done event counts only while its direction is busy, and a
 busy direction that sees the core reset level is reported aborted.
 
-Two races are known.
+Three races are known.
 
 - A job whose done event arrives within about 2 to 4 clk_fab cycles of a core reset is reported
   aborted.
 - A START sent in the 2 to 3 clk_fab cycles before the fab side sees a core reset is reported
   aborted, although the core may still run it. Its done event is then ignored, and the next
   START of that direction waits until that job ends.
+- A START followed by ``rst_fab_n`` before its toggle has reached the core (a few clk_core
+  cycles plus two clk_fab cycles) is lost. The fab reset clears the toggle, and the core drops the
+  event because it sees the fab reset level first. The testbench saw this with the reset 2.6 ns
+  after the toggle left, so software that resets the bus just after a START must write it again.
+  This falls short of the rule that no reset alone loses a start, and it stays open.
 
 What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

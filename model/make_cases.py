@@ -5,7 +5,8 @@ from pathlib import Path
 if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model.content import CASE_DIRECTORY, expand
+from model import fbc_model as fbc
+from model.content import CASE_DIRECTORY, Random, expand
 
 # Hand-built block: R flat, G residuals all +1, B all -2, A all +16. Sample (r, c) of G is
 # 10 + (r + 1)(c + 1) - 1, of B 100 - 2((r + 1)(c + 1) - 1), of A 5 + 16((r + 1)(c + 1) - 1).
@@ -22,6 +23,74 @@ def gradient(start, step_x, step_y, amplitude=0):
     if amplitude:
         spec["amplitude"] = amplitude
     return spec
+
+
+# UNARY RUNS
+# Residual r of a component ends at bit p for every reachable r, p and k, with runs of ones on
+# both sides of its terminating zero. The run ahead is its own quotient, the run after belongs
+# to the next residual (the one before for r = 15). The first pass takes the longest run after
+# that still leaves k the encoder's choice, the second a random one for every other p.
+
+def run_component(random, k, quotients):
+    folded = [(q << k) | random.below(1 << k) for q in quotients]
+    offsets = fbc.inverse_residuals(0, [fbc.unfold(u) for u in folded])
+    if max(offsets) - min(offsets) > 255:
+        return None
+    seed = random.between(-min(offsets), 255 - max(offsets))
+    samples = [seed + offset for offset in offsets]
+    segment = fbc.encode_component(samples)
+    return None if segment.raw else (samples, segment.k)
+
+
+def run_components(random):
+    for r in range(1, 16):
+        neighbour = r if r < 15 else r - 2
+        for p in range(7 + r, 127):
+            for k in range(4):
+                first = 8 + 15 * k + r - 1
+                space = 127 - (23 + 15 * k) - (p - first)
+                if p < first or space < 0:
+                    continue
+                for run in range(space, -1, -1):
+                    quotients = [0] * 15
+                    quotients[r - 1] = p - first
+                    quotients[neighbour] = run
+                    found = run_component(random, k, quotients)
+                    if found and found[1] == k:
+                        yield found[0]
+                        break
+
+    for k in range(4):
+        for r in range(1, 16):
+            neighbour = r if r < 15 else r - 2
+            first = 8 + 15 * k + r - 1
+            for p in range(first, 127, 2):
+                space = 127 - (23 + 15 * k) - (p - first)
+                if space < 0:
+                    continue
+                quotients = [0] * 15
+                quotients[r - 1] = p - first
+                quotients[neighbour] = random.between(min(space, 8), space)
+                found = run_component(random, k, quotients)
+                if found:
+                    yield found[0]
+
+
+def unary_run_strips(width, strips, seed):
+    random = Random(seed)
+    components = list(run_components(random))
+    while len(components) < 4 * width * strips:
+        components.append(components[random.below(len(components))])
+    content = []
+    for s in range(strips):
+        lines = [[0] * (4 * width) for _ in range(4)]
+        for b in range(width):
+            first = 4 * (s * width + b)
+            for i in range(16):
+                row, col = divmod(i, 4)
+                lines[row][4 * b + col] = sum(components[first + c][i] << (8 * c) for c in range(4))
+        content.append({"kind": "pixels", "lines": [[f"{p:08x}" for p in line] for line in lines]})
+    return content
 
 
 def cases():
@@ -98,6 +167,11 @@ def cases():
     yield "odd_width", {
         "width": 127, "strips": 2, "seed": 127,
         "content": [{"kind": "mix"}, gradient([30, 60, 90, 200], [5, 7, 9, 0], [2, 2, 2, 0], 3)],
+    }
+
+    yield "unary_runs", {
+        "width": 128, "strips": 10, "seed": 9,
+        "content": unary_run_strips(128, 10, 9),
     }
 
     yield "odd_width_3", {

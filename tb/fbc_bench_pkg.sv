@@ -373,6 +373,7 @@ package fbc_bench_pkg;
   int         header_delivered[];
   int         data_delivered[];
   real        data_beat_ns [int];
+  real        read_first_ns;              // first AR of the running decode job, -1 before it
 
   function automatic void begin_decode(surface image, placement_t place);
     int hb = image.header_beats();
@@ -380,6 +381,7 @@ package fbc_bench_pkg;
     decode_place = place;
     read_image.delete();
     read_burst_seen.delete();
+    read_first_ns = -1;
     data_beat_ns.delete();
     header_delivered = new[image.strips];
     data_delivered = new[image.strips];
@@ -457,6 +459,8 @@ package fbc_bench_pkg;
     if (read_burst_seen.exists(36'(address >> 4)))
       fail({what, " was requested twice in one job"});
     read_burst_seen[36'(address >> 4)] = 1;
+    if (read_first_ns < 0)
+      read_first_ns = now_ns();
     target.beats = beats;
     target.strip = strip;
     target.index = index;
@@ -487,6 +491,7 @@ package fbc_bench_pkg;
   bit    line_rows [128][4];
   int    line_blocks_done;
   real   line_first_block_ns;
+  real   line_last_strip_ns = 0;  // last write of the last strip completed
   real   line_ignore_until_ns = 0;
   real   decode_span_ns = 0;
   int    decode_pixels = 0;
@@ -568,6 +573,7 @@ package fbc_bench_pkg;
 
     // The rate within a strip runs from its first completed block to its last one.
     if (line_writes == 4 * decode_image.width) begin
+      line_last_strip_ns = now_ns();
       span = now_ns() - line_first_block_ns;
       if (decode_image.width > 1 && span > 0) begin
         rate = 16.0 * (decode_image.width - 1) / span;
@@ -624,6 +630,7 @@ package fbc_bench_pkg;
   bit  pixel_hold = 0;
   bit  pixel_release_next = 0;    // offer a beat on the clock edge that releases the core reset
   int  pixel_wake_worst = -1;
+  int  pixel_wake_expected = -1;  // exact pix_tready delay after a pause, -1 for the bound alone
   int  pixels_accepted = 0;
   real pixel_first_ns = 0;
   real pixel_last_ns = 0;

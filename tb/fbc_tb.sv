@@ -522,6 +522,8 @@ module fbc_tb;
     task test_gradient_odd();
       surface gradient = load_surface("gradient");
       surface odd = load_surface("odd_width");
+      surface narrow = load_surface("odd_width_1");
+      surface mix = load_surface("short_mix");
       use_random_traffic();
       regs.write(REG_IRQ_ENABLE, 32'h3);
       prepare_encode(gradient, place_at(gradient, 0));
@@ -540,12 +542,29 @@ module fbc_tb;
       close_encode();
       close_decode();
       wait_display_drained();
+
+      // ONE BLOCK WIDE, THEN SHORT SEGMENTS
+      prepare_encode(narrow, place_at(narrow, 4));
+      prepare_decode(narrow, place_at(narrow, 5));
+      start(2'b11);
+      regs.wait_done(32'h3);
+      close_encode();
+      close_decode();
+      prepare_encode(mix, place_at(mix, 6));
+      prepare_decode(mix, place_at(mix, 7));
+      start(2'b11);
+      regs.wait_done(32'h3);
+      close_encode();
+      close_decode();
+      wait_display_drained();
     endtask
 
     task test_reset_core();
       surface flat = load_surface("flat");
       surface tiny = load_surface("tiny");
       surface odd = load_surface("odd_width");
+      surface gradient = load_surface("gradient");
+      int     mark;
       use_random_traffic();
       regs.write(REG_IRQ_ENABLE, 32'h3);
 
@@ -603,6 +622,30 @@ module fbc_tb;
       close_encode();
       close_decode();
       wait_display_drained();
+
+      // DECODE RESET WHILE THE DISPLAY STREAMS
+      // The display takes an entry every cycle and neighbouring entries of the gradient differ,
+      // so an entry offered again across the reset shows as a mismatch.
+      display_ready_percent = 100;
+      prepare_decode(gradient, place_at(gradient, 8));
+      start(2'b10);
+      mark = display_taken;
+      while (display_taken < mark + 300)
+        @(posedge clk_disp);
+      irq_forbidden = 1;
+      core_reset(6, 32'h8, tiny);
+      regs.wait_ns(500);
+      regs.check(REG_STATUS, 0, 32'h3f, "STATUS after the core reset");
+      irq_forbidden = 0;
+
+      use_random_traffic();
+      prepare_encode(tiny, place_at(tiny, 9), 0);
+      prepare_decode(tiny, place_at(tiny, 10));
+      start(2'b11);
+      regs.wait_done(32'h3);
+      close_encode();
+      close_decode();
+      wait_display_drained();
     endtask
 
     task test_reset_disp();
@@ -645,10 +688,14 @@ module fbc_tb;
     endtask
 
     task test_reset_fab();
-      surface gradient = load_surface("gradient");
-      surface odd = load_surface("odd_width");
-      surface tiny = load_surface("tiny");
-      int     mark;
+      surface     gradient = load_surface("gradient");
+      surface     odd = load_surface("odd_width");
+      surface     tiny = load_surface("tiny");
+      surface     narrow = load_surface("odd_width_1");
+      placement_t later;
+      real        old_end_ns;
+      real        held_start_ns;
+      int         mark;
       use_random_traffic();
       regs.write(REG_IRQ_ENABLE, 32'h3);
 
@@ -705,6 +752,41 @@ module fbc_tb;
       close_encode();
       close_decode();
       wait_display_drained();
+
+      // START HELD BEHIND AN OLD DECODE JOB
+      // The read latency grows by one cycle a pass and the job has eight latencies in series, so
+      // the old job ends at each of the five clk_core phases of clk_fab in turn. Its done event
+      // must not end the new job. The new job's first read can follow the old job's last write
+      // no sooner than the level's synchronizer (one clk_fab cycle), its six-cycle hold, the
+      // start crossing (four clk_core cycles) and the start of a stopped region (five more).
+      held_start_ns = 7 * FAB_PERIOD_NS + 9 * core_period;
+      for (int pass = 0; pass < 5; pass++) begin
+        use_full_speed();
+        r_latency_min = 100 + pass;
+        r_latency_max = 100 + pass;
+        prepare_decode(narrow, place_at(narrow, 8 + 2 * pass));
+        start(2'b10);
+        while (header_delivered[0] == 0)
+          @(posedge clk_core);
+        irq_forbidden = 1;
+        fab_reset(REG_IRQ_ENABLE, 32'h2);
+        later = place_at(narrow, 9 + 2 * pass);
+        regs.write_descriptor(1, narrow, later);
+        regs.write(REG_START, 32'h2);
+        regs.check(REG_STATUS, 32'h8, 32'hf, "decode START held while the old job runs");
+        wait_decode_written();
+        close_decode();
+        old_end_ns = line_last_strip_ns;
+        irq_forbidden = 0;
+        begin_decode(narrow, later);
+        display_begin(narrow);
+        regs.wait_done(32'h2);
+        close_decode();
+        if (read_first_ns - old_end_ns < held_start_ns)
+          fail($sformatf("held decode START read %0.1f ns after the old job's last write, at least %0.1f ns expected",
+                         read_first_ns - old_end_ns, held_start_ns));
+        wait_display_drained();
+      end
     endtask
 
     task test_pause();
@@ -713,6 +795,10 @@ module fbc_tb;
       regs.write(REG_IRQ_ENABLE, 32'h1);
       pixel_pause_beats = 4 * image.width;
       pixel_pause_ns = 2000;
+
+      // Each pause falls between strips and outlasts the drain and the close hold-off, so every
+      // resumed beat meets a stopped encoder and gets pix_tready at e+5.
+      pixel_wake_expected = 5;
       prepare_encode(image, place_at(image, 0));
       start(2'b01);
       regs.wait_done(32'h1);
@@ -892,7 +978,7 @@ module fbc_tb;
     seed_random(test, seed);
     note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test, seed, core_period));
     case (test)
-      "workload", "uniform": watchdog_ns = 80000;
+      "workload", "uniform", "flat": watchdog_ns = 80000;
       default: watchdog_ns = 60000;
     endcase
 
@@ -900,9 +986,22 @@ module fbc_tb;
     case (test)
       "workload":     bench.test_workload();
       "idle":         bench.test_idle();
-      "flat":         begin use_irq = 0; bench.test_roundtrip("flat", 0); end
-      "uniform":      begin regs.write(REG_IRQ_ENABLE, 32'h3); bench.test_roundtrip("uniform", 1); end
-      "raw":          begin regs.write(REG_IRQ_ENABLE, 32'h3); bench.test_roundtrip("raw", 0, 24, 10); end
+      "flat": begin
+        use_irq = 0;
+        bench.test_roundtrip("flat", 0);
+        bench.test_roundtrip("unary_runs", 0);
+        bench.test_roundtrip("noise_low", 1);
+      end
+      "uniform": begin
+        regs.write(REG_IRQ_ENABLE, 32'h3);
+        bench.test_roundtrip("uniform", 1);
+        bench.test_roundtrip("noise_mid", 0);
+      end
+      "raw": begin
+        regs.write(REG_IRQ_ENABLE, 32'h3);
+        bench.test_roundtrip("raw", 0, 24, 10);
+        bench.test_roundtrip("noise_high", 1);
+      end
       "gradient_odd": bench.test_gradient_odd();
       "reset_core":   bench.test_reset_core();
       "reset_disp":   bench.test_reset_disp();

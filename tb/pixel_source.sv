@@ -64,6 +64,9 @@ module pixel_source
           if (rise > WAKE_LIMIT)
             fail($sformatf("pix_tready rose %0d cycles after the resumed beat was first sampled, limit %0d", rise,
                            WAKE_LIMIT));
+          if (pixel_wake_expected >= 0 && rise != pixel_wake_expected)
+            fail($sformatf("pix_tready rose %0d cycles after the resumed beat was first sampled, expected %0d",
+                           rise, pixel_wake_expected));
           resuming = 0;
         end
         pixel_allowance--;
