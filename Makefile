@@ -11,6 +11,7 @@ include tools/equivalence.mk
 -include tools/layout.mk
 -include tools/sim.mk
 -include tools/scan.mk
+-include formal/formal.mk
 
 # EARLY SIGN-OFF
 # The layout include points EARLY_INPUT at its placed DEF once placement exists.
@@ -30,6 +31,6 @@ model-check:
 # equivalence of the synthesized and placed netlists, and early sign-off of the placed
 # layout. A FAIL verdict stops the run; OPEN and PARTIAL pass.
 .PHONY: ci
-ci: model-check
+ci: model-check crossing-proof crossing-proof-check
 	signoff run signoff/fbc.toml --only lock,design,bench,mutants
 	$(MAKE) synth place layout-check equivalence equivalence-placed scan-shift early reset-x-check

@@ -103,9 +103,10 @@ repository.
      - The synchronized toggle passes two more receiver flops before the compare, and the
        seen copy reloads while the peer reset level is seen.
      - ``test=reset_core``, ``test=reset_fab``, each after odd and even job counts.
-       In RTL simulation both synchronizers have the same delay, so the skewed case was shown
-       only on the control unit's own bench, with the level synchronizer forced one edge late.
-       That bench is not in the repository, so this case has no kept test yet.
+       In RTL simulation both synchronizers have the same delay, so the skewed case is shown by
+       ``make crossing-proof``: a k-induction proof of the real receivers with either first
+       stage free to take a change one edge late, in both directions. The receiver without the
+       two extra flops fails it with the review's trace (``make crossing-proof-check``).
    * - R2.2
      - A START written while the core is in reset is lost, and its direction stays busy for
        good.

@@ -598,6 +598,13 @@ Three races are known.
   after the toggle left, so software that resets the bus just after a START must write it again.
   This falls short of the rule that no reset alone loses a start, and it stays open.
 
+The crossing proof (``make crossing-proof``) shows that neither receiver reports an event caused
+by a reset of one domain alone, with either first stage taking a change one edge late. It also
+found a case of overlapping resets that stays open: if ``rst_fab_n`` is released less than four
+clk_fab cycles after ``rst_core_n`` and the core reset lasted less than five clk_fab cycles, the
+fab side can report a done or AXI error event that the reset caused. A false done finds no busy
+job, but a false error sets IRQ_STATUS bit 5.
+
 What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

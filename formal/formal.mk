@@ -1,0 +1,17 @@
+# CROSSING PROOF
+# The check target runs the receiver without its delay flops, which must fail,
+# and the same receiver with exact synchronizers, which must pass.
+SBY ?= sby
+FORMAL_WORK ?= $(CURDIR)/build/formal
+
+.PHONY: crossing-proof crossing-proof-check
+
+crossing-proof:
+	@command -v $(SBY) >/dev/null || { echo "crossing-proof: $(SBY) not found" >&2; exit 1; }
+	mkdir -p $(FORMAL_WORK)
+	cd formal && $(SBY) -f -j 4 --prefix $(FORMAL_WORK)/toggle_crossing toggle_crossing.sby start done start_cover done_cover
+
+crossing-proof-check:
+	@command -v $(SBY) >/dev/null || { echo "crossing-proof-check: $(SBY) not found" >&2; exit 1; }
+	mkdir -p $(FORMAL_WORK)
+	cd formal && $(SBY) -f -j 4 --prefix $(FORMAL_WORK)/toggle_crossing toggle_crossing.sby undelayed undelayed_exact
