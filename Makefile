@@ -32,5 +32,5 @@ model-check:
 # layout. A FAIL verdict stops the run; OPEN and PARTIAL pass.
 .PHONY: ci
 ci: model-check crossing-proof crossing-proof-check
-	signoff run signoff/fbc.toml --only lock,design,bench,mutants
+	signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) synth place layout-check equivalence equivalence-placed scan-shift early reset-x-check
