@@ -696,7 +696,11 @@ use M1 to M7, and M8 and M9 carry power only.
      - takes R data from the east column
    * - encoder region
      - south half, from the pixel port to the AXI4 write channel
-     - the encoder header table sits near the east column
+     - the encoder header table stands under the line buffer near the east column, pins facing
+       west (its M4 pins are unreachable with the macro on its side)
+   * - display FIFO register file
+     - south edge, next to the east column, mirrored so that its pins face east
+     - facing west, its 140 pins were hemmed in by the supply straps of the narrow column
    * - control, gate enable flops and both gates
      - west, on the clock trunk
      - gate arrival and enable setup

@@ -345,15 +345,15 @@ def check_macros(report, layout, masters, settings, core):
     box = boxes[encoder[0]]
     east_column_edge = core[2] - east_gap
     report.check("encoder table place",
-                 macros[encoder[0]]["orientation"] == "W" and (box[1] + box[3]) / 2 < middle_y and
+                 macros[encoder[0]]["orientation"] == "N" and (box[1] + box[3]) / 2 < middle_y and
                  east_column_edge - box[2] <= 30.0,
-                 "%s, south half, %.2f um west of the east column, pins south"
+                 "%s, south half, %.2f um west of the east column, pins west"
                  % (ORIENTATIONS.get(macros[encoder[0]]["orientation"]), east_column_edge - box[2]))
 
     box = boxes[fifo[0]]
     report.check("FIFO place",
-                 macros[fifo[0]]["orientation"] == "N" and abs(box[1] - core[1]) < 1e-3 and box[0] > middle_x,
-                 "%s, flush south, east half" % ORIENTATIONS.get(macros[fifo[0]]["orientation"]))
+                 macros[fifo[0]]["orientation"] == "FN" and abs(box[1] - core[1]) < 1e-3 and box[0] > middle_x,
+                 "%s, flush south, east half, pins east" % ORIENTATIONS.get(macros[fifo[0]]["orientation"]))
 
     problems = []
     names = sorted(boxes)

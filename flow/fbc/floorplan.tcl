@@ -68,20 +68,23 @@ set decoder_table_y0 [expr {$core_y1 - [to_um [[$decoder_table getMaster] getHei
 place_macro_at $decoder_table $decoder_table_x0 $decoder_table_y0 R0
 
 # The display FIFO register file stands at the south edge next to the east
-# column, near the disp_ pins and the clk_disp pin, pins facing west.
+# column, near the disp_ pins and the clk_disp pin. It is mirrored so that its
+# 140 pins face the east column: facing west into the narrow display column,
+# between two M5 straps, the router left 342 violations at its pin edge.
 set fifo [find_macro {^u_display_fifo[./]u_storage[./]}]
 set fifo_x0 [snap_down [expr {$core_x1 - $east_column - [to_um [[$fifo getMaster] getWidth]]}] 0.432]
-place_macro_at $fifo $fifo_x0 $core_y0 R0
+place_macro_at $fifo $fifo_x0 $core_y0 MY
 
-# The encoder header table lies on its side under the line buffer, pins facing
-# south (R90) into the packer. A gap of one halo above it holds no rows.
+# The encoder header table stands under the line buffer's east strip, pins
+# facing west into the packer. Its pins are M4 slivers on one edge, so it is
+# never turned on its side, where the router finds no access to them.
 set display_column 8.64
 set encoder_table [find_macro {^u_bit_packer[./]u_header_table[./]}]
-set encoder_table_width [to_um [[$encoder_table getMaster] getHeight]]
-set encoder_table_height [to_um [[$encoder_table getMaster] getWidth]]
+set encoder_table_width [to_um [[$encoder_table getMaster] getWidth]]
+set encoder_table_height [to_um [[$encoder_table getMaster] getHeight]]
 set encoder_table_x0 [snap_down [expr {$fifo_x0 - $display_column - $encoder_table_width}] 0.432]
 set encoder_table_y0 [snap_down [expr {$line_buffer_y0 - $macro_halo - $encoder_table_height}] 0.048]
-place_macro_at $encoder_table $encoder_table_x0 $encoder_table_y0 R90
+place_macro_at $encoder_table $encoder_table_x0 $encoder_table_y0 R0
 
 # ROWS AND TAPS
 # Row pieces under 14 um beside a macro would get no tap, so they are dropped.
@@ -137,7 +140,7 @@ set fence_x0 [expr {$core_x0 + $control_column + $fence_channel}]
 set encoder_y0 [expr {$core_y0 + $pixel_strip + $fence_channel}]
 set encoder_x1 [expr {$fifo_x0 - $display_column}]
 set decoder_x1 [expr {$line_buffer_x0 - $line_buffer_gap}]
-set encoder_under_table [expr {($encoder_x1 - $line_buffer_x0 + $macro_halo) * ($encoder_table_y0 - $macro_halo - $encoder_y0)}]
+set encoder_under_table [expr {($encoder_table_x0 - $line_buffer_x0) * ($line_buffer_y0 - $macro_halo - $encoder_y0)}]
 set split_low [expr {$encoder_y0 + 10.0}]
 set split_high [expr {$decoder_table_y0 - $macro_halo}]
 for {set step 0} {$step < 40} {incr step} {
@@ -155,7 +158,7 @@ set split [snap_down $split 0.27]
 
 set encoder_boxes [list \
   [list $fence_x0 $encoder_y0 [expr {$line_buffer_x0 - $macro_halo}] $split] \
-  [list [expr {$line_buffer_x0 - $macro_halo}] $encoder_y0 $encoder_x1 [expr {$encoder_table_y0 - $macro_halo}]]]
+  [list [expr {$line_buffer_x0 - $macro_halo}] $encoder_y0 [expr {$encoder_table_x0 - $macro_halo}] [expr {$line_buffer_y0 - $macro_halo}]]]
 set decoder_y0 [expr {$split + $fence_channel}]
 set decoder_boxes [list \
   [list $fence_x0 $decoder_y0 [expr {$decoder_table_x0 - $macro_halo}] $core_y1] \
