@@ -4,3 +4,8 @@ trial_synthesis_8,2026-12-20,f9bedc5,synthesis,8,-164.1,-28590,,,,46336,13608.8,
 placement_r00,2026-12-20,f07471e,placement,16,-273.0,-6231.6,,135,,50940,7473,"SS, ideal clocks, 5% OCV; no repair at placement"
 placement_r01,2026-12-20,f07471e,placement,16,24.4,0,,183,,51306,7504,"repair_design and setup repair at SS with a 20 ps margin"
 placement_r05,2026-12-20,974a85e,placement,16,50.3,0,,133,,51552,7527,"padding of the unary decoder cone, repair again after legalization; +26.7 ps on global-route estimates"
+cts_r01,2026-12-20,f9bedc5,global route,16,-14.3,-14.3,-10.7,1305,,,,"first tree: one unbroken trunk wire to the east tap, macros on leaf nets; CTS estimate ss +28.3 / ff hold +14.7; on global routes the east branch 150 ps late, 5,196 more hold buffers"
+cts_r02,2026-12-20,f9bedc5,global route,16,6.6,0,13.1,173,,53418,7761,"trunk repeaters every 60 um, one driver per macro clock pin; all overflow edges have free tracks; detailed route stops at DRT-0073 (encoder header table R90, 139 pins without access)"
+route_r03,2026-12-20,f9bedc5,detailed route,16,,,,420,342,54281,7786,"trial floorplan: encoder header table R0; 342 markers left at the display FIFO pin edge, hemmed in between its obstruction and the M5 straps"
+route_r04,2026-12-20,f9bedc5,final,16,38.8,0,12.0,354,0,53589,7744,"trial floorplan with the FIFO mirrored (pins to the east column); extracted; clock skew 79.8 ps at SS; sign-off slack fails shift-mode hold only (-127.6 ps, 183-200 ends)"
+route_r05,2026-12-20,f9bedc5,final,16,25.4,0,13.2,357,0,55524,7919,"as route_r04 with clk_disp and clk_fab delayed at their pins to arrive with clk_core and a 25 ps macro lead; clock skew 49.7 ps, insertion 328.4 ps at SS; sign-off hold misses 5 func port ends at FF by up to 3.1 ps, shift mode met"

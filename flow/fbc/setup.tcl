@@ -24,6 +24,20 @@ set slew_margin 10
 set cap_margin 10
 set setup_margin 20
 
+# REPAIR AFTER THE TREE
+# Setup keeps 10 ps for the routes. Hold keeps 15 ps at every corner, because
+# the extracted fast corner reads a few picoseconds worse than the estimate.
+set tree_setup_margin 10
+set hold_margin 15
+
+# FILL
+# The placer keeps each threshold voltage's implant apart, so every gap gets a
+# filler of the voltage beside it.
+set filler_masters {}
+foreach vt {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # SCAN
 # Bands of 8.1 um (30 rows) give chains that run across the die in one or two
 # bands, and scan enable buffers that each take about 24 neighbouring loads.
@@ -68,8 +82,12 @@ if {[file extension $design_input] eq ".odb"} {
   foreach macro $macro_masters {
     read_lef $lef_dir/$macro.lef
   }
-  read_verilog $design_input
-  link_design $design_name
+  if {[file extension $design_input] eq ".def"} {
+    read_def $design_input
+  } else {
+    read_verilog $design_input
+    link_design $design_name
+  }
 }
 
 # CELL SELECTION

@@ -11,17 +11,17 @@ proc elapsed {start} {
 }
 
 # TIMING SUMMARY
-proc report_clock_slack {corner} {
-  puts [format "%-10s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
+proc report_clock_slack {corner {delay max}} {
+  puts [format "%-10s %10s %12s %10s  %s %s" clock "WNS (ps)" "TNS (ps)" failing $corner $delay]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set worst [find_timing_paths -path_group $name -corner $corner -path_delay max \
+    set worst [find_timing_paths -path_group $name -corner $corner -path_delay $delay \
       -group_path_count 1]
     if {[llength $worst] == 0} {
       puts [format "%-10s %10s %12s %10s" $name - - -]
       continue
     }
-    set failing [find_timing_paths -path_group $name -corner $corner -path_delay max \
+    set failing [find_timing_paths -path_group $name -corner $corner -path_delay $delay \
       -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
     set total 0.0
     foreach path $failing {
@@ -149,14 +149,15 @@ proc report_path_units {corner count} {
 }
 
 # CELL MIX
-# Cells are counted without macros and taps. The SLVT share is held to 28%.
+# Cells are counted without macros, taps and fillers. The SLVT share is held
+# to 28%.
 proc report_cell_mix {} {
   set counts [dict create L 0 R 0 SL 0]
   set cells 0
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} {
       continue
     }
     incr cells
