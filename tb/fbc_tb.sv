@@ -196,6 +196,18 @@ module fbc_tb;
     -> fab_edge;
   end
 
+  // FAB RESET RELEASE
+  // A release with a transfer on the same edge is driven from this process. The simulator does
+  // not evaluate the netlist's logic again after a class method writes a pin, so the address-phase
+  // flops would miss the release. The sequences write rst_fab_n non-blocking only, because mixing
+  // the two kinds of assignment on one variable is refused.
+
+  bit fab_release_next = 0;
+
+  always @(posedge clk_fab)
+    if (fab_release_next)
+      rst_fab_n <= 1;
+
   // POWER WINDOWS
 
   real busy_start_ns = -1;
@@ -332,7 +344,7 @@ module fbc_tb;
     task power_up();
       rst_core_n = 0;
       rst_disp_n = 0;
-      rst_fab_n = 0;
+      rst_fab_n <= 0;
       repeat (12) @(posedge clk_fab);
       @(posedge clk_disp);
       rst_disp_n <= 1;
@@ -396,17 +408,18 @@ module fbc_tb;
     task fab_reset(bit [11:0] first_address, bit [31:0] first_value);
       int ticket;
       #(FAB_PERIOD_NS * random_range(1, 97) / 100.0);
-      rst_fab_n = 0;
+      rst_fab_n <= 0;
       repeat (10) @(posedge clk_fab);
       @(negedge clk_fab);
       ahb_release_next = 1;
+      fab_release_next = 1;
       ticket = ahb_issued;
       ahb_issued++;
       ahb_requests.push_back('{1'b1, first_address, first_value});
       @(posedge clk_fab);
-      rst_fab_n <= 1;
       @(negedge clk_fab);
       ahb_release_next = 0;
+      fab_release_next = 0;
       while (ahb_completed <= ticket)
         @(posedge clk_fab);
       ahb_results.delete(ticket);
