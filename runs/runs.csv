@@ -9,3 +9,4 @@ cts_r02,2026-12-20,f9bedc5,global route,16,6.6,0,13.1,173,,53418,7761,"trunk rep
 route_r03,2026-12-20,f9bedc5,detailed route,16,,,,420,342,54281,7786,"trial floorplan: encoder header table R0; 342 markers left at the display FIFO pin edge, hemmed in between its obstruction and the M5 straps"
 route_r04,2026-12-20,f9bedc5,final,16,38.8,0,12.0,354,0,53589,7744,"trial floorplan with the FIFO mirrored (pins to the east column); extracted; clock skew 79.8 ps at SS; sign-off slack fails shift-mode hold only (-127.6 ps, 183-200 ends)"
 route_r05,2026-12-20,f9bedc5,final,16,25.4,0,13.2,357,0,55524,7919,"as route_r04 with clk_disp and clk_fab delayed at their pins to arrive with clk_core and a 25 ps macro lead; clock skew 49.7 ps, insertion 328.4 ps at SS; sign-off hold misses 5 func port ends at FF by up to 3.1 ps, shift mode met"
+placement_r06,2026-12-20,4603f84,placement,16,62.0,0,,260,,52577,7655.3,"floorplan with the encoder header table upright and the FIFO mirrored; +61.0 ps on global-route estimates; 12.3% SLVT; clean checkout"
