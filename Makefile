@@ -12,6 +12,7 @@ include tools/equivalence.mk
 -include tools/sim.mk
 -include tools/scan.mk
 -include formal/formal.mk
+-include scripts/power.mk
 
 # EARLY SIGN-OFF
 # The layout include points EARLY_INPUT at its placed DEF once placement exists.
