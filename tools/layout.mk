@@ -5,6 +5,7 @@ LAYOUT_SDC ?= constraints/fbc_func.sdc
 LAYOUT_THREADS ?= 4
 ROUTE_THREADS ?= $(LAYOUT_THREADS)
 LAYOUT_PICTURE ?= doc/images/fbc_placed.png
+ROUTED_PICTURE ?= doc/images/fbc_routed.png
 LAYPNR ?= laypnr
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -14,6 +15,7 @@ FLOORPLAN_DIR := $(LAYOUT_BUILD)/floorplan
 PLACE_DIR := $(LAYOUT_BUILD)/place
 CTS_DIR := $(LAYOUT_BUILD)/cts
 ROUTE_DIR := $(LAYOUT_BUILD)/route
+ECO_DIR := $(LAYOUT_BUILD)/eco
 FINISH_DIR := $(LAYOUT_BUILD)/finish
 SIGNOFF_CONFIG ?= signoff/fbc.toml
 
@@ -28,7 +30,13 @@ CTS_INPUTS := $(PLACE_DIR)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
   $(LAYOUT_DESIGN)/clock.tcl flow/scripts/cts.tcl $(LAYOUT_LIBRARY)
 ROUTE_INPUTS := $(CTS_DIR)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
   flow/scripts/route.tcl $(LAYOUT_LIBRARY)
-FINISH_INPUTS := $(ROUTE_DIR)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
+ECO_INPUTS := $(ROUTE_DIR)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
+  $(LAYOUT_DESIGN)/eco.tcl flow/scripts/eco.tcl $(LAYOUT_LIBRARY)
+
+# The finish stage fills and writes the ECO's database where the design has an
+# edit list, and the routed one otherwise.
+FINISH_SOURCE := $(if $(wildcard $(LAYOUT_DESIGN)/eco.tcl),$(ECO_DIR),$(ROUTE_DIR))
+FINISH_INPUTS := $(FINISH_SOURCE)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
   flow/scripts/finish.tcl $(LAYOUT_LIBRARY)
 
 # A stage runs again only when the content of its inputs or the tool's version
@@ -49,12 +57,14 @@ define run_laypnr
 	@grep -E '^$(2): ' $(@D)/$(2).log
 endef
 
-.PHONY: floorplan place cts route finish clock-report signoff layout-check picture layout-always
+.PHONY: floorplan place cts route eco finish clock-report signoff layout-check picture picture-routed \
+  layout-always
 
 floorplan: $(FLOORPLAN_DIR)/fbc.odb
 place: $(PLACE_DIR)/fbc.odb
 cts: $(CTS_DIR)/fbc.odb
 route: $(ROUTE_DIR)/fbc.odb
+eco: $(ECO_DIR)/fbc.odb
 finish: $(FINISH_DIR)/fbc.gds
 
 $(FLOORPLAN_DIR)/inputs.md5: $(FLOORPLAN_INPUTS) layout-always
@@ -83,6 +93,18 @@ $(ROUTE_DIR)/inputs.md5: $(ROUTE_INPUTS) layout-always
 $(ROUTE_DIR)/fbc.odb: $(ROUTE_DIR)/inputs.md5
 	$(call run_laypnr,$(CTS_DIR)/fbc.odb,route,$(ROUTE_THREADS))
 
+# ECO
+# Sign-off's parasitics are read for the report when a whole run has left them.
+ECO_PARASITICS ?= build/signoff/fbc/parasitics
+
+$(ECO_DIR)/inputs.md5: $(ECO_INPUTS) layout-always
+	$(call input_sums,$(ECO_INPUTS))
+
+$(ECO_DIR)/fbc.odb: $(ECO_DIR)/inputs.md5
+	ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) $(call run_laypnr,$(ROUTE_DIR)/fbc.odb,eco,$(ROUTE_THREADS))
+
+$(ECO_DIR)/fbc.def $(ECO_DIR)/fbc.spef: $(ECO_DIR)/fbc.odb
+
 $(FINISH_DIR)/inputs.md5: $(FINISH_INPUTS) layout-always
 	$(call input_sums,$(FINISH_INPUTS))
 
@@ -97,12 +119,12 @@ GDS_CELLS := $(foreach vt,R L SL,$(GDS_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121
 KLAYOUT ?= klayout
 
 $(FINISH_DIR)/fbc.gds: $(FINISH_DIR)/inputs.md5 scripts/merge_gds.py
-	$(call run_laypnr,$(ROUTE_DIR)/fbc.odb,finish)
+	$(call run_laypnr,$(FINISH_SOURCE)/fbc.odb,finish)
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def=$(FINISH_DIR)/fbc.def \
 	  -rd lyt=$(GDS_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" \
-	  -rd empty='^fake' -rd out=$@.part > $(FINISH_DIR)/merge_gds.log 2>&1 \
+	  -rd empty='^fake' -rd out=$(FINISH_DIR)/fbc.part.gds > $(FINISH_DIR)/merge_gds.log 2>&1 \
 	  || (tail -20 $(FINISH_DIR)/merge_gds.log; false)
-	mv $@.part $@
+	mv $(FINISH_DIR)/fbc.part.gds $@
 	@tail -1 $(FINISH_DIR)/merge_gds.log
 
 $(FINISH_DIR)/fbc.def $(FINISH_DIR)/fbc.spef: $(FINISH_DIR)/fbc.gds
@@ -118,14 +140,21 @@ clock-report: $(FINISH_DIR)/fbc.def $(FINISH_DIR)/fbc.spef
 
 # SIGN-OFF
 # The whole check reads the synthesized netlist, the final DEF and the GDS named
-# in the configuration, and the clock report covers the targets that it does
-# not measure.
-signoff: $(FINISH_DIR)/fbc.gds $(SYNTH_NETLIST)
-	$(MAKE) clock-report
-	signoff run $(SIGNOFF_CONFIG)
+# in the configuration. The project's own checks follow even when it fails: the
+# clock report covers the targets that it does not measure, and the scan shift
+# runs on the placed netlist, since the finish stage writes none.
+signoff: $(FINISH_DIR)/fbc.gds $(SYNTH_NETLIST) $(PLACE_DIR)/fbc.odb
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	  $(MAKE) clock-report scan-shift reset-x-check crossing-proof SCAN_NETLIST=$(PLACE_DIR)/fbc.v || status=1; \
+	  exit $$status
 
 layout-check: $(PLACE_DIR)/fbc.def
 	$(PYTHON) scripts/check_layout.py --def $(PLACE_DIR)/fbc.def --flow $(LAYOUT_DESIGN)
+
+picture-routed: $(FINISH_DIR)/fbc.gds
+	@mkdir -p $(dir $(ROUTED_PICTURE))
+	$(PYTHON_EXE) scripts/routed_picture.py --gds $(FINISH_DIR)/fbc.gds --out $(ROUTED_PICTURE) \
+	  > $(FINISH_DIR)/picture.log 2>&1 || (tail -5 $(FINISH_DIR)/picture.log; false)
 
 picture: $(PLACE_DIR)/fbc.def
 	@mkdir -p $(dir $(LAYOUT_PICTURE))
