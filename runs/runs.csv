@@ -10,3 +10,5 @@ route_r03,2026-12-20,f9bedc5,detailed route,16,,,,420,342,54281,7786,"trial floo
 route_r04,2026-12-20,f9bedc5,final,16,38.8,0,12.0,354,0,53589,7744,"trial floorplan with the FIFO mirrored (pins to the east column); extracted; clock skew 79.8 ps at SS; sign-off slack fails shift-mode hold only (-127.6 ps, 183-200 ends)"
 route_r05,2026-12-20,f9bedc5,final,16,25.4,0,13.2,357,0,55524,7919,"as route_r04 with clk_disp and clk_fab delayed at their pins to arrive with clk_core and a 25 ps macro lead; clock skew 49.7 ps, insertion 328.4 ps at SS; sign-off hold misses 5 func port ends at FF by up to 3.1 ps, shift mode met"
 placement_r06,2026-12-20,4603f84,placement,16,62.0,0,,260,,52577,7655.3,"floorplan with the encoder header table upright and the FIFO mirrored; +61.0 ps on global-route estimates; 12.3% SLVT; clean checkout"
+signoff_first,2026-12-20,4603f84,signoff,16,9.0,0,-7.3,336,0,56260,7984.5,"committed flow to GDS, both modes at SS, TT and FF; shift-mode hold at FF misses 6 ends by up to 7.3 ps (clk_fab and clk_disp paths on the one scan clock); func hold +8.8 ps at FF; crossings: scan_out[15] unlisted, shift static entry matches nothing; 46.2 mW, IR drop 1.70%"
+signoff_final,2026-12-20,4603f84,signoff,16,9.0,0,1.4,336,0,56266,7985.0,"after the hold ECO (6 BUFx2 at the failing D pins, 12 nets routed again); slack passes in both modes; crossings pending in the configuration"

@@ -1,0 +1,125 @@
+set flow_dir [file normalize [file dirname [info script]]/..]
+foreach library [lsort [glob $flow_dir/lib/*.tcl]] {
+  source $library
+}
+set start [clock milliseconds]
+set design_input $::env(LAYOUT_INPUT)
+set output_dir $::env(LAYOUT_OUTPUT)
+file mkdir $output_dir
+
+set ::clock_tree_built 1
+source $::env(LAYOUT_DESIGN)/setup.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PARASITICS OF THE ROUTED DESIGN
+# Sign-off's own extraction is read for each corner when a sign-off run has left
+# one. Without it the route stage's SPEF serves every corner.
+set parasitics_dir ""
+if {[info exists ::env(ECO_PARASITICS)]} {
+  set parasitics_dir $::env(ECO_PARASITICS)
+}
+set signoff_corners {ss SS.spef tt TT.spef ff FF.spef}
+if {$parasitics_dir ne "" && [file exists $parasitics_dir/FF.spef]} {
+  foreach {corner file} $signoff_corners {
+    read_spef -corner $corner $parasitics_dir/$file
+  }
+  puts "eco: parasitics from $parasitics_dir"
+} else {
+  read_spef [file rootname $design_input].spef
+  puts "eco: parasitics from [file rootname $design_input].spef"
+}
+
+# EDIT LIST
+source $::env(LAYOUT_DESIGN)/eco.tcl
+
+proc report_eco_ends {pins} {
+  puts [format "%-56s %9s %9s %9s" endpoint "ss setup" "ff hold" "tt hold"]
+  foreach name $pins {
+    set pin [get_pins $name]
+    set row [list $name]
+    foreach {corner delay} {ss max ff min tt min} {
+      set path [find_timing_paths -to $pin -corner $corner -path_delay $delay]
+      lappend row [expr {[llength $path] ? [format %.1f [get_property [lindex $path 0] slack]] : "-"}]
+    }
+    puts [format "%-56s %9s %9s %9s" {*}$row]
+  }
+}
+
+report_eco_ends $hold_buffer_pins
+foreach corner {ss ff} {
+  report_clock_slack $corner max
+  report_clock_slack $corner min
+}
+
+# HOLD BUFFERS
+global_route -start_incremental
+set block [ord::get_db_block]
+set locked_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_cells $inst
+  }
+}
+
+set touched_nets {}
+set index 0
+foreach name $hold_buffer_pins {
+  set iterm [$block findITerm $name]
+  lappend touched_nets [$iterm getNet]
+  insert_buffer -buffer_cell $hold_buffer_master -load_pins [get_pins $name] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  lappend touched_nets [$iterm getNet]
+  incr index
+}
+puts "eco: $index hold buffers of $hold_buffer_master inserted"
+
+# LEGALIZATION
+# Only the new buffers may move. The rest stay where the router left them.
+claim_fence_cells
+detailed_placement
+foreach inst $locked_cells {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ROUTING OF THE TOUCHED NETS
+set rerouted 0
+foreach net [lsort -unique $touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -end_incremental -congestion_report_file $output_dir/congestion.rpt
+detailed_route -output_drc $output_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+puts "eco: $rerouted nets routed again after [elapsed $start]"
+check_antennas -report_file $output_dir/antenna.rpt
+
+# The database and DEF are written before the extraction, which drops the
+# router's patches.
+set failures [flow_checks $output_dir/check_setup.rpt]
+save_stage $output_dir
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $output_dir/$design_name.spef
+read_spef $output_dir/$design_name.spef
+report_eco_ends $hold_buffer_pins
+foreach corner {ss tt ff} {
+  report_clock_slack $corner max
+  report_clock_slack $corner min
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_cell_mix
+puts "eco: [elapsed $start]"
+if {$failures > 0} {
+  error "eco: $failures flow check failures, see $output_dir/check_setup.rpt"
+}
