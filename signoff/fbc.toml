@@ -36,6 +36,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after the first global placement"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain passes from one clock port to the next; they drive only scan inputs"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp", "axi_awsize", "axi_awburst", "axi_arsize", "axi_arburst", "axi_wstrb"]
+reason = "fixed by the interface: HRESP is always OKAY, every AXI burst is INCR of 16-byte beats with all strobes set (Thetford-FBC interface, sections AXI4 master and AHB-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "axi_bid"]
+reason = "the register file takes word accesses only, so HADDR[1:0] and HSIZE are ignored, and SEQ counts as NONSEQ, so HTRANS[1] alone marks a transfer; B responses are counted without their ID (Thetford-FBC interface, sections AXI4 master and AHB-Lite slave)"
+
 # PORTS
 [[timing.port]]
 name = "rst_fab_n"
@@ -88,6 +104,7 @@ reason = "word count held from before the encode done toggle, taken by the fab s
 
 [[crossing]]
 scheme = "static"
-modes = ["shift"]
-from = ["pix_*", "axi_*", "disp_ready", "ahb_*", "rst_core_n", "rst_disp_n", "rst_fab_n"]
-reason = "functional inputs and resets are held by the tester while it shifts"
+modes = ["func"]
+from = ["u_*"]
+to = ["scan_out*"]
+reason = "scan_out carries no function data while scan_en is 0, and the chain ends are placed by location, so one may sit on any clock"
