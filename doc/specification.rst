@@ -486,6 +486,44 @@ The functional clocks are asynchronous to each other. The crossings are the star
 The line-buffer macros stay on the ungated clock because the readout runs while the decoder
 is stopped. The decoder may therefore stop only with its line-buffer write enables low.
 
+Local clock gates
+~~~~~~~~~~~~~~~~~
+
+Inside the always-on region, the wide registers that have no work while the coders are stopped
+are clocked through local gates. A local gate is open in every cycle in which one of its
+registers may load, and the registers keep their own load enables behind it, so the gate never
+changes a register's value. Its test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open while
+   * - ``u_pixel_port.u_data_clock_gate``
+     - head and skid entries of the pixel port (2 x 129 bits)
+     - ``pix_tvalid`` is high or the skid entry holds a beat
+   * - ``u_data_clock_gate`` of ``u_write_address``, ``u_write_data`` and ``u_read_address``
+       in ``u_axi_master``
+     - output and skid entries of the AW, W and AR register slices (2 x 52, 2 x 129 and
+       2 x 52 bits)
+     - a request is offered to the slice or its skid entry holds one
+   * - ``u_descriptor_clock_gate`` of ``u_encode_sequencer`` and ``u_decode_sequencer`` in
+       ``u_control``
+     - job descriptor (97 bits each)
+     - the descriptor loads, one cycle after a start event, and while the core reset is
+       asserted
+
+Without these gates the always-on region drew 17.2% of the full-load standard-cell power with
+both coders stopped, against the limit of 15% (run record *Idle power ratio*). The pixel port
+gate's enable comes from the ``pix_tvalid`` pin. Its clock pin is reached about 240 ps ahead of
+the registers, and the cell needs about 75 ps of enable setup at SS, so the enable has about
+250 ps after the pin's 400 ps input delay. The clock report gives each local gate's enable
+slack. In shift mode every gate passes the scan clock.
+
+The R port register is not gated. The placer spreads it along the north edge towards the
+decoder, and a gate there headed a branch 120 ps later than the rest of the region.
+
 Regional gate controller
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -711,8 +749,10 @@ blockages, and the channels between macros get soft blockages.
 ``clk_core`` runs as a planned trunk on M6 and M7 with double width and spacing. It has three
 branches. The always-on branch reaches the pixel port, the control, the AXI4 column, the line
 buffer and the FIFO write clock. The encoder and decoder branches each pass their regional gate,
-which sits on the trunk within 150 ps of the pin. The tree builder builds the local trees
-below the gates, and the always-on branch is delayed to match them.
+which sits on the trunk within 150 ps of the pin. Each local gate of the always-on region is
+fed from the trunk beside the tap of its half of the die, in parallel with the tap, so that it
+heads a branch of its own. The tree builder builds the local trees below the taps and gates,
+and the earlier branches are delayed to match the latest.
 
 
 Sizes and margins

@@ -2,6 +2,7 @@
 module axi_master (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Write requests from the bit packer
   input  logic         wr_addr_valid,
@@ -98,6 +99,7 @@ module axi_master (
   ) u_write_address (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (wr_addr_valid),
     .in_ready  (wr_addr_ready),
     .in_data   ({wr_id, wr_len, wr_addr}),
@@ -113,6 +115,7 @@ module axi_master (
   ) u_write_data (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (wr_data_valid),
     .in_ready  (wr_data_ready),
     .in_data   ({wr_data_last, wr_data}),
@@ -130,6 +133,7 @@ module axi_master (
   ) u_read_address (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (rd_addr_valid),
     .in_ready  (rd_addr_ready),
     .in_data   ({rd_id, rd_len, rd_addr}),

@@ -1,4 +1,4 @@
-// Regional clock gate wrapper around the kit's integrated clock gate.
+// Clock gate wrapper around the kit's integrated clock gate.
 module clock_gate (
   input  logic clk,
   input  logic enable,

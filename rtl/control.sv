@@ -19,6 +19,7 @@ module control (
   // core side, always-on clock
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        disp_rst_n,  // display domain reset, crossed here for STATUS
   output logic        enc_job_start,
   output logic        enc_active,
@@ -179,6 +180,7 @@ module control (
   ) u_encode_sequencer (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .start_event       (start_event[0]),
     .launch_descriptor (encode_launch),
     .region_running    (encoder_running),
@@ -197,6 +199,7 @@ module control (
   ) u_decode_sequencer (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .start_event       (start_event[1]),
     .launch_descriptor (decode_launch),
     .region_running    (decoder_running),

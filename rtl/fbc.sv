@@ -150,6 +150,7 @@ module fbc #(
     .irq                     (irq),
     .clk_core                (clk_core),
     .core_rst_n              (core_rst_n),
+    .scan_en                 (scan_en),
     .disp_rst_n              (disp_rst_n),
     .enc_job_start           (enc_job_start),
     .enc_active              (enc_active),
@@ -231,6 +232,7 @@ module fbc #(
   pixel_port u_pixel_port (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .pix_tdata     (pix_tdata),
     .pix_tvalid    (pix_tvalid),
     .pix_tlast     (pix_tlast),
@@ -410,6 +412,7 @@ module fbc #(
   axi_master u_axi_master (
     .clk                     (clk_core),
     .rst_n                   (core_rst_n),
+    .scan_en                 (scan_en),
     .wr_addr_valid           (wr_addr_valid),
     .wr_addr_ready           (wr_addr_ready),
     .wr_addr                 (wr_addr),

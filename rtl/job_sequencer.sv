@@ -4,6 +4,7 @@ module job_sequencer #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       start_event,        // from the start toggle receiver
   input  logic [DESCRIPTOR_BITS-1:0] launch_descriptor,  // fab launch registers, held
@@ -38,12 +39,29 @@ module job_sequencer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       descriptor_load <= 1'b0;
-      descriptor <= '0;
     end else begin
       descriptor_load <= start_event;
-      if (descriptor_load) begin
-        descriptor <= launch_descriptor;
-      end
+    end
+  end
+
+  // The descriptor is clocked only to load it and while the reset clears it
+  logic descriptor_clock_enable;
+  logic descriptor_clk;
+
+  assign descriptor_clock_enable = descriptor_load | ~rst_n;
+
+  clock_gate u_descriptor_clock_gate (
+    .clk         (clk),
+    .enable      (descriptor_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    if (!rst_n) begin
+      descriptor <= '0;
+    end else if (descriptor_load) begin
+      descriptor <= launch_descriptor;
     end
   end
 

@@ -2,6 +2,7 @@
 module pixel_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // AXI4-Stream slave
   input  logic [127:0] pix_tdata,
@@ -94,8 +95,22 @@ module pixel_port (
     end
   end
 
+  // DATA CLOCK
+  // Both data registers are clocked only while a beat is offered or held
+  logic data_clock_enable;
+  logic data_clk;
+
+  assign data_clock_enable = pix_tvalid || skid_valid;
+
+  clock_gate u_data_clock_gate (
+    .clk         (clk),
+    .enable      (data_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
   // The job's last beat is marked by the count, whatever tlast says
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (head_free && (skid_valid || pix_tvalid)) begin
       beat_data <= skid_valid ? skid_data : pix_tdata;
       beat_last <= skid_valid ? skid_last : final_beat;

@@ -4,6 +4,7 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -47,8 +48,23 @@ module skid_buffer #(
     end
   end
 
+  // DATA CLOCK
+  // The data registers see clock edges only while a beat is offered or held,
+  // so that an idle port draws no clock power. Their own enables stay below.
+  logic data_clock_enable;
+  logic data_clk;
+
+  assign data_clock_enable = in_valid || skid_valid;
+
+  clock_gate u_data_clock_gate (
+    .clk         (clk),
+    .enable      (data_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
   // DATA
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (out_free && (skid_valid || in_valid)) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
