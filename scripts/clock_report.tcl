@@ -40,11 +40,13 @@ foreach line [lrange [split $annotation \n] 1 end] {
 
 # SINKS BY REGION
 # The walk runs from each clock pin through buffers and inverters. It enters a
-# clock gate's output as the gate's region, and records registers and macro
+# regional gate's output as the gate's region, passes the always-on region's
+# local gates within their region, and records registers and macro
 # clock pins as sinks.
 set block [ord::get_db_block]
 set sinks {}
 set gates {}
+set local_gates {}
 set clock_nets {}
 foreach clock $clocks {
   set frontier [list [list [[$block findBTerm $clock] getNet] always_on]]
@@ -57,10 +59,12 @@ foreach clock $clocks {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {[string match ICG* [$master getName]]} {
-          regexp {^u_([a-z]+)_clock_gate} [$inst getName] -> gate_region
+        if {[regexp {^u_(encoder|decoder)_clock_gate[./]} [$inst getName] -> gate_region]} {
           dict set gates $gate_region [list $clock $inst]
           lappend next [list [[$inst findITerm GCLK] getNet] $gate_region]
+        } elseif {[string match ICG* [$master getName]]} {
+          lappend local_gates [list $clock $inst]
+          lappend next [list [[$inst findITerm GCLK] getNet] $region]
         } elseif {[is_clock_repeater $inst]} {
           lappend next [list [[$inst findITerm Y] getNet] $region]
         } elseif {[$master isBlock] || [$master isSequential]} {
@@ -202,6 +206,29 @@ dict for {region item} $gates {
       append result " [expr {$slack >= 0 ? "pass" : [verdict 1 0]}]"
     }
     lappend lines [format "%-32s %-6s %13.1f %19.1f  %s" [$gate getName] $corner $late $slack $result]
+  }
+}
+lappend lines ""
+
+# LOCAL GATES
+# The always-on region's own gates have no arrival target. Their sinks count in
+# the region's skew above, and their enables must meet setup at the slow corner.
+lappend lines [format "%-56s %-6s %13s %19s  %s" "local gate" corner "arrival (ps)" "enable slack (ps)" verdict]
+foreach item $local_gates {
+  lassign $item clock gate
+  set clock_pin [get_pins "[$gate getName]/CLK"]
+  foreach corner $corners {
+    lassign [pin_arrival $clock_pin $corner $clock] early late
+    set paths [find_timing_paths -to [get_pins "[$gate getName]/ENA"] -corner $corner -path_delay max]
+    if {[llength $paths] == 0} {
+      error "clock report: the enable of [$gate getName] is not timed"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    set result ""
+    if {$corner eq "ss"} {
+      set result [expr {$slack >= 0 ? "pass" : [verdict 1 0]}]
+    }
+    lappend lines [format "%-56s %-6s %13.1f %19.1f  %s" [$gate getName] $corner $late $slack $result]
   }
 }
 lappend lines ""
