@@ -60,6 +60,35 @@ proc report_congestion_summary {report_file} {
 # FLOW CHECKS
 # A stage fails on a constraint that matches nothing, an unconstrained endpoint,
 # an unclocked register, an unconnected supply pin or an illegal placement.
+# Endpoints of the unconstrained list that are input ports without a load
+proc unread_input_endpoints {text} {
+  set block [ord::get_db_block]
+  set unread {}
+  set listing 0
+  foreach line [split $text \n] {
+    if {[regexp {There are \d+ unconstrained endpoints} $line]} {
+      set listing 1
+      continue
+    }
+    if {!$listing} {
+      continue
+    }
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+      set listing 0
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      lappend unread $name
+    }
+  }
+  return $unread
+}
+
 proc flow_checks {report_file} {
   set failures 0
 
@@ -74,13 +103,21 @@ proc flow_checks {report_file} {
   set handle [open $report_file]
   set text [read $handle]
   close $handle
-  foreach {pattern label} {{There are (\d+) unconstrained endpoints} "unconstrained endpoints"
-                           {There are (\d+) unclocked register} "unclocked register pins"} {
-    set count 0
-    regexp $pattern $text -> count
-    puts "check: $count $label"
-    incr failures $count
-  }
+
+  # Once the tree is built, input delays are given against a register's clock
+  # pin, and an input that nothing reads is then listed as an endpoint. Such ports are
+  # named but not counted, since no path starts or ends there.
+  set unread [unread_input_endpoints $text]
+  puts "check: [llength $unread] unread inputs listed as endpoints: [join $unread { }]"
+  set count 0
+  regexp {There are (\d+) unconstrained endpoints} $text -> count
+  set count [expr {$count - [llength $unread]}]
+  puts "check: $count unconstrained endpoints"
+  incr failures $count
+  set count 0
+  regexp {There are (\d+) unclocked register} $text -> count
+  puts "check: $count unclocked register pins"
+  incr failures $count
 
   set open_pins 0
   foreach inst [[ord::get_db_block] getInsts] {
