@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan alone. Each finding below comes with the case that fails it. The plan
 was then fixed, and the fix is part of *Thetford-FBC specification* and *Thetford-FBC
 interface*. A second review of the fixed plan, on resets and job starts, gave findings R2.1 to
-R2.4.
+R2.4. A third review, of the local clock gates that the idle-power run called for, read the
+change, the plan and the tree-stage database, and gave findings R3.1 to R3.4.
 
 The runs named below are tests of the top-level testbench (``test=NAME``). All twelve pass at
 commit e7166fd under ``signoff run signoff/fbc.toml --only lock,design,bench,mutants``. The
@@ -131,3 +132,37 @@ repository.
        unless ``rst_disp_n`` is asserted. ``disp_valid`` then stays low for the rest of the
        core reset.
      - ``test=reset_core`` with ``disp_ready`` held low
+   * - R3.1
+     - In shift mode the clk_fab launch registers race the gated encode descriptor for hold.
+       On the first tree one descriptor bit missed hold by 0.6 ps at FF and eleven more had
+       under 5 ps, while the ECO's fixed list buffered two other bits.
+     - medium
+     - The ECO stage takes its ends from the shift mode's own hold report on the routed
+       database (all ends under 5 ps at FF) and puts one buffer in front of each D pin for
+       every 10 ps that it lacks.
+     - sign-off slack, shift mode at FF, on the layout with the ECO
+   * - R3.2
+     - The specification gave the pixel port gate's enable about 350 ps at SS. The gate's
+       clock pin is reached 241 ps ahead of the registers and the cell needs 74 ps of enable
+       setup, which leaves 254 ps after the pin's input delay (+134 ps of slack).
+     - low
+     - Figure corrected. The clock report lists every local gate's enable slack at SS.
+     - ``make clock-report``: +200.0 ps at SS on the routed layout of 49b7473
+   * - R3.3
+     - One balance buffer (23 ps) took the small write-data branch from 12.5 ps early to 10.9 ps
+       late, and its registers sat at 351.6 to 354.3 ps on the first tree, over the 350 ps
+       insertion target.
+     - low
+     - The trunk now has three always-on taps and 85 um between repeaters. Every branch came
+       to 280 to 304 ps on the next tree estimate, with the write-data branch the earliest,
+       so it gets no balance buffer. The balance step itself is unchanged.
+     - ``make clock-report``
+   * - R3.4
+     - After the tree, the flow's own check no longer counts input ports that nothing reads
+       (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``, ``axi_bid``) as unconstrained
+       endpoints, so such a port would not fail a stage.
+     - medium
+     - No change. The check leaves out only input ports whose net has no load and names each
+       in the log, and every other unconstrained endpoint still fails the stage. The ports
+       keep the input budget of their bus, since the interface drives them like the rest.
+     - the stage log line ``check: 10 unread inputs listed as endpoints``

@@ -516,10 +516,11 @@ changes a register's value. Its test enable is ``scan_en``.
 
 Without these gates the always-on region drew 17.2% of the full-load standard-cell power with
 both coders stopped, against the limit of 15% (run record *Idle power ratio*). The pixel port
-gate's enable comes from the ``pix_tvalid`` pin. Its clock pin is reached about 240 ps ahead of
-the registers, and the cell needs about 75 ps of enable setup at SS, so the enable has about
-250 ps after the pin's 400 ps input delay. The clock report gives each local gate's enable
-slack. In shift mode every gate passes the scan clock.
+gate's enable comes from the ``pix_tvalid`` pin, 400 ps after the mean clock arrival at the
+port registers. The gate's clock pin is reached about 200 ps ahead of them, and the cell needs
+about 75 ps of enable setup at SS, so this enable has the least slack of the local gates. The
+clock report gives each local gate's enable slack. In shift mode every gate passes the scan
+clock.
 
 The R port register is not gated. The placer spreads it along the north edge towards the
 decoder, and a gate there headed a branch 120 ps later than the rest of the region.

@@ -31,7 +31,19 @@ if {$parasitics_dir ne "" && [file exists $parasitics_dir/FF.spef]} {
 }
 
 # EDIT LIST
+# The ends and their shift-mode slack come from the query before this stage
 source $::env(LAYOUT_DESIGN)/eco.tcl
+set hold_ends {}
+set handle [open $::env(SHIFT_HOLD_ENDS)]
+foreach line [split [read $handle] \n] {
+  if {[llength $line] == 2} {
+    lappend hold_ends $line
+  } elseif {[string trim $line] ne ""} {
+    error "eco: unreadable line in $::env(SHIFT_HOLD_ENDS): $line"
+  }
+}
+close $handle
+set hold_buffer_pins [lmap item $hold_ends {lindex $item 0}]
 
 proc report_eco_ends {pins} {
   puts [format "%-56s %9s %9s %9s" endpoint "ss setup" "ff hold" "tt hold"]
@@ -65,15 +77,32 @@ foreach inst [$block getInsts] {
 
 set touched_nets {}
 set index 0
-foreach name $hold_buffer_pins {
+set skipped 0
+foreach item $hold_ends {
+  lassign $item name shift_slack
+  if {[string first / $name] < 0} {
+    puts "eco: port $name left alone, shift hold slack $shift_slack ps at FF"
+    incr skipped
+    continue
+  }
+  set pin [get_pins $name]
+  set paths [find_timing_paths -to $pin -corner ss -path_delay max]
+  if {[llength $paths] && [get_property [lindex $paths 0] slack] < $setup_floor} {
+    puts "eco: $name left alone, setup slack [get_property [lindex $paths 0] slack] ps at SS"
+    incr skipped
+    continue
+  }
+  set count [expr {max(1, int(ceil(($shift_hold_margin - $shift_slack) / double($hold_buffer_delay))))}]
   set iterm [$block findITerm $name]
   lappend touched_nets [$iterm getNet]
-  insert_buffer -buffer_cell $hold_buffer_master -load_pins [get_pins $name] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  lappend touched_nets [$iterm getNet]
-  incr index
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $hold_buffer_master -load_pins $pin \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    lappend touched_nets [$iterm getNet]
+    incr index
+  }
 }
-puts "eco: $index hold buffers of $hold_buffer_master inserted"
+puts "eco: $index hold buffers of $hold_buffer_master inserted at [expr {[llength $hold_ends] - $skipped}] ends, $skipped ends left alone"
 
 # LEGALIZATION
 # Only the new buffers may move. The rest stay where the router left them.
