@@ -30,8 +30,9 @@ CTS_INPUTS := $(PLACE_DIR)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
   $(LAYOUT_DESIGN)/clock.tcl flow/scripts/cts.tcl $(LAYOUT_LIBRARY)
 ROUTE_INPUTS := $(CTS_DIR)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
   flow/scripts/route.tcl $(LAYOUT_LIBRARY)
-ECO_INPUTS := $(ROUTE_DIR)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
-  $(LAYOUT_DESIGN)/eco.tcl flow/scripts/eco.tcl $(LAYOUT_LIBRARY)
+SHIFT_SDC ?= constraints/fbc_shift.sdc
+ECO_INPUTS := $(ROUTE_DIR)/fbc.odb $(LAYOUT_SDC) $(SHIFT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
+  $(LAYOUT_DESIGN)/eco.tcl flow/scripts/eco.tcl flow/scripts/shift_hold.tcl $(LAYOUT_LIBRARY)
 
 # The finish stage fills and writes the ECO's database where the design has an
 # edit list, and the routed one otherwise.
@@ -100,8 +101,17 @@ ECO_PARASITICS ?= build/signoff/fbc/parasitics
 $(ECO_DIR)/inputs.md5: $(ECO_INPUTS) layout-always
 	$(call input_sums,$(ECO_INPUTS))
 
+# The shift mode's hold ends are found in a session of their own, with the
+# shift constraints, and the ECO session buffers them.
 $(ECO_DIR)/fbc.odb: $(ECO_DIR)/inputs.md5
-	ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) $(call run_laypnr,$(ROUTE_DIR)/fbc.odb,eco,$(ROUTE_THREADS))
+	LAYOUT_INPUT=$(abspath $(ROUTE_DIR)/fbc.odb) LAYOUT_SDC=$(abspath $(SHIFT_SDC)) \
+	LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+	SHIFT_HOLD_OUTPUT=$(abspath $(ECO_DIR))/shift_hold_ends.txt \
+	  $(LAYPNR) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/shift_hold.tcl \
+	  > $(ECO_DIR)/shift_hold.log 2>&1 || (rm -f $(ECO_DIR)/inputs.md5; tail -20 $(ECO_DIR)/shift_hold.log; false)
+	@grep -E '^shift hold: ' $(ECO_DIR)/shift_hold.log
+	SHIFT_HOLD_ENDS=$(abspath $(ECO_DIR))/shift_hold_ends.txt ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+	  $(call run_laypnr,$(ROUTE_DIR)/fbc.odb,eco,$(ROUTE_THREADS))
 
 $(ECO_DIR)/fbc.def $(ECO_DIR)/fbc.spef: $(ECO_DIR)/fbc.odb
 
