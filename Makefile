@@ -9,6 +9,7 @@ all: synth
 include tools/synth.mk
 include tools/equivalence.mk
 -include tools/layout.mk
+-include tools/handoff.mk
 -include tools/sim.mk
 -include tools/scan.mk
 -include formal/formal.mk
