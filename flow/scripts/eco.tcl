@@ -30,8 +30,16 @@ if {$parasitics_dir ne "" && [file exists $parasitics_dir/FF.spef]} {
   puts "eco: parasitics from [file rootname $design_input].spef"
 }
 
+# The constraints are read again on the extracted clock arrivals, because the
+# port budgets count from the register whose arrival is nearest the mean. Read
+# before the parasitics, they took one 30 ps earlier than sign-off's, and the
+# pixel inputs' hold misses at FF did not show.
+set_mode func
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
 # EDIT LIST
-# The ends and their shift-mode slack come from the query before this stage
+# The shift-mode ends and their slack come from the query before this stage
 source $::env(LAYOUT_DESIGN)/eco.tcl
 set hold_ends {}
 set handle [open $::env(SHIFT_HOLD_ENDS)]
@@ -43,6 +51,27 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
+
+# Function-mode hold ends at FF come from this session's own constraints. An
+# end in both lists keeps its lower slack.
+set func_ends [find_timing_paths -path_delay min -corner ff -slack_max $func_hold_margin \
+  -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+puts "eco: [llength $hold_ends] shift-mode and [llength $func_ends] function-mode hold ends below their margins at FF"
+set worst [dict create]
+foreach item $hold_ends {
+  dict set worst [lindex $item 0] [lindex $item 1]
+}
+foreach end $func_ends {
+  set name [get_full_name [get_property $end endpoint]]
+  set slack [get_property $end slack]
+  if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+    dict set worst $name $slack
+  }
+}
+set hold_ends {}
+dict for {name slack} $worst {
+  lappend hold_ends [list $name $slack]
+}
 set hold_buffer_pins [lmap item $hold_ends {lindex $item 0}]
 
 proc report_eco_ends {pins} {
@@ -79,9 +108,9 @@ set touched_nets {}
 set index 0
 set skipped 0
 foreach item $hold_ends {
-  lassign $item name shift_slack
+  lassign $item name hold_slack
   if {[string first / $name] < 0} {
-    puts "eco: port $name left alone, shift hold slack $shift_slack ps at FF"
+    puts "eco: port $name left alone, hold slack $hold_slack ps at FF"
     incr skipped
     continue
   }
@@ -92,7 +121,7 @@ foreach item $hold_ends {
     incr skipped
     continue
   }
-  set count [expr {max(1, int(ceil(($shift_hold_margin - $shift_slack) / double($hold_buffer_delay))))}]
+  set count [expr {max(1, int(ceil(($hold_target - $hold_slack) / double($hold_buffer_delay))))}]
   set iterm [$block findITerm $name]
   lappend touched_nets [$iterm getNet]
   for {set step 0} {$step < $count} {incr step} {

@@ -27,6 +27,11 @@ if {$parasitics_dir ne "" && [file exists $parasitics_dir/FF.spef]} {
   puts "shift hold: parasitics from [file rootname $design_input].spef"
 }
 
+# Constraints again on the extracted arrivals, as in the ECO session
+set_mode shift
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
 # HOLD ENDS AT FF
 set ends [find_timing_paths -path_delay min -corner ff -slack_max $shift_hold_margin \
   -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
