@@ -52,6 +52,7 @@ module axi_memory
   burst_t data_reads[$];
 
   int  reset_edges = 0;
+  bit  ready_unrequested = 0;
   bit  aw_stalled = 0;
   bit  w_stalled = 0;
   bit  ar_stalled = 0;
@@ -154,6 +155,10 @@ module axi_memory
           bresp <= 2'b10;
           b_errors_left--;
         end
+        if (b_error_last && encode_responses == encode_bursts_expected - 1) begin
+          bresp <= 2'b10;
+          b_error_last = 0;
+        end
       end else begin
         bvalid <= 0;
       end
@@ -201,6 +206,7 @@ module axi_memory
       rvalid <= 0;
       header_in_run = 0;
       header_delay = -1;
+      ready_unrequested = 0;
       header_reads.delete();
       data_reads.delete();
     end else begin
@@ -209,6 +215,19 @@ module axi_memory
       bit     header_ready;
       bit     pick_header;
       bit     pick_data;
+      bit     requested;
+
+      // READY WITHOUT A REQUEST
+      // The block takes only beats of its own read bursts, so rready may lead a burst's request by
+      // the AR slice's cycle and no more.
+      requested = arvalid || header_reads.size() > 0 || data_reads.size() > 0;
+      if (checks_enabled && ready_unrequested && !requested)
+        fail("axi_rready high with no read burst requested in that cycle or the next");
+      ready_unrequested = rready && !requested;
+      if (requested)
+        decoder_busy_ns = now_ns();
+      if (arvalid)
+        check_decoder_wake();
 
       if (rvalid && rready) begin
         if (r_from_header) begin

@@ -7,6 +7,8 @@ package fbc_bench_pkg;
   localparam int  LATENCY_LIMIT = 12;         // clk_core cycles from a block's last R beat to its last write
   localparam int  DISPLAY_LOSS_LIMIT = 134;   // FIFO, output and spare registers, four entries in flight
   localparam int  WAKE_LIMIT = 8;             // clk_core cycles from a waiting pixel beat to pix_tready
+  localparam int  DECODER_QUIET = 16;         // idle clk_core cycles after which the decoder region is stopped
+  localparam int  DECODER_WAKE = 4;           // freed strip to AR valid through a stopped gate and the AR slice
 
   real core_period_ns = 1.0;
   bit  checks_enabled = 0;
@@ -241,6 +243,7 @@ package fbc_bench_pkg;
   int r_latency_max    = 20;
   int r_gap_percent    = 0;
   int r_errors_left    = 0;
+  bit b_error_last     = 0;                 // error on the last write response of the job
   bit header_runs      = 0;
 
   // ENCODE SCOREBOARD
@@ -498,10 +501,16 @@ package fbc_bench_pkg;
   real   decode_strip_rate_min = 0;
   int    worst_latency = -1;
   string worst_latency_where = "";
+  int    slot_width [2] = '{0, 0};  // blocks of the strip last filled into each line-buffer strip
+  real   slot_freed_ns = -1;        // last read of a line-buffer strip
+  real   decoder_busy_ns = 0;       // last read request, outstanding read or line-buffer write
+  real   wake_from_ns = -1;         // strip freed while the decoder region was stopped
+  int    wake_cycles = -1;          // first such wake's delay to AR valid in this run
 
   function automatic void begin_line_buffer();
     line_strip = 0;
     line_slot = -1;
+    wake_from_ns = -1;
     line_writes = 0;
     line_blocks_done = 0;
     foreach (line_rows[b, r])
@@ -534,6 +543,7 @@ package fbc_bench_pkg;
     int  key;
     real rate;
     real span;
+    decoder_busy_ns = now_ns();
     if (!checks_enabled || now_ns() < line_ignore_until_ns)
       return;
     slot = contains(macro_name, "strip1") ? 1 : contains(macro_name, "strip0") ? 0 : -1;
@@ -574,6 +584,7 @@ package fbc_bench_pkg;
     // The rate within a strip runs from its first completed block to its last one.
     if (line_writes == 4 * decode_image.width) begin
       line_last_strip_ns = now_ns();
+      slot_width[line_slot] = decode_image.width;
       span = now_ns() - line_first_block_ns;
       if (decode_image.width > 1 && span > 0) begin
         rate = 16.0 * (decode_image.width - 1) / span;
@@ -589,6 +600,46 @@ package fbc_bench_pkg;
       foreach (line_rows[b, r])
         line_rows[b][r] = 0;
     end
+  endfunction
+
+  // Called by the fakeram_256x128 model on every read. A strip is freed by the read of its last
+  // block on line 3, in the lower macro. If the decoder sat idle long enough for its region to stop,
+  // this wake gets no clocked edge before t0+2 and the request still has to pass the AR slice. The
+  // gate's wake steps are fixed, so every such wake must give the same delay.
+  function automatic void line_buffer_read(string macro_name, bit [7:0] address);
+    int  slot;
+    real quiet;
+    if (!checks_enabled || !address[7] || !contains(macro_name, "lower"))
+      return;
+    slot = contains(macro_name, "strip1") ? 1 : 0;
+    if (int'(address[6:0]) != slot_width[slot] - 1)
+      return;
+    quiet = DECODER_QUIET * core_period_ns;
+    if (decode_active && read_first_ns >= 0 && now_ns() - decoder_busy_ns >= quiet
+        && now_ns() - slot_freed_ns >= quiet)
+      wake_from_ns = now_ns();
+    else
+      wake_from_ns = -1;
+    slot_freed_ns = now_ns();
+  endfunction
+
+  // Called with each AR valid sampled at a clock edge, so it rose one edge earlier.
+  function automatic void check_decoder_wake();
+    int rise;
+    if (wake_from_ns < 0)
+      return;
+    rise = int'((now_ns() - wake_from_ns) / core_period_ns + 0.5) - 1;
+    wake_from_ns = -1;
+    if (!decode_active)
+      return;
+    if (rise < DECODER_WAKE)
+      fail($sformatf("AR valid rose %0d cycles after a line-buffer strip was freed for a stopped decoder, at least %0d expected",
+                     rise, DECODER_WAKE));
+    if (wake_cycles < 0)
+      wake_cycles = rise;
+    if (rise != wake_cycles)
+      fail($sformatf("AR valid rose %0d cycles after a line-buffer strip was freed for a stopped decoder, %0d at the first such wake",
+                     rise, wake_cycles));
   endfunction
 
   function automatic bit decode_complete();
@@ -778,6 +829,22 @@ package fbc_bench_pkg;
 
     task automatic read(bit [11:0] address, output bit [31:0] value);
       transfer(0, address, 0, value);
+    endtask
+
+    // Queues several reads at once, so they go out back to back.
+    task automatic read_run(bit [11:0] address, int count, output bit [31:0] values[$]);
+      int first = ahb_issued;
+      values.delete();
+      for (int i = 0; i < count; i++) begin
+        ahb_requests.push_back('{1'b0, address, 32'h0});
+        ahb_issued++;
+      end
+      while (ahb_completed < first + count)
+        @(fab_edge);
+      for (int i = 0; i < count; i++) begin
+        values.push_back(ahb_results[first + i]);
+        ahb_results.delete(first + i);
+      end
     endtask
 
     task automatic check(bit [11:0] address, bit [31:0] expected, bit [31:0] mask, string what);

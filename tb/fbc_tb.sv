@@ -296,6 +296,28 @@ module fbc_tb;
       end
     endtask
 
+    // Reads IRQ_STATUS back to back until the done bit shows, which must come with the error bit.
+    task wait_done_with_error(bit [31:0] done_bit, bit [31:0] error_bit, real timeout_ns = 20000);
+      real       limit = now_ns() + timeout_ns;
+      bit [31:0] values[$];
+      forever begin
+        regs.read_run(REG_IRQ_STATUS, 8, values);
+        foreach (values[i]) begin
+          if ((values[i] & ~(done_bit | error_bit)) != 0)
+            fail($sformatf("IRQ_STATUS %08h has unexpected bits", values[i]));
+          if ((values[i] & done_bit) != 0) begin
+            if ((values[i] & error_bit) == 0)
+              fail($sformatf("IRQ_STATUS %08h shows the job done without the error of its last response",
+                             values[i]));
+            regs.write(REG_IRQ_STATUS, done_bit | error_bit);
+            return;
+          end
+        end
+        if (now_ns() > limit)
+          fail($sformatf("IRQ_STATUS bits %08h not seen within %0.0f ns (%s)", done_bit, timeout_ns, job_progress()));
+      end
+    endtask
+
     // TRAFFIC SETTINGS
 
     task use_full_speed();
@@ -537,6 +559,7 @@ module fbc_tb;
       surface odd = load_surface("odd_width");
       surface narrow = load_surface("odd_width_1");
       surface mix = load_surface("short_mix");
+      surface tiny = load_surface("tiny");
       use_random_traffic();
       regs.write(REG_IRQ_ENABLE, 32'h3);
       prepare_encode(gradient, place_at(gradient, 0));
@@ -569,6 +592,24 @@ module fbc_tb;
       regs.wait_done(32'h3);
       close_encode();
       close_decode();
+
+      // DECODE WAITING BEHIND A FREE STRIP
+      // The first one-strip job fills line-buffer strip 0 behind the two strips of the last job. The
+      // second job's strip then waits for it while strip 1 is already free. The display slows down
+      // once a little more than the FIFO's worth of the last job is left, so that wait outlasts the
+      // decoder's close hold-off.
+      prepare_decode(tiny, place_at(tiny, 8));
+      start(2'b10);
+      regs.wait_done(32'h2);
+      close_decode();
+      prepare_decode(tiny, place_at(tiny, 9));
+      start(2'b10);
+      while (display_expected.size() > 2 * tiny.display.size() + 150)
+        @(posedge clk_disp);
+      display_ready_percent = 20;
+      regs.wait_done(32'h2);
+      close_decode();
+      display_ready_percent = 75;
       wait_display_drained();
     endtask
 
@@ -944,6 +985,17 @@ module fbc_tb;
         prepare_encode(image, place_at(image, 10 + i));
         start(2'b01);
         regs.wait_done(32'h1);
+        close_encode();
+      end
+
+      // ERROR ON THE LAST RESPONSE
+      // The error and the done event cross by the same kind of toggle and the error leaves first, so
+      // no read may show the job done without it. Each job's error meets the sender at another phase.
+      for (int i = 0; i < 8; i++) begin
+        prepare_encode(tiny, place_at(tiny, 58 + i));
+        b_error_last = 1;
+        start(2'b01);
+        wait_done_with_error(32'h1, 32'h20);
         close_encode();
       end
     endtask

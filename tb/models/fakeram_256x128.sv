@@ -1,4 +1,4 @@
-// Behavioural model of the fakeram_256x128 macro that also reports each write to the testbench.
+// Behavioural model of the fakeram_256x128 macro that also reports each access to the testbench.
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -21,6 +21,7 @@ module fakeram_256x128 (
       fbc_bench_pkg::line_buffer_write($sformatf("%m"), addr_in);
     end else if (ce_in) begin
       rd_out <= memory[addr_in];
+      fbc_bench_pkg::line_buffer_read($sformatf("%m"), addr_in);
     end
   end
 
