@@ -112,7 +112,15 @@ load:
      - 8.880
 
 The AXI4 master and the pixel port are the first candidates for a fix, since neither has work in
-the idle window. We have not yet looked at which of their flops toggle.
+the idle window.
+
+After the local gates
+---------------------
+
+Local clock gates on the pixel port, AW, W and AR register slices and both job descriptors
+(commit 0a369a2) took the ratio to 11.3% at TT (2.271 of 20.139 mW) and 16.1% at SS, on the
+routed layout of 49b7473. ``make idle-power`` printed ``IDLE POWER PASS``. The run record
+*Local clock gates in the always-on region* has the figures by group.
 
 Not measured
 ------------

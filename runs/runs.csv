@@ -12,3 +12,9 @@ route_r05,2026-12-20,f9bedc5,final,16,25.4,0,13.2,357,0,55524,7919,"as route_r04
 placement_r06,2026-12-20,4603f84,placement,16,62.0,0,,260,,52577,7655.3,"floorplan with the encoder header table upright and the FIFO mirrored; +61.0 ps on global-route estimates; 12.3% SLVT; clean checkout"
 signoff_first,2026-12-20,4603f84,signoff,16,9.0,0,-7.3,336,0,56260,7984.5,"committed flow to GDS, both modes at SS, TT and FF; shift-mode hold at FF misses 6 ends by up to 7.3 ps (clk_fab and clk_disp paths on the one scan clock); func hold +8.8 ps at FF; crossings: scan_out[15] unlisted, shift static entry matches nothing; 46.2 mW, IR drop 1.70%"
 signoff_final,2026-12-20,4603f84,signoff,16,9.0,0,1.4,336,0,56266,7985.0,"after the hold ECO (6 BUFx2 at the failing D pins, 12 nets routed again); slack passes in both modes; crossings pending in the configuration"
+cts_r06,2026-12-20,0a369a2,clock tree,16,,,,,,,,"local gates fed from the tap of their half, R port register gated: its branch at 446.9 ps mean (registers spread along the north edge), encode descriptor gate fed from the far tap; stopped before repair"
+cts_r07,2026-12-20,0a369a2,clock tree,16,,,,,,,,"R port gate taken out, local gates moved to their registers' centre and fed from the nearer of two taps: every branch balanced to 345-353 ps on the tree estimate, over the 350 ps target; east tap 3 tree levels (115 ps), trunk stages 31-40 ps each"
+cts_r08,2026-12-20,49b7473,clock tree,16,,,,,,,,"three always-on taps, 85 um between trunk repeaters: branches 280-307 ps on the tree estimate before repair"
+route_r09,2026-12-20,49b7473,final,16,44.0,0,10.1,291,0,57021,8127.4,"router's extraction after the ECO (3 BUFx2 at 2 shift-mode hold ends); clock report insertion 310.3 ps, skew 56.5 ps at SS; idle power ratio 11.3% TT, 16.1% SS; 15.9% SLVT"
+signoff_gated,2026-12-20,fed06fb,signoff,16,59.1,0,-4.0,291,0,57021,8127.4,"whole run on the layout of 49b7473 with the shift-only ECO; SIGNOFF FAIL on slack alone: function-mode hold at FF misses 6 pixel-input ends by up to 4.0 ps (port budgets count from a decoder register 32 ps ahead of the gated pixel registers); 27 checks passed, crossings and clocks among them; 45.3 mW, IR drop 1.62%"
+eco_r10,2026-12-20,f76d4ea,signoff slack,16,59.1,0,5.2,,,57171,8138.3,"ECO with function-mode ends too, timed on sign-off's parasitics: 153 BUFx2 at 151 ends; signoff --only slack,electrical passes: func hold +5.3 ps FF, shift hold +5.2 ps FF"

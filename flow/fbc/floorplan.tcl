@@ -1,11 +1,14 @@
 # CORE SIZE
-# The core holds the synthesized cells and the seven macros at 53% utilization,
-# 1.6 times as wide as high. The width is rounded to 0.432 um (sites of 0.054 and
-# M5 tracks of 0.048), the height to 2.16 um (pairs of 0.27 rows and M4 tracks of
+# The outline was fixed at RTL freeze. It holds the frozen netlist's cells
+# (6,566.4 um2) and the seven macros (7,303.3 um2) at 53% utilization, 1.6 times
+# as wide as high. The width is rounded up to 0.432 um (sites of 0.054 and M5
+# tracks of 0.048), the height to 2.16 um (pairs of 0.27 rows and M4 tracks of
 # 0.048), so that both edges of the core lie on the row and track grid.
-set utilization 0.53
-set aspect_ratio 1.6
+set core_width 204.768
+set core_height 129.600
 set core_margin 2.16
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 set block [ord::get_db_block]
 
 set cell_area 0.0
@@ -18,11 +21,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap_up [expr {sqrt($core_target * $aspect_ratio)}] 0.432]
-set core_height [snap_up [expr {$core_target / $core_width}] 2.16]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -33,7 +31,7 @@ set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_margin + $core_width}]
 set core_y1 [expr {$core_margin + $core_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, target core %.1f um2" $cell_area $macro_area $core_target]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um at %.2f, utilization %.1f%%" \
   $die_width $die_height $core_width $core_height $core_margin \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
