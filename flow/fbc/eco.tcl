@@ -3,11 +3,9 @@
 # drives all three clock pins, so the crossings from clk_fab and clk_disp
 # registers into clk_core registers are timed as hold paths, and a few of them
 # miss by some picoseconds at FF after routing. In function mode a few pixel
-# inputs missed by up to 4 ps at FF on sign-off's extraction, which the router's
-# own reads 10 ps better. The ends come from each mode's report on the routed
-# database, with sign-off's parasitics where a whole run has left them. Each
-# end gets a chain of buffers in front of its pin, one for every 10 ps that it
-# lacks of the target. An end with less setup slack than the floor below is
+# inputs missed by up to 4 ps at FF in sign-off. The ends come from each mode's
+# report on the routed database. Each end gets a chain of buffers in front of
+# its pin, one for every 10 ps that it lacks of the target. An end with less setup slack than the floor below is
 # left alone and named in the log.
 set hold_buffer_master BUFx2_ASAP7_75t_R
 set shift_hold_margin 5

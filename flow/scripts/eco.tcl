@@ -13,27 +13,16 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PARASITICS OF THE ROUTED DESIGN
-# Sign-off's own extraction is read for each corner when a sign-off run has left
-# one. Without it the route stage's SPEF serves every corner.
-set parasitics_dir ""
-if {[info exists ::env(ECO_PARASITICS)]} {
-  set parasitics_dir $::env(ECO_PARASITICS)
-}
-set signoff_corners {ss SS.spef tt TT.spef ff FF.spef}
-if {$parasitics_dir ne "" && [file exists $parasitics_dir/FF.spef]} {
-  foreach {corner file} $signoff_corners {
-    read_spef -corner $corner $parasitics_dir/$file
-  }
-  puts "eco: parasitics from $parasitics_dir"
-} else {
-  read_spef [file rootname $design_input].spef
-  puts "eco: parasitics from [file rootname $design_input].spef"
-}
+# The route stage's extraction serves every corner, so that the ECO depends on
+# committed files alone.
+read_spef [file rootname $design_input].spef
+puts "eco: parasitics from [file rootname $design_input].spef"
 
 # The constraints are read again on the extracted clock arrivals, because the
 # port budgets count from the register whose arrival is nearest the mean. Read
 # before the parasitics, they took one 30 ps earlier than sign-off's, and the
-# pixel inputs' hold misses at FF did not show.
+# pixel inputs' hold misses at FF did not show. Read after them, this session's
+# worst function-mode hold ends at FF read up to 1.2 ps worse than sign-off's.
 set_mode func
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]

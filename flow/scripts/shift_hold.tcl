@@ -11,21 +11,8 @@ source $::env(LAYOUT_DESIGN)/eco.tcl
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Sign-off's extraction for each corner when a sign-off run has left one, else
-# the routed SPEF for every corner
-set parasitics_dir ""
-if {[info exists ::env(ECO_PARASITICS)]} {
-  set parasitics_dir $::env(ECO_PARASITICS)
-}
-if {$parasitics_dir ne "" && [file exists $parasitics_dir/FF.spef]} {
-  foreach {corner file} {ss SS.spef tt TT.spef ff FF.spef} {
-    read_spef -corner $corner $parasitics_dir/$file
-  }
-  puts "shift hold: parasitics from $parasitics_dir"
-} else {
-  read_spef [file rootname $design_input].spef
-  puts "shift hold: parasitics from [file rootname $design_input].spef"
-}
+read_spef [file rootname $design_input].spef
+puts "shift hold: parasitics from [file rootname $design_input].spef"
 
 # Constraints again on the extracted arrivals, as in the ECO session
 set_mode shift
