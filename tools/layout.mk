@@ -95,9 +95,6 @@ $(ROUTE_DIR)/fbc.odb: $(ROUTE_DIR)/inputs.md5
 	$(call run_laypnr,$(CTS_DIR)/fbc.odb,route,$(ROUTE_THREADS))
 
 # ECO
-# Sign-off's parasitics are read for the report when a whole run has left them.
-ECO_PARASITICS ?= build/signoff/fbc/parasitics
-
 $(ECO_DIR)/inputs.md5: $(ECO_INPUTS) layout-always
 	$(call input_sums,$(ECO_INPUTS))
 
@@ -105,12 +102,11 @@ $(ECO_DIR)/inputs.md5: $(ECO_INPUTS) layout-always
 # shift constraints, and the ECO session buffers them.
 $(ECO_DIR)/fbc.odb: $(ECO_DIR)/inputs.md5
 	LAYOUT_INPUT=$(abspath $(ROUTE_DIR)/fbc.odb) LAYOUT_SDC=$(abspath $(SHIFT_SDC)) \
-	LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
-	SHIFT_HOLD_OUTPUT=$(abspath $(ECO_DIR))/shift_hold_ends.txt \
+	LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) SHIFT_HOLD_OUTPUT=$(abspath $(ECO_DIR))/shift_hold_ends.txt \
 	  $(LAYPNR) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/shift_hold.tcl \
 	  > $(ECO_DIR)/shift_hold.log 2>&1 || (rm -f $(ECO_DIR)/inputs.md5; tail -20 $(ECO_DIR)/shift_hold.log; false)
 	@grep -E '^shift hold: ' $(ECO_DIR)/shift_hold.log
-	SHIFT_HOLD_ENDS=$(abspath $(ECO_DIR))/shift_hold_ends.txt ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+	SHIFT_HOLD_ENDS=$(abspath $(ECO_DIR))/shift_hold_ends.txt \
 	  $(call run_laypnr,$(ROUTE_DIR)/fbc.odb,eco,$(ROUTE_THREADS))
 
 $(ECO_DIR)/fbc.def $(ECO_DIR)/fbc.spef: $(ECO_DIR)/fbc.odb
