@@ -147,11 +147,14 @@ clock-report: $(FINISH_DIR)/fbc.def $(FINISH_DIR)/fbc.spef
 # SIGN-OFF
 # The whole check reads the synthesized netlist, the final DEF and the GDS named
 # in the configuration. The project's own checks follow even when it fails: the
-# clock report covers the targets that it does not measure, and the scan shift
-# runs on the placed netlist, since the finish stage writes none.
+# clock report and the idle-power ratio cover the targets that it does not
+# measure, the layout check the floorplan and scan targets, and the scan shift
+# runs on the placed netlist, since the finish stage writes none. The hand-off
+# views come last.
 signoff: $(FINISH_DIR)/fbc.gds $(SYNTH_NETLIST) $(PLACE_DIR)/fbc.odb
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	  $(MAKE) clock-report scan-shift reset-x-check crossing-proof SCAN_NETLIST=$(PLACE_DIR)/fbc.v || status=1; \
+	  $(MAKE) -k clock-report idle-power layout-check scan-shift reset-x-check crossing-proof handoff \
+	    SCAN_NETLIST=$(PLACE_DIR)/fbc.v || status=1; \
 	  exit $$status
 
 layout-check: $(PLACE_DIR)/fbc.def
