@@ -2,6 +2,7 @@ LANES ?= 16
 THREADS ?= 4
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 .PHONY: all synth equivalence early
 all: synth
