@@ -7,8 +7,9 @@ import sys
 from collections import defaultdict
 
 # TARGETS
-UTILIZATION = 0.53
 ASPECT_RATIO = 1.6
+# Outline fixed at RTL freeze, from 53% of the frozen netlist's cells plus macros
+FROZEN_CORE = (204.768, 129.600)
 PLACED_UTILIZATION_MAX = 0.70
 MIN_ROW_LENGTH = 14.0
 MIN_EAST_COLUMN = 20.0
@@ -242,10 +243,10 @@ class Report:
 
 
 def check_settings(report, settings, commands):
-    report.check("setting utilization", float(settings.get("utilization", 0)) == UTILIZATION,
-                 "utilization %s, target %.2f" % (settings.get("utilization"), UTILIZATION))
-    report.check("setting aspect ratio", float(settings.get("aspect_ratio", 0)) == ASPECT_RATIO,
-                 "aspect_ratio %s, target %.1f" % (settings.get("aspect_ratio"), ASPECT_RATIO))
+    outline = (float(settings.get("core_width", 0)), float(settings.get("core_height", 0)))
+    report.check("setting outline", outline == FROZEN_CORE,
+                 "core_width %s, core_height %s um, frozen at %.3f x %.3f"
+                 % (settings.get("core_width"), settings.get("core_height"), *FROZEN_CORE))
     report.check("setting scan chains", settings.get("scan_chains") == str(SCAN_CHAINS),
                  "scan_chains %s, target %d" % (settings.get("scan_chains"), SCAN_CHAINS))
     report.check("setting east column", float(settings.get("east_column", 0)) >= MIN_EAST_COLUMN,
@@ -281,6 +282,8 @@ def check_floorplan(report, layout, masters, settings):
     width, height = core[2] - core[0], core[3] - core[1]
     report.check("core aspect ratio", abs(width / height - ASPECT_RATIO) <= 0.02 * ASPECT_RATIO,
                  "core %.3f x %.3f um, ratio %.3f" % (width, height, width / height))
+    report.check("core outline", abs(width - FROZEN_CORE[0]) < 0.001 and abs(height - FROZEN_CORE[1]) < 0.001,
+                 "core %.3f x %.3f um, frozen at %.3f x %.3f" % (width, height, *FROZEN_CORE))
 
     cell_area = macro_area = tap_area = 0.0
     for component in layout["components"].values():
