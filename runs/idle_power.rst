@@ -119,7 +119,8 @@ After the local gates
 
 Local clock gates on the pixel port, AW, W and AR register slices and both job descriptors
 (commit 0a369a2) took the ratio to 11.3% at TT (2.271 of 20.139 mW) and 16.1% at SS, on the
-routed layout of 49b7473. ``make idle-power`` printed ``IDLE POWER PASS``. The run record
+routed layout of 49b7473, and to the same 11.3% (2.271 of 20.158 mW) on the signed-off layout
+of a997f3c. ``make idle-power`` printed ``IDLE POWER PASS`` on both. The run record
 *Local clock gates in the always-on region* has the figures by group.
 
 Not measured

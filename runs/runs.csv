@@ -18,3 +18,4 @@ cts_r08,2026-12-20,49b7473,clock tree,16,,,,,,,,"three always-on taps, 85 um bet
 route_r09,2026-12-20,49b7473,final,16,44.0,0,10.1,291,0,57021,8127.4,"router's extraction after the ECO (3 BUFx2 at 2 shift-mode hold ends); clock report insertion 310.3 ps, skew 56.5 ps at SS; idle power ratio 11.3% TT, 16.1% SS; 15.9% SLVT"
 signoff_gated,2026-12-20,fed06fb,signoff,16,59.1,0,-4.0,291,0,57021,8127.4,"whole run on the layout of 49b7473 with the shift-only ECO; SIGNOFF FAIL on slack alone: function-mode hold at FF misses 6 pixel-input ends by up to 4.0 ps (port budgets count from a decoder register 32 ps ahead of the gated pixel registers); 27 checks passed, crossings and clocks among them; 45.3 mW, IR drop 1.62%"
 eco_r10,2026-12-20,f76d4ea,signoff slack,16,59.1,0,5.2,,,57171,8138.3,"ECO with function-mode ends too, timed on sign-off's parasitics: 153 BUFx2 at 151 ends; signoff --only slack,electrical passes: func hold +5.3 ps FF, shift hold +5.2 ps FF"
+signoff_pass,2026-12-20,a997f3c,signoff,16,59.1,0,1.9,,0,57145,8136.4,"whole run with --record on the layout of a997f3c (ECO of both modes' hold ends from the route stage's extraction, 127 BUFx2); SIGNOFF PASS, 28 checks; func hold +2.7 ps and shift hold +1.9 ps at FF; clock latency 276.1 ps, skew 70.6 ps; IR drop 1.62%; 45.3 mW"
