@@ -11,6 +11,7 @@ ASPECT_RATIO = 1.6
 # Outline fixed at RTL freeze, from 53% of the frozen netlist's cells plus macros
 FROZEN_CORE = (204.768, 129.600)
 PLACED_UTILIZATION_MAX = 0.70
+SLVT_SHARE_MAX = 0.28
 MIN_ROW_LENGTH = 14.0
 MIN_EAST_COLUMN = 20.0
 SCAN_CHAINS = 16
@@ -269,6 +270,21 @@ def check_settings(report, settings, commands):
     report.check("setting grid layers", all(layer in stripes for layer in SUPPLY_LAYERS) and
                  all("{M8 M9}" in line for line in grid_pins) and len(grid_pins) == 1,
                  "straps on %s, supply pins %s" % (" ".join(stripes), "on M8 and M9" if grid_pins else "none"))
+
+
+def check_cell_mix(report, layout, masters):
+    cells = slvt = 0
+    for component in layout["components"].values():
+        master = component["master"]
+        kind = masters[master]["class"]
+        if kind.startswith("BLOCK") or "WELLTAP" in kind or "SPACER" in kind or master.startswith(("TAPCELL", "FILLER")):
+            continue
+        cells += 1
+        if master.endswith("_ASAP7_75t_SL"):
+            slvt += 1
+    share = slvt / max(1, cells)
+    report.check("SLVT share", cells > 0 and share <= SLVT_SHARE_MAX,
+                 "%d of %d cells, %.1f%%, at most %.0f%%" % (slvt, cells, 100 * share, 100 * SLVT_SHARE_MAX))
 
 
 def core_box(layout):
@@ -723,6 +739,7 @@ def main():
     report = Report()
     check_settings(report, settings, commands)
     core = check_floorplan(report, layout, masters, settings)
+    check_cell_mix(report, layout, masters)
     macro_boxes = check_macros(report, layout, masters, settings, core)
     check_keepouts(report, layout, masters, settings, macro_boxes)
     check_pins(report, layout)
