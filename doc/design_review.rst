@@ -140,14 +140,14 @@ repository.
      - The ECO stage takes its ends from the shift mode's own hold report on the routed
        database (all ends under 5 ps at FF) and puts one buffer in front of each D pin for
        every 10 ps that it lacks.
-     - sign-off slack, shift mode at FF: +1.9 ps in the whole run on the layout of a997f3c
+     - sign-off slack, shift mode at FF: +6.0 ps in the whole run on the layout of 21ce6ea
    * - R3.2
      - The specification gave the pixel port gate's enable about 350 ps at SS. The gate's
        clock pin is reached 241 ps ahead of the registers and the cell needs 74 ps of enable
        setup, which leaves 254 ps after the pin's input delay (+134 ps of slack).
      - low
      - Figure corrected. The clock report lists every local gate's enable slack at SS.
-     - ``make clock-report``: +200.0 ps at SS on the layout of a997f3c
+     - ``make clock-report``: +200.0 ps at SS on the layout of 21ce6ea
    * - R3.3
      - One balance buffer (23 ps) took the small write-data branch from 12.5 ps early to 10.9 ps
        late, and its registers sat at 351.6 to 354.3 ps on the first tree, over the 350 ps
@@ -156,8 +156,8 @@ repository.
      - The trunk now has three always-on taps and 85 um between repeaters. Every branch came
        to 280 to 304 ps on the next tree estimate, with the write-data branch the earliest,
        so it gets no balance buffer. The balance step itself is unchanged.
-     - ``make clock-report``: clk_core insertion 310.3 ps and skew 56.5 ps at SS on the layout
-       of a997f3c
+     - ``make clock-report``: clk_core insertion 310.5 ps and skew 56.7 ps at SS on the layout
+       of 21ce6ea
    * - R3.4
      - After the tree, the flow's own check no longer counts input ports that nothing reads
        (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``, ``axi_bid``) as unconstrained

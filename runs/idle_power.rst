@@ -119,8 +119,9 @@ After the local gates
 
 Local clock gates on the pixel port, AW, W and AR register slices and both job descriptors
 (commit 0a369a2) took the ratio to 11.3% at TT (2.271 of 20.139 mW) and 16.1% at SS, on the
-routed layout of 49b7473, and to the same 11.3% (2.271 of 20.158 mW) on the signed-off layout
-of a997f3c. ``make idle-power`` printed ``IDLE POWER PASS`` on both. The run record
+routed layout of 49b7473, to the same 11.3% (2.271 of 20.158 mW) on the layout of a997f3c,
+and 11.3% (2.272 of 20.167 mW) on the signed-off layout of 21ce6ea. ``make idle-power`` printed
+``IDLE POWER PASS`` on each. The run record
 *Local clock gates in the always-on region* has the figures by group.
 
 Not measured

@@ -110,8 +110,8 @@ Results
      - 56,266
      - 57,021, 15.9%
 
-On the final layout of a997f3c, whose ECO also buffers 124 function-mode hold ends, ``make
-idle-power`` gave 2.271 over 20.158 mW, the same 11.3% at TT and 16.1% at SS.
+On the signed-off layout of 21ce6ea, whose ECO also buffers 217 function-mode hold ends,
+``make idle-power`` gave 2.272 over 20.167 mW, the same 11.3% at TT and 16.1% at SS.
 
 Idle power by group at TT, from sign-off's ``power/instances.tsv`` of the idle window (macros
 left out):

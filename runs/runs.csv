@@ -19,3 +19,5 @@ route_r09,2026-12-20,49b7473,final,16,44.0,0,10.1,291,0,57021,8127.4,"router's e
 signoff_gated,2026-12-20,fed06fb,signoff,16,59.1,0,-4.0,291,0,57021,8127.4,"whole run on the layout of 49b7473 with the shift-only ECO; SIGNOFF FAIL on slack alone: function-mode hold at FF misses 6 pixel-input ends by up to 4.0 ps (port budgets count from a decoder register 32 ps ahead of the gated pixel registers); 27 checks passed, crossings and clocks among them; 45.3 mW, IR drop 1.62%"
 eco_r10,2026-12-20,f76d4ea,signoff slack,16,59.1,0,5.2,,,57171,8138.3,"ECO with function-mode ends too, timed on sign-off's parasitics: 153 BUFx2 at 151 ends; signoff --only slack,electrical passes: func hold +5.3 ps FF, shift hold +5.2 ps FF"
 signoff_pass,2026-12-20,a997f3c,signoff,16,59.1,0,1.9,,0,57145,8136.4,"whole run with --record on the layout of a997f3c (ECO of both modes' hold ends from the route stage's extraction, 127 BUFx2); SIGNOFF PASS, 28 checks; func hold +2.7 ps and shift hold +1.9 ps at FF; clock latency 276.1 ps, skew 70.6 ps; IR drop 1.62%; 45.3 mW"
+make_signoff_clean,2026-12-20,d1cfd74,signoff,16,59.1,0,1.9,,0,57145,8136.4,"make signoff in a clean clone, 53 min, exit 0: the layout rebuilt from the RTL, SIGNOFF PASS with the record check matching all 23 figures, clock report met, idle power 11.3% at TT, layout check 40 of 40, scan shift, reset check, crossing proof and hand-off views pass"
+signoff_pass_r2,2026-12-20,21ce6ea,signoff,16,59.1,0,5.6,,0,57257,8144.6,"whole run with --record, ECO target 10 ps (239 BUFx2 at 228 ends); SIGNOFF PASS, 28 checks; func hold +5.6 ps and shift hold +6.0 ps at FF; clock latency 276.1 ps, skew 70.7 ps; clock report clk_core 310.5 ps, 56.7 ps"

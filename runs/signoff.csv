@@ -7,16 +7,16 @@ fbc,bench_encode_gpixel_s,3.667
 fbc,bench_idle_end_ns,19387.2
 fbc,bench_idle_start_ns,16689.4
 fbc,bench_pixel_wake_cycles,5
-fbc,cell_area_um2,8136.44
+fbc,cell_area_um2,8144.61
 fbc,core_area_um2,26537.9
 fbc,die_area_um2,28001.1
 fbc,excepted_endpoints,3814
 fbc,exceptions,26
-fbc,hold_slack_ns,0.001937
+fbc,hold_slack_ns,0.005551
 fbc,max_delays_ns,12.6835
 fbc,period_ns,1
-fbc,power_mw,45.348
+fbc,power_mw,45.3536
 fbc,setup_slack_ns,0.059057
 fbc,synth_cells,47090
 fbc,timed_endpoints,39268
-fbc,wire_length_um,532696
+fbc,wire_length_um,532958

@@ -2,10 +2,20 @@ Sign-off of the gated layout
 ============================
 
 This is the whole ``signoff run signoff/fbc.toml --record`` on the layout that ``make finish``
-builds at commit a997f3c: the RTL frozen at 0a369a2, the trunk with three always-on taps and the
-local gates as branches, and the ECO that buffers the hold ends of both modes at FF from the
-route stage's extraction (127 BUFx2 at 125 ends). It took 21 minutes and ended in
+builds at commit 21ce6ea: the RTL frozen at 0a369a2, the trunk with three always-on taps and the
+local gates as branches, and the ECO that buffers the hold ends of both modes under 10 ps at FF
+from the route stage's extraction (239 BUFx2 at 228 ends). It took 21 minutes and ended in
 ``SIGNOFF PASS``.
+
+The same command had passed at a997f3c, with an ECO target of 5 ps (127 BUFx2), but with only
++2.7 ps of function-mode and +1.9 ps of shift-mode hold at FF. The target went to 10 ps
+because flat timing at the chip level can read hold inside a block a few picoseconds worse.
+
+``make signoff`` in a clean clone of d1cfd74 (the 5 ps target) rebuilt the layout from the RTL
+and ran the whole sign-off and every project check in 53 minutes with exit status 0:
+``SIGNOFF PASS`` with its record check matching all 23 figures of ``runs/signoff.csv``, the clock
+report, ``IDLE POWER PASS`` at 11.3%, the layout check (40 of 40), the scan shift, the
+four-state reset check, the crossing proof and the hand-off views with their read-back.
 
 How we got there
 ----------------
@@ -24,7 +34,7 @@ Sign-off's report put the input's external delay at the clock arrival of a decod
 clocked at 173.8 ps. The ECO session had read its constraints before the parasitics and so
 took a register 30 ps earlier, and saw none of these ends. It now reads the constraints again
 after the parasitics, and its worst function-mode ends at FF read up to 1.2 ps worse than
-sign-off's. The ECO then takes the ends of both modes under 5 ps at FF from the route stage's
+sign-off's. The ECO then takes the ends of both modes under its target at FF from the route stage's
 own extraction, so that a clean checkout builds the same layout.
 
 Report
@@ -60,19 +70,19 @@ Report
    * - Figure
      - Value
    * - Setup slack, function mode, SS / TT / FF
-     - +59.1 / +187.6 / +241.0 ps
+     - +59.1 / +187.5 / +241.0 ps
    * - Hold slack, function mode, SS / TT / FF
-     - +23.7 / +14.5 / +2.7 ps
+     - +23.7 / +19.8 / +5.6 ps
    * - Hold slack, shift mode, SS / TT / FF
-     - +23.0 / +14.9 / +1.9 ps
+     - +23.0 / +16.7 / +6.0 ps
    * - Clock latency, skew, port skew (sign-off)
-     - 276.1 ps, 70.6 ps, 37.0 ps
+     - 276.1 ps, 70.7 ps, 37.3 ps
    * - Static IR drop
      - 1.62% (11.3 mV)
    * - Power over the workload, TT
      - 45.3 mW, of which macros 34.6 mW
    * - Placed cells, utilization
-     - 57,145, 58.5% of the core
+     - 57,257, 58.5% of the core
    * - DRC, router violations
      - 0 judged markers, 0
    * - Bench, coverage, mutants
@@ -82,7 +92,7 @@ The clock report of the same database (``make clock-report``):
 
 .. code-block:: text
 
-   clk_core  ss     all          8541       234.0       290.5     310.3      56.5  pass pass
+   clk_core  ss     all          8541       234.0       290.7     310.5      56.7  pass pass
    clk_disp  ss     all           192       257.6       278.2     296.0      20.6  pass pass
    clk_fab   ss     all           526       250.4       271.3     287.8      20.9  pass pass
    u_encoder_clock_gate.u_cell      ss              37.9               485.9  pass pass
@@ -101,4 +111,5 @@ What this run does not cover
   bumps and its own drop are not part of it.
 - Macro timing, power and IR figures rest on the kits' typical-only views and the fixed macro
   powers, so they are estimates.
-- The hold margins at FF are thin: +2.7 ps in function mode and +1.9 ps in shift mode.
+- Five function-mode hold ends of the R port register keep under 10 ps at FF, because their
+  setup slack (93 to 100 ps at SS) is under the ECO's floor. They pass at FF.
