@@ -98,8 +98,14 @@ load_ff = 5.0
 
 [[goal]]
 figure = "bench_encode_gpixel_s"
-min = 2.0
+min = 3.5
 
 [[goal]]
 figure = "bench_decode_gpixel_s"
-min = 2.0
+min = 3.5
+
+# Outline fixed at RTL freeze: die 209.088 x 133.920 um
+[[goal]]
+figure = "die_area_um2"
+min = 28001.0
+max = 28001.2
