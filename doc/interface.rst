@@ -408,7 +408,8 @@ registers are ignored.
      - STATUS
      - RO
      - [0] encode busy, [1] decode busy, [2] encode start pending, [3] decode start pending,
-       [4] core in reset, [5] display in reset
+       [4] core in reset, [5] display in reset, [6] encode job in the core, [7] decode job in
+       the core
    * - 0x038
      - IRQ_STATUS
      - RW1C
@@ -436,6 +437,10 @@ The busy and pending bits of a direction are never both set. A START written whi
 direction is busy or pending is ignored and sets IRQ_STATUS bit 4. A busy direction that sees
 the core reset level is reported aborted. STATUS bit 5 shows the synchronized display reset
 level. ENC_LAST_WORDS changes only with an encode done event.
+
+STATUS bits 6 and 7 show whether the core holds a job of each direction, from the start event
+until six ``clk_fab`` cycles after its done toggle. While one is set, a START of that direction
+is held pending. After ``rst_fab_n`` they are the only record of a job that still runs.
 
 An encode job is done when its last burst has been issued and every B response has arrived. A
 decode job is done when every strip of the surface has been written into the line buffer,
@@ -496,6 +501,13 @@ Requests that meet
        done event is not reported.
    * - Core reset within about 2 to 4 ``clk_fab`` cycles of a job's done event
      - The job is reported aborted, not done.
+   * - START followed by ``rst_fab_n`` within about 5 ns of the write's last edge
+     - The job either runs or is lost. After the reset, STATUS bit 6 (encode) or 7 (decode) is
+       set if it runs, and clears when it ends without a done event. If the bit is clear, no job
+       of that direction runs and the START must be written again.
+   * - ``rst_fab_n`` asserted while a START is pending
+     - The START is discarded. A core job bit that is set after the reset belongs to the older
+       job that held it.
    * - START sent in the 2 to 3 ``clk_fab`` cycles before the fab side sees a core reset
      - The job is reported aborted, although the core may still run it. Its done event is
        ignored, and the next START of that direction is held pending until the job ends.
@@ -547,6 +559,7 @@ Reset of one domain in mid-traffic
    * - ``rst_fab_n``
      - ``ahb_hreadyout`` high, no transfer taken, ``irq`` low. Pixel, AXI4 and display traffic
        continue.
-     - Registers read as reset values. Jobs in flight complete without done events. The core
-       sees no start. A transfer in the first cycle after release is taken with two wait
+     - Registers read as reset values, except STATUS bits 6 and 7, which show jobs that still
+       run in the core. These complete without done events. The core sees no start that the
+       reset caused. A transfer in the first cycle after release is taken with two wait
        states.

@@ -600,10 +600,17 @@ Each domain's synchronized reset goes as a level into the other two through two-
 synchronizers. In the control, the fab side and the core side each hold a seen reset level for
 four of their own cycles after it clears. A toggle receiver synchronizes the toggle in two flops, delays it by
 two more flops, and then compares it with its seen copy. The seen copy follows the delayed
-toggle every cycle, and changes are dropped while the receiver is in reset or sees the peer's
-reset level. A peer reset changes the level first and the toggle at the next sender edge at the
-earliest, and the toggle takes two more receiver cycles to reach the compare. No reset of one
-domain alone therefore creates or loses a start or done event.
+toggle every cycle, and changes are dropped while the receiver is in reset, for four cycles
+after its own reset ends, or while it sees the peer's reset level. A peer reset changes the
+level first and the toggle at the next sender edge at the earliest, and the toggle takes two
+more receiver cycles to reach the compare. No reset of one domain alone therefore creates or
+loses a start or done event.
+
+The four cycles after the receiver's own release cover overlapping resets. When the peer's
+reset ends while the receiver is still in reset, the receiver's held copy of the peer level is
+cleared by its own reset, and a toggle change made by the peer reset can still be in the delay
+flops at the release. The crossing proof passes from a hold of two cycles, and four matches the
+hold of the level receivers.
 
 The AXI error and tlast error pulses also cross to clk_fab as toggles. Pulses less than 16
 clk_core cycles apart are merged into one change, which is enough for the sticky status bits
@@ -631,18 +638,25 @@ Three races are known.
 - A START sent in the 2 to 3 clk_fab cycles before the fab side sees a core reset is reported
   aborted, although the core may still run it. Its done event is then ignored, and the next
   START of that direction waits until that job ends.
-- A START followed by ``rst_fab_n`` before its toggle has reached the core (a few clk_core
-  cycles plus two clk_fab cycles) is lost. The fab reset clears the toggle, and the core drops the
-  event because it sees the fab reset level first. The testbench saw this with the reset 2.6 ns
-  after the toggle left, so software that resets the bus just after a START must write it again.
-  This falls short of the rule that no reset alone loses a start, and it stays open.
+- A START followed by ``rst_fab_n`` within about 5 ns of its toggle leaving the fab side may
+  or may not reach the core. The fab reset clears the toggle, and the core drops the change if
+  it sees the fab reset level first. Either way the outcome is decided within 10 ns of the
+  reset, well inside its minimum length, and software reads it after the reset from STATUS
+  bits 6 and 7. These show the core's job level, synchronized to clk_fab. A set bit means the
+  core runs a job of that direction, which completes without a done event, and the bit clears
+  when it ends. A clear bit means the START was lost and must be written again.
+
+The core job bits are exact for a START written while its direction was idle (busy, pending and
+core job all clear), which is the case after any reset of the fab side alone. A START that is
+still pending when ``rst_fab_n`` is asserted is discarded, and the bit then shows the older job
+that held it.
 
 The crossing proof (``make crossing-proof``) shows that neither receiver reports an event caused
-by a reset of one domain alone, with either first stage taking a change one edge late. It also
-found a case of overlapping resets that stays open: if ``rst_fab_n`` is released less than four
-clk_fab cycles after ``rst_core_n`` and the core reset lasted less than five clk_fab cycles, the
-fab side can report a done or AXI error event that the reset caused. A false done finds no busy
-job, but a false error sets IRQ_STATUS bit 5.
+by a reset of one domain alone or by overlapping resets, with either first stage taking a
+change one edge late. Its check target shows that the receiver without the hold after its own
+release reports a false event when ``rst_fab_n`` is released less than four clk_fab cycles after
+a core reset shorter than five clk_fab cycles (a false AXI error would set IRQ_STATUS bit 5), and
+that a hold of one cycle is not enough.
 
 What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -669,8 +683,8 @@ What each reset alone does
        next unread line-buffer word. Jobs continue.
    * - ``rst_fab_n``
      - Registers, IRQ_STATUS and ``irq`` clear.
-     - Jobs in flight run to completion, and their done events are not reported. The core
-       never sees a false start. A new START for a direction whose old job still runs in the
+     - Jobs in flight run to completion, and their done events are not reported. STATUS
+       shows them until they end. The core never sees a false start. A new START for a direction whose old job still runs in the
        core is held pending until that job ends.
 
 Minimum reset lengths

@@ -1,6 +1,7 @@
 # CROSSING PROOF
-# The check target runs the receiver without its delay flops, which must fail,
-# and the same receiver with exact synchronizers, which must pass.
+# The check target runs the receiver without its delay flops and the receiver
+# without its hold after release, which must fail, and the receiver without its
+# delay flops but with exact synchronizers, which must pass.
 SBY ?= sby
 FORMAL_WORK ?= $(CURDIR)/build/formal
 
@@ -14,4 +15,4 @@ crossing-proof:
 crossing-proof-check:
 	@command -v $(SBY) >/dev/null || { echo "crossing-proof-check: $(SBY) not found" >&2; exit 1; }
 	mkdir -p $(FORMAL_WORK)
-	cd formal && $(SBY) -f -j 4 --prefix $(FORMAL_WORK)/toggle_crossing toggle_crossing.sby undelayed undelayed_exact
+	cd formal && $(SBY) -f -j 4 --prefix $(FORMAL_WORK)/toggle_crossing toggle_crossing.sby undelayed undelayed_exact unheld short_hold

@@ -5,7 +5,8 @@ start_cover cover start_timing
 done_cover cover done_timing
 undelayed bmc start_timing
 undelayed_exact prove start_timing
-done_overlap bmc done_timing
+unheld bmc done_timing
+short_hold bmc done_timing
 
 [options]
 prove: mode prove
@@ -17,7 +18,8 @@ cover: depth 60
 bmc: mode bmc
 bmc: depth 60
 undelayed: expect fail
-done_overlap: expect fail
+unheld: expect fail
+short_hold: expect fail
 
 [engines]
 smtbmc yices
@@ -29,8 +31,8 @@ prep -top toggle_crossing_harness
 [file parameters.f]
 start_timing: -G EDGE_GAP_MIN=4 -G EDGE_GAP_MAX=6 -G PEER_RESET=40 -G OWN_RESET=15
 done_timing: -G PEER_RESET=3 -G OWN_RESET=8 -G FLIP_SPACING=2 -G QUIET_CYCLES=2
-done: -G RELEASE_GAP=4
-done_cover: -G RELEASE_GAP=4
+unheld: -G UNHELD=1
+short_hold: -G RELEASE_CYCLES=1
 undelayed: -G UNDELAYED=1 -G QUIET_CYCLES=12
 undelayed_exact: -G UNDELAYED=1 -G METASTABLE=0
 

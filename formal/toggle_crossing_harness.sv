@@ -8,7 +8,9 @@ module toggle_crossing_harness #(
   parameter int FLIP_SPACING = 1,     // receiver cycles between real flips, at least
   parameter int QUIET_CYCLES = 0,     // both resets high this long before a flip that must arrive
   parameter bit METASTABLE   = 1'b1,  // a first stage may take a change one edge late
-  parameter bit UNDELAYED    = 1'b0   // receiver without the two delay flops
+  parameter bit UNDELAYED    = 1'b0,  // receiver without the two delay flops
+  parameter bit UNHELD       = 1'b0,  // receiver without the hold after its own release
+  parameter int RELEASE_CYCLES = 4    // hold after the receiver's own release
 ) (
   input logic clk,
 
@@ -128,9 +130,18 @@ module toggle_crossing_harness #(
       .peer_reset_seen (peer_reset_seen),
       .event_pulse     (event_pulse)
     );
+  end else if (UNHELD) begin : g_unheld
+    unheld_toggle_receiver u_receiver (
+      .clk             (clk),
+      .rst_n           (receiver_rst_n),
+      .toggle          (toggle_in),
+      .peer_reset_seen (peer_reset_seen),
+      .event_pulse     (event_pulse)
+    );
   end else begin : g_receiver
     toggle_receiver #(
-      .WIDTH (1)
+      .WIDTH          (1),
+      .RELEASE_CYCLES (RELEASE_CYCLES)
     ) u_receiver (
       .clk             (clk),
       .rst_n           (receiver_rst_n),
@@ -216,5 +227,38 @@ module undelayed_toggle_receiver (
   end
 
   assign event_pulse = (toggle_synced ^ toggle_seen) & rst_n & ~peer_reset_seen;
+
+endmodule
+
+// Toggle receiver as it was before the hold after its own release, for the
+// check that the proof fails on it with overlapping resets.
+module unheld_toggle_receiver (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic toggle,
+  input  logic peer_reset_seen,
+  output logic event_pulse
+);
+
+  logic toggle_synced;
+  logic toggle_delayed;
+  logic toggle_late;
+  logic toggle_seen;
+
+  synchronizer #(
+    .WIDTH (1)
+  ) u_synchronizer (
+    .clk (clk),
+    .in  (toggle),
+    .out (toggle_synced)
+  );
+
+  always_ff @(posedge clk) begin
+    toggle_delayed <= toggle_synced;
+    toggle_late <= toggle_delayed;
+    toggle_seen <= toggle_late;
+  end
+
+  assign event_pulse = (toggle_late ^ toggle_seen) & rst_n & ~peer_reset_seen;
 
 endmodule

@@ -244,7 +244,7 @@ module ahb_register_file #(
       WORD_DEC_DESCRIPTOR + 10'd1: read_value = data_base_next[1];
       WORD_DEC_DESCRIPTOR + 10'd2: read_value = {16'd0, data_pitch_next[1]};
       WORD_DEC_DESCRIPTOR + 10'd3: read_value = {6'd0, height_m1_next[1], 9'd0, width_m1_next[1]};
-      WORD_STATUS:                 read_value = {26'd0, display_in_reset, core_reset_seen, pending_next, busy_next};
+      WORD_STATUS:                 read_value = {24'd0, core_job_seen, display_in_reset, core_reset_seen, pending_next, busy_next};
       WORD_IRQ_STATUS:             read_value = {25'd0, irq_status_next};
       WORD_IRQ_ENABLE:             read_value = {25'd0, irq_enable_next};
       WORD_ENC_LAST_WORDS:         read_value = last_words_next;

@@ -1,6 +1,7 @@
 // Receiving end of a toggle crossing that turns each toggle change into a one-cycle event.
 module toggle_receiver #(
-  parameter int WIDTH = 1
+  parameter int WIDTH          = 1,
+  parameter int RELEASE_CYCLES = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -9,11 +10,12 @@ module toggle_receiver #(
   output logic [WIDTH-1:0] event_pulse
 );
 
-  logic [WIDTH-1:0] toggle_synced;
-  logic [WIDTH-1:0] toggle_delayed;
-  logic [WIDTH-1:0] toggle_late;
-  logic [WIDTH-1:0] toggle_seen;
-  logic             accept;
+  logic [WIDTH-1:0]          toggle_synced;
+  logic [WIDTH-1:0]          toggle_delayed;
+  logic [WIDTH-1:0]          toggle_late;
+  logic [WIDTH-1:0]          toggle_seen;
+  logic [RELEASE_CYCLES-1:0] release_delay;
+  logic                      accept;
 
   synchronizer #(
     .WIDTH (WIDTH)
@@ -34,7 +36,19 @@ module toggle_receiver #(
     toggle_seen <= toggle_late;
   end
 
-  assign accept = rst_n & ~peer_reset_seen;
+  // RELEASE HOLD
+  // Changes are also dropped for RELEASE_CYCLES after the own reset ends. A
+  // peer reset that ended while this side was in reset can still have a
+  // change in the delay stages, and its level may already have cleared.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_delay <= '0;
+    end else begin
+      release_delay <= (release_delay << 1) | RELEASE_CYCLES'(1);
+    end
+  end
+
+  assign accept = rst_n & release_delay[RELEASE_CYCLES-1] & ~peer_reset_seen;
   assign event_pulse = (toggle_late ^ toggle_seen) & {WIDTH{accept}};
 
 endmodule
