@@ -1,5 +1,5 @@
 LANES ?= 16
-THREADS ?= 4
+THREADS ?= 8
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME

@@ -104,13 +104,15 @@ foreach item $hold_ends {
     continue
   }
   set pin [get_pins $name]
+  set count [expr {max(1, int(ceil(($hold_target - $hold_slack) / double($hold_buffer_delay))))}]
+  set setup_floor [expr {$count * $buffer_setup_cost + $setup_reserve}]
   set paths [find_timing_paths -to $pin -corner ss -path_delay max]
   if {[llength $paths] && [get_property [lindex $paths 0] slack] < $setup_floor} {
-    puts "eco: $name left alone, setup slack [get_property [lindex $paths 0] slack] ps at SS"
+    puts "eco: $name left alone, setup slack [get_property [lindex $paths 0] slack] ps at SS,\
+      under $setup_floor ps for $count buffers"
     incr skipped
     continue
   }
-  set count [expr {max(1, int(ceil(($hold_target - $hold_slack) / double($hold_buffer_delay))))}]
   set iterm [$block findITerm $name]
   lappend touched_nets [$iterm getNet]
   for {set step 0} {$step < $count} {incr step} {
