@@ -6,6 +6,7 @@ LAYOUT_THREADS ?= 4
 ROUTE_THREADS ?= $(LAYOUT_THREADS)
 LAYOUT_PICTURE ?= doc/images/fbc_placed.png
 ROUTED_PICTURE ?= doc/images/fbc_routed.png
+REGIONS_PICTURE ?= doc/images/fbc_routed_regions.png
 LAYPNR ?= laypnr
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -59,7 +60,7 @@ define run_laypnr
 endef
 
 .PHONY: floorplan place cts route eco finish clock-report signoff layout-check picture picture-routed \
-  layout-always
+  picture-regions layout-always
 
 floorplan: $(FLOORPLAN_DIR)/fbc.odb
 place: $(PLACE_DIR)/fbc.odb
@@ -164,6 +165,16 @@ picture-routed: $(FINISH_DIR)/fbc.gds
 	@mkdir -p $(dir $(ROUTED_PICTURE))
 	$(PYTHON_EXE) scripts/routed_picture.py --gds $(FINISH_DIR)/fbc.gds --out $(ROUTED_PICTURE) \
 	  > $(FINISH_DIR)/picture.log 2>&1 || (tail -5 $(FINISH_DIR)/picture.log; false)
+
+# The routed DEF with its clock regions, the clk_core trunk and the clock gates,
+# drawn into the finish folder and copied to the documents
+picture-regions: $(FINISH_DIR)/fbc.def
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/region_picture.py --def $(FINISH_DIR)/fbc.def \
+	  --out $(FINISH_DIR)/fbc_routed_regions.png > $(FINISH_DIR)/picture_regions.log 2>&1 \
+	  || (tail -5 $(FINISH_DIR)/picture_regions.log; false)
+	@grep -E '^(regions|cells|picture):' $(FINISH_DIR)/picture_regions.log
+	@mkdir -p $(dir $(REGIONS_PICTURE))
+	cp $(FINISH_DIR)/fbc_routed_regions.png $(REGIONS_PICTURE)
 
 picture: $(PLACE_DIR)/fbc.def
 	@mkdir -p $(dir $(LAYOUT_PICTURE))
