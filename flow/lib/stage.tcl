@@ -6,6 +6,16 @@ proc save_stage {directory} {
   puts "stage saved to $directory"
 }
 
+# The function mode holds scan_en at 0, which leaves the scan enable tree, the
+# clock gates' test enables and the macro enable masks without slews. Sign-off
+# judges their slew and load in either mode, so repairs and reports of slew and
+# load run with that case analysis lifted.
+proc with_scan_enable_free {script} {
+  unset_case_analysis [get_ports scan_en]
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc elapsed {start} {
   return [format "%.0f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 }

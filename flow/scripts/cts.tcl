@@ -47,11 +47,12 @@ report_clock_slack ff min
 report_clock_latency -digits 1
 
 # REPAIR
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 repair_timing -setup -setup_margin $tree_setup_margin
 puts "cts: setup repaired after [elapsed $start]"
 repair_timing -hold -hold_margin $hold_margin
 puts "cts: hold repaired after [elapsed $start]"
+with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 
 # LEGALIZATION
 claim_fence_cells
@@ -73,7 +74,7 @@ report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_cell_mix
 report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_scan_enable_free {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 set failures [flow_checks $output_dir/check_setup.rpt]
 save_stage $output_dir

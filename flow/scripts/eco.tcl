@@ -166,7 +166,7 @@ foreach corner {ss tt ff} {
   report_clock_slack $corner max
   report_clock_slack $corner min
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_scan_enable_free {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 report_cell_mix
 puts "eco: [elapsed $start]"
 if {$failures > 0} {

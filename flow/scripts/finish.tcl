@@ -33,7 +33,7 @@ foreach corner {ss tt ff} {
   report_clock_slack $corner min
 }
 report_clock_latency -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_scan_enable_free {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 report_cell_mix
 report_design_area
 puts "finish: [elapsed $start]"

@@ -41,7 +41,7 @@ puts "place: timing-driven placement done after [elapsed $start]"
 # with the slew and load repair.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 puts "place: design repaired after [elapsed $start]"
 
 # TIMING REPAIR
@@ -59,7 +59,7 @@ puts "place: timing repaired after [elapsed $start]"
 claim_fence_cells
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 repair_timing -setup -setup_margin $setup_margin
 claim_fence_cells
 detailed_placement
@@ -76,7 +76,7 @@ report_path_units ss 20
 report_worst_paths ss 1
 report_cell_mix
 report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_scan_enable_free {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # CONGESTION ESTIMATE
 foreach {layer adjustment} $layer_adjustments {

@@ -27,9 +27,13 @@ estimate_parasitics -global_routing
 report_clock_slack ss max
 report_clock_slack ff min
 report_branches [core_branches]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# A hold buffer at the far end of a long net can take its slew over the limit
+# (a line-buffer write-data net read 328 ps at SS). Slew is repaired once more.
+with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 claim_fence_cells
 detailed_placement
 check_placement -verbose
@@ -45,7 +49,7 @@ foreach corner {ss ff} {
 }
 report_path_units ss 10
 report_branches [core_branches]
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_scan_enable_free {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 check_antennas -report_file $output_dir/antenna.rpt
 save_stage $output_dir/global
 
@@ -76,7 +80,7 @@ foreach corner {ss tt ff} {
 }
 report_path_units ss 10
 report_branches [core_branches]
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_scan_enable_free {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 puts "route: [elapsed $start]"
 if {$failures > 0} {
   error "route: $failures flow check failures, see $output_dir/check_setup.rpt"
