@@ -9,11 +9,13 @@ file mkdir $output_dir
 
 set design_name fbc
 
-# Each corner's timing view is written in a session of its own. With several
-# corners loaded, the fast view takes some of the slow corner's figures.
+# Each mode's timing view at each corner is written in a session of its own.
+# With several corners loaded, the fast view takes some of the slow corner's
+# figures.
 set corner ""
 if {[info exists ::env(HANDOFF_CORNER)]} {
   set corner $::env(HANDOFF_CORNER)
+  set mode $::env(HANDOFF_MODE)
 }
 
 if {$corner eq ""} {
@@ -84,6 +86,7 @@ report_clock_slack $corner max
 report_clock_slack $corner min
 
 # TIMING VIEW
-write_timing_model -corner $corner -library_name ${design_name}_$corner -cell_name $design_name \
-  $output_dir/${design_name}_$corner.lib
-puts "handoff: $corner timing view after [elapsed $start]"
+set view_name ${design_name}_${mode}_$corner
+write_timing_model -corner $corner -library_name $view_name -cell_name $design_name \
+  $output_dir/$view_name.lib
+puts "handoff: $mode $corner timing view after [elapsed $start]"

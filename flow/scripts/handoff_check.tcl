@@ -107,12 +107,16 @@ if {[llength $signal_pins] == 0 || [llength $supply_pins] < 2 || $obstructions =
 }
 
 # TIMING VIEWS
+# The three corners of one mode are read together, each mode in a session of
+# its own.
+set mode $::env(HANDOFF_MODE)
 set corners {ss tt ff}
 define_corners {*}$corners
 set view_text [dict create]
 foreach corner $corners {
-  read_liberty -corner $corner $handoff_dir/${design_name}_$corner.lib
-  set handle [open $handoff_dir/${design_name}_$corner.lib]
+  set view_file $handoff_dir/${design_name}_${mode}_$corner.lib
+  read_liberty -corner $corner $view_file
+  set handle [open $view_file]
   dict set view_text $corner [read $handle]
   close $handle
 }
@@ -173,7 +177,8 @@ proc minimum_period {text clock} {
 # CLOCK TO OUTPUT
 # The latest and earliest output of each clock at a 5 fF load, and the
 # minimum period. Each must drop from ss to tt and from tt to ff.
-puts [format "%-9s %-6s %8s %14s %14s %12s" clock corner outputs "latest (ps)" "earliest (ps)" "period (ps)"]
+puts [format "%-9s %-6s %-6s %8s %14s %14s %12s" clock mode corner outputs "latest (ps)" "earliest (ps)" \
+  "period (ps)"]
 set latest [dict create]
 set periods [dict create]
 foreach clock $clocks {
@@ -183,7 +188,7 @@ foreach clock $clocks {
     set early_paths [find_timing_paths -from [get_clocks $clock] -to [all_outputs] -corner $corner \
       -path_delay min -group_path_count 100000 -endpoint_path_count 1]
     if {[llength $late_paths] == 0 || [llength $early_paths] == 0} {
-      puts "handoff check: FAIL, no clock-to-output arc of $clock at $corner"
+      puts "handoff check: FAIL, no clock-to-output arc of $clock in the $mode view at $corner"
       incr failures
       continue
     }
@@ -193,7 +198,8 @@ foreach clock $clocks {
     set period [minimum_period [dict get $view_text $corner] $clock]
     dict set latest $clock $corner $late
     dict set periods $clock $corner $period
-    puts [format "%-9s %-6s %8d %14.1f %14.1f %12s" $clock $corner [llength $outputs] $late $early $period]
+    puts [format "%-9s %-6s %-6s %8d %14.1f %14.1f %12s" $clock $mode $corner [llength $outputs] $late $early \
+      $period]
   }
 }
 
@@ -206,7 +212,8 @@ foreach clock $clocks {
       set slow [dict get $values $clock $slower]
       set fast [dict get $values $clock $faster]
       if {![string is double -strict $slow] || ![string is double -strict $fast] || $fast >= $slow} {
-        puts "handoff check: FAIL, $clock $name at $faster ($fast) is not below $slower ($slow)"
+        puts "handoff check: FAIL, $clock $name of the $mode view at $faster ($fast) is not below\
+          $slower ($slow)"
         incr failures
       }
     }
@@ -215,4 +222,4 @@ foreach clock $clocks {
 if {$failures > 0} {
   error "handoff check: $failures failures"
 }
-puts "handoff check: abstract and timing views pass"
+puts "handoff check: abstract and $mode timing views pass"
