@@ -1,47 +1,69 @@
 HANDOFF_DIR := $(LAYOUT_BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_SDC := $(HANDOFF_WORK)/fbc_func_views.sdc
+HANDOFF_MODES := func shift
+HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+# The sign-off helpers that the project's constraints source, hidden from the
+# sessions that read the hand-off constraints
+HANDOFF_HIDDEN ?= /opt/signoff
+HANDOFF_SLACK_LIMIT ?= 1.0
 
-HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fbc_$(corner).lib)
+HANDOFF_SDC := $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/fbc_$(case).sdc)
+HANDOFF_LIBERTY := $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/fbc_$(case).lib)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/fbc.gds $(HANDOFF_DIR)/fbc.lef $(HANDOFF_LIBERTY) \
-  $(HANDOFF_DIR)/fbc.v $(HANDOFF_DIR)/fbc_physical.v $(HANDOFF_DIR)/fbc.spef \
-  $(HANDOFF_DIR)/fbc_func.sdc $(HANDOFF_DIR)/fbc_shift.sdc
-HANDOFF_INPUTS := $(FINISH_DIR)/fbc.odb $(FINISH_DIR)/fbc.spef $(LAYOUT_SDC) \
-  flow/scripts/handoff.tcl $(LAYOUT_LIBRARY)
+  $(HANDOFF_DIR)/fbc.v $(HANDOFF_DIR)/fbc_physical.v $(HANDOFF_DIR)/fbc.spef $(HANDOFF_SDC) \
+  $(HANDOFF_DIR)/fbc_clocks.txt $(HANDOFF_DIR)/fbc_views.txt
+HANDOFF_SLACK := $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/port_slack_$(case).txt)
+HANDOFF_INPUTS := $(FINISH_DIR)/fbc.odb $(FINISH_DIR)/fbc.spef constraints/fbc_func.sdc \
+  constraints/fbc_shift.sdc $(LAYOUT_DESIGN)/setup.tcl flow/scripts/handoff.tcl \
+  flow/scripts/handoff_sdc.tcl flow/scripts/port_slack.tcl flow/scripts/view_arcs.tcl \
+  scripts/clock_report.tcl scripts/clock_insertion.tcl $(LAYOUT_LIBRARY)
 
-.PHONY: handoff
+comma := ,
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: handoff handoff-sdc handoff-slack handoff-views handoff-clocks
 
 $(FINISH_DIR)/fbc.odb: $(FINISH_DIR)/fbc.gds
 
 $(HANDOFF_WORK)/inputs.md5: $(HANDOFF_INPUTS) layout-always
 	$(call input_sums,$(HANDOFF_INPUTS))
 
-# The views' SDC is the functional one without set_driving_cell, which the
-# timing model would add to every arc from the clock port. It is derived at run
-# time so that the mode keeps one source.
-$(HANDOFF_SDC): $(LAYOUT_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-# One router session for each corner, and one without a corner for the abstract
-# and the netlists
-define run_handoff
-	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_CORNER=$(1) LAYOUT_INPUT=$(abspath $(FINISH_DIR)/fbc.odb) \
-	LAYOUT_SPEF=$(abspath $(FINISH_DIR)/fbc.spef) LAYOUT_SDC=$(abspath $(HANDOFF_SDC)) \
-	LAYOUT_OUTPUT=$(abspath $(HANDOFF_DIR)) \
-	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/handoff.tcl \
-	  > $(HANDOFF_WORK)/handoff_$(or $(1),physical).log 2>&1 \
-	  || (rm -f $@; tail -20 $(HANDOFF_WORK)/handoff_$(or $(1),physical).log; false)
-	@grep -E '^handoff: ' $(HANDOFF_WORK)/handoff_$(or $(1),physical).log
+# One router session for each run of a script, its log in the work folder
+define handoff_session
+	@mkdir -p $(HANDOFF_WORK)
+	$(1) $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) $(2) > $(HANDOFF_WORK)/$(3).log 2>&1 \
+	  || (rm -f $@; tail -20 $(HANDOFF_WORK)/$(3).log; false)
+	@grep -E '^$(4)' $(HANDOFF_WORK)/$(3).log
 endef
 
-$(HANDOFF_LIBERTY): $(HANDOFF_DIR)/fbc_%.lib: $(HANDOFF_WORK)/inputs.md5 $(HANDOFF_SDC)
-	$(call run_handoff,$*)
+FINISH_ENV = LAYOUT_INPUT=$(abspath $(FINISH_DIR)/fbc.odb) LAYOUT_SPEF=$(abspath $(FINISH_DIR)/fbc.spef)
+
+# HAND-OFF CONSTRAINTS
+# One file for each mode and corner, with the port budgets resolved on the
+# routed block, so that the file needs none of the sign-off helpers.
+$(HANDOFF_SDC): $(HANDOFF_DIR)/fbc_%.sdc: $(HANDOFF_WORK)/inputs.md5
+	$(call handoff_session,$(FINISH_ENV) HANDOFF_CORNER=$(call corner_of,$*) \
+	  LAYOUT_SDC=$(abspath constraints/fbc_$(call mode_of,$*).sdc) HANDOFF_SDC_OUTPUT=$(abspath $@), \
+	  flow/scripts/handoff_sdc.tcl,sdc_$*,handoff sdc: )
+
+# The views' constraints: no driving cells, which the timing model would count
+# into every arc, and a clock of its own on each clock pin
+$(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/fbc_%.sdc scripts/views_sdc.py
+	$(PYTHON) scripts/views_sdc.py --input $< --output $@
+
+# TIMING VIEWS
+# One router session for each mode and corner, and one without a corner for
+# the abstract and the netlists
+$(HANDOFF_LIBERTY): $(HANDOFF_DIR)/fbc_%.lib: $(HANDOFF_WORK)/views_%.sdc $(HANDOFF_WORK)/inputs.md5
+	$(call handoff_session,$(FINISH_ENV) HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
+	  LAYOUT_SDC=$(abspath $<) LAYOUT_OUTPUT=$(abspath $(HANDOFF_DIR)), \
+	  flow/scripts/handoff.tcl,handoff_$*,handoff: )
 
 $(HANDOFF_DIR)/fbc.lef: $(HANDOFF_WORK)/inputs.md5
-	$(call run_handoff,)
+	$(call handoff_session,$(FINISH_ENV) LAYOUT_OUTPUT=$(abspath $(HANDOFF_DIR)), \
+	  flow/scripts/handoff.tcl,handoff_physical,handoff: )
 
 $(HANDOFF_DIR)/fbc.v $(HANDOFF_DIR)/fbc_physical.v: $(HANDOFF_DIR)/fbc.lef
 
@@ -49,23 +71,110 @@ $(HANDOFF_DIR)/fbc.gds $(HANDOFF_DIR)/fbc.spef: $(HANDOFF_DIR)/%: $(FINISH_DIR)/
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/fbc_func.sdc $(HANDOFF_DIR)/fbc_shift.sdc: $(HANDOFF_DIR)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
+# PORT SLACKS
+# Every port's setup and hold slack from the project's constraints on the
+# routed database, and from the hand-off set alone: its netlist, SPEF and
+# constraints, read where the sign-off helpers are hidden by a mount
+# namespace. Both must agree within HANDOFF_SLACK_LIMIT ps.
+$(HANDOFF_WORK)/slack_project_%.txt: $(HANDOFF_WORK)/inputs.md5
+	$(call handoff_session,PORT_SLACK_CORNER=$(call corner_of,$*) \
+	  PORT_SLACK_SDC=$(abspath constraints/fbc_$(call mode_of,$*).sdc) \
+	  PORT_SLACK_DESIGN=$(abspath $(FINISH_DIR)/fbc.odb) PORT_SLACK_SPEF=$(abspath $(FINISH_DIR)/fbc.spef) \
+	  PORT_SLACK_OUTPUT=$(abspath $@),flow/scripts/port_slack.tcl,slack_project_$*,port slack: )
+
+$(HANDOFF_WORK)/slack_handoff_%.txt: $(HANDOFF_DIR)/fbc_%.sdc $(HANDOFF_DIR)/fbc.v $(HANDOFF_DIR)/fbc.spef
+	$(call handoff_session,PORT_SLACK_CORNER=$(call corner_of,$*) PORT_SLACK_SDC=$(abspath $<) \
+	  PORT_SLACK_NETLIST=$(abspath $(HANDOFF_DIR)/fbc.v) PORT_SLACK_SPEF=$(abspath $(HANDOFF_DIR)/fbc.spef) \
+	  PORT_SLACK_OUTPUT=$(abspath $@) PORT_SLACK_HIDDEN=$(HANDOFF_HIDDEN) \
+	  unshare --mount --map-root-user sh -c \
+	    'mount -t tmpfs -o ro$(comma)size=4k tmpfs $(HANDOFF_HIDDEN) && exec "$$0" "$$@"', \
+	  flow/scripts/port_slack.tcl,slack_handoff_$*,port slack: )
+
+$(HANDOFF_SLACK): $(HANDOFF_WORK)/port_slack_%.txt: $(HANDOFF_WORK)/slack_project_%.txt \
+    $(HANDOFF_WORK)/slack_handoff_%.txt scripts/compare_port_slack.py
+	$(PYTHON) scripts/compare_port_slack.py --project $< --handoff $(word 2,$^) \
+	  --label "$(call mode_of,$*) $(call corner_of,$*)" --limit $(HANDOFF_SLACK_LIMIT) --report $@ \
+	  || (rm -f $@; false)
+
+# VIEW ARCS AND EXCEPTIONS
+# A sample of ports of every interface, timed on the routed block with the
+# views' constraints, and then in a top that holds the view alone
+$(HANDOFF_WORK)/block_arcs_%.txt: $(HANDOFF_WORK)/views_%.sdc $(HANDOFF_WORK)/inputs.md5
+	$(call handoff_session,$(FINISH_ENV) VIEW_ARCS_ROLE=block VIEW_ARCS_MODE=$(call mode_of,$*) \
+	  VIEW_ARCS_CORNER=$(call corner_of,$*) VIEW_ARCS_SDC=$(abspath $<) VIEW_ARCS_OUTPUT=$(abspath $@) \
+	  VIEW_ARCS_EXCEPTIONS=$(abspath $(HANDOFF_WORK)/exceptions_$*.txt), \
+	  flow/scripts/view_arcs.tcl,block_arcs_$*,view arcs: )
+
+$(HANDOFF_WORK)/view_arcs_%.txt: $(HANDOFF_WORK)/block_arcs_%.txt $(HANDOFF_DIR)/fbc_%.lib $(HANDOFF_DIR)/fbc.lef
+	$(call handoff_session,VIEW_ARCS_ROLE=view VIEW_ARCS_MODE=$(call mode_of,$*) \
+	  VIEW_ARCS_CORNER=$(call corner_of,$*) VIEW_ARCS_BLOCK=$(abspath $<) \
+	  VIEW_ARCS_LIBERTY=$(abspath $(HANDOFF_DIR)/fbc_$*.lib) VIEW_ARCS_LEF=$(abspath $(HANDOFF_DIR)/fbc.lef) \
+	  VIEW_ARCS_OUTPUT=$(abspath $@),flow/scripts/view_arcs.tcl,view_arcs_$*,view arcs: )
+
+$(HANDOFF_DIR)/fbc_views.txt: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/view_arcs_$(case).txt)
+	{ echo "Timing views of fbc against the routed block, written by make handoff with"; \
+	  echo "flow/scripts/view_arcs.tcl. Times in ps."; \
+	  for mode in $(HANDOFF_MODES); do echo; cat $(HANDOFF_WORK)/exceptions_$${mode}_ss.txt; done; \
+	  echo; head -1 $<; for file in $^; do tail -n +2 $$file; done; } > $@.part
+	mv $@.part $@
+
+# CLOCKS
+# Each clock pin's insertion at one corner a session, from the pin without a
+# driving cell as in the views, and the per-region clock report
+$(HANDOFF_WORK)/insertion_%.txt: $(HANDOFF_WORK)/views_func_%.sdc $(HANDOFF_WORK)/inputs.md5
+	$(call handoff_session,CLOCK_INSERTION_CORNER=$* CLOCK_INSERTION_DESIGN=$(abspath $(FINISH_DIR)/fbc.odb) \
+	  CLOCK_INSERTION_SPEF=$(abspath $(FINISH_DIR)/fbc.spef) CLOCK_INSERTION_SDC=$(abspath $<) \
+	  CLOCK_INSERTION_OUTPUT=$(abspath $@),scripts/clock_insertion.tcl,insertion_$*,clk_)
+
+$(HANDOFF_WORK)/clock_report.txt: $(HANDOFF_WORK)/inputs.md5
+	$(call handoff_session,CLOCK_REPORT_DESIGN=$(abspath $(FINISH_DIR)/fbc.odb) \
+	  CLOCK_REPORT_SPEF=$(abspath $(FINISH_DIR)/fbc.spef) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+	  LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) CLOCK_REPORT_OUTPUT=$(abspath $@), \
+	  scripts/clock_report.tcl,clock_report,clock report: )
+
+$(HANDOFF_DIR)/fbc_clocks.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/insertion_$(corner).txt) \
+    $(HANDOFF_WORK)/clock_report.txt
+	{ echo "Clock insertion of fbc, written by make handoff with scripts/clock_insertion.tcl and"; \
+	  echo "scripts/clock_report.tcl. Function mode, times in ps."; \
+	  echo; echo "Insertion from each clock pin to its sinks, one corner a session. Min is the earliest and"; \
+	  echo "max the latest arrival at a sink, mean the mean of each sink's arrival midway between early"; \
+	  echo "and late, with the constraints' 5% derates and no driving cell at the pin."; echo; \
+	  head -1 $<; for file in $(filter %insertion_ss.txt %insertion_tt.txt %insertion_ff.txt,$^); do \
+	    tail -n +2 $$file; done; \
+	  echo; echo "The per-region report below is timed with the project's constraints, driving cells included."; \
+	  echo; cat $(HANDOFF_WORK)/clock_report.txt; } > $@.part
+	mv $@.part $@
 
 # READ-BACK
-# The abstract and the three timing views are read in one session, and each
-# netlist in one of its own.
+# The abstract and each mode's three timing views are read in one session, and
+# each netlist in one of its own.
 define check_handoff
 	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) LAYOUT_OUTPUT=$(abspath $(HANDOFF_WORK)) \
-	$(if $(1),HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/$(1))) \
+	$(if $(1),HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/$(1))) $(if $(2),HANDOFF_MODE=$(2)) \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/handoff_check.tcl \
-	  > $(HANDOFF_WORK)/check_$(or $(basename $(1)),views).log 2>&1 \
-	  || (tail -20 $(HANDOFF_WORK)/check_$(or $(basename $(1)),views).log; false)
-	@grep -E '^(handoff check|clock |clk_)' $(HANDOFF_WORK)/check_$(or $(basename $(1)),views).log
+	  > $(HANDOFF_WORK)/check_$(or $(basename $(1)),views_$(2)).log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/check_$(or $(basename $(1)),views_$(2)).log; false)
+	@grep -E '^(handoff check|clock |clk_)' $(HANDOFF_WORK)/check_$(or $(basename $(1)),views_$(2)).log
 endef
 
-handoff: $(HANDOFF_VIEWS)
-	$(call check_handoff,)
+# Working files that pattern rules make on the way are kept for inspection
+.SECONDARY: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/views_$(case).sdc \
+  $(HANDOFF_WORK)/block_arcs_$(case).txt $(HANDOFF_WORK)/slack_project_$(case).txt \
+  $(HANDOFF_WORK)/slack_handoff_$(case).txt)
+
+handoff-sdc: $(HANDOFF_SDC)
+handoff-slack: $(HANDOFF_SLACK)
+handoff-views: $(HANDOFF_DIR)/fbc_views.txt
+handoff-clocks: $(HANDOFF_DIR)/fbc_clocks.txt
+
+# Files of an earlier hand-off that this one no longer writes are removed, so
+# that the folder holds the set and nothing else.
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SLACK)
+	$(call check_handoff,,func)
+	$(call check_handoff,,shift)
 	$(call check_handoff,fbc.v)
 	$(call check_handoff,fbc_physical.v)
+	@for file in $(HANDOFF_DIR)/*; do \
+	  case " $(HANDOFF_VIEWS) " in *" $$file "*) ;; *) if [ -f "$$file" ]; then rm -v "$$file"; fi;; esac; \
+	done
+	@cat $(HANDOFF_SLACK) | grep -E 'worst|FAIL|pass$$'
