@@ -21,3 +21,5 @@ eco_r10,2026-12-20,f76d4ea,signoff slack,16,59.1,0,5.2,,,57171,8138.3,"ECO with 
 signoff_pass,2026-12-20,a997f3c,signoff,16,59.1,0,1.9,,0,57145,8136.4,"whole run with --record on the layout of a997f3c (ECO of both modes' hold ends from the route stage's extraction, 127 BUFx2); SIGNOFF PASS, 28 checks; func hold +2.7 ps and shift hold +1.9 ps at FF; clock latency 276.1 ps, skew 70.6 ps; IR drop 1.62%; 45.3 mW"
 make_signoff_clean,2026-12-20,d1cfd74,signoff,16,59.1,0,1.9,,0,57145,8136.4,"make signoff in a clean clone, 53 min, exit 0: the layout rebuilt from the RTL, SIGNOFF PASS with the record check matching all 23 figures, clock report met, idle power 11.3% at TT, layout check 40 of 40, scan shift, reset check, crossing proof and hand-off views pass"
 signoff_pass_r2,2026-12-20,21ce6ea,signoff,16,59.1,0,5.6,,0,57257,8144.6,"whole run with --record, ECO target 10 ps (239 BUFx2 at 228 ends); SIGNOFF PASS, 28 checks; func hold +5.6 ps and shift hold +6.0 ps at FF; clock latency 276.1 ps, skew 70.7 ps; clock report clk_core 310.5 ps, 56.7 ps"
+handoff_one_file,2026-12-20,21ce6ea,hand-off,16,,,,,,,,"one hand-off SDC a mode, each port budget on the register nearest the mean at SS, TT and FF together: port slacks miss the project's by up to 1.433 ps at func SS (81 clk_fab slacks over 1 ps), FAIL; no clk_fab register comes within 1.06 ps of the per-corner choices at SS and FF"
+handoff_views,2026-12-20,21ce6ea,hand-off,16,,,,,,57257,,"make handoff from an empty folder with the scripts of 6add280, 225 s: SDC per mode and corner, port slacks read from the hand-off set alone equal the project's (0.000 ps, 733 ports, both modes at SS, TT, FF); shift views with a clock per pin; views lose the scan_out[15] crossing bound, the reset bounds and the shift-mode output bounds; clock-to-output arcs without the 5% derates; clk_core insertion 215.6/249.9/306.0 ps at SS"
