@@ -88,11 +88,12 @@ set_max_delay 1000 -ignore_clock_latency -from $launch -to [get_clocks clk_core]
 set_false_path -hold -from $launch -to [get_clocks clk_core]
 
 # CROSSINGS FROM CLK_CORE TO CLK_FAB
-# Done and error toggles, the job level and the core reset level enter synchronizers. Each path is
-# bounded by the core period.
+# Done and error toggles, the job level, the Gray start counts and the core reset level enter
+# synchronizers. Each path is bounded by the core period.
 set core_to_fab [get_cells {
     u_control.u_fab_event_receiver.u_synchronizer.stage1*
     u_control.u_core_job_fab.u_synchronizer.stage1*
+    u_control.u_start_count_fab.stage1*
     u_control.u_core_reset_fab.u_synchronizer.stage1*
 }]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_fab

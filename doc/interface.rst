@@ -409,7 +409,7 @@ registers are ignored.
      - RO
      - [0] encode busy, [1] decode busy, [2] encode start pending, [3] decode start pending,
        [4] core in reset, [5] display in reset, [6] encode job in the core, [7] decode job in
-       the core
+       the core, [9:8] encode start count, [11:10] decode start count (Gray: 0, 1, 3, 2)
    * - 0x038
      - IRQ_STATUS
      - RW1C
@@ -438,9 +438,13 @@ direction is busy or pending is ignored and sets IRQ_STATUS bit 4. A busy direct
 the core reset level is reported aborted. STATUS bit 5 shows the synchronized display reset
 level. ENC_LAST_WORDS changes only with an encode done event.
 
-STATUS bits 6 and 7 show whether the core holds a job of each direction, from the start event
-until six ``clk_fab`` cycles after its done toggle. While one is set, a START of that direction
-is held pending. After ``rst_fab_n`` they are the only record of a job that still runs.
+STATUS bits 6 and 7 show the core's job level of each direction, set two to three ``clk_fab``
+cycles after the start event and clear eight to nine cycles after the job ends in the core
+(two to three synchronizer cycles and six cycles of hold). A START written while the direction
+is not busy but its job bit is set is held pending. Bits 9:8 and 11:10 count the start events
+that the core has taken, in Gray code, and only ``rst_core_n`` clears them. After ``rst_fab_n``
+these bits are the only record of a START written just before the reset, and of a job that
+still runs (section Resets of the specification).
 
 An encode job is done when its last burst has been issued and every B response has arrived. A
 decode job is done when every strip of the surface has been written into the line buffer,
@@ -501,13 +505,17 @@ Requests that meet
        done event is not reported.
    * - Core reset within about 2 to 4 ``clk_fab`` cycles of a job's done event
      - The job is reported aborted, not done.
-   * - START followed by ``rst_fab_n`` within about 5 ns of the write's last edge
-     - The job either runs or is lost. After the reset, STATUS bit 6 (encode) or 7 (decode) is
-       set if it runs, and clears when it ends without a done event. If the bit is clear, no job
-       of that direction runs and the START must be written again.
+   * - START followed by ``rst_fab_n`` within about 3 ns of the write's last edge
+     - The job either runs or is lost. The first STATUS read after the reset shows which: the
+       direction's start count has advanced if the core took it, and is unchanged otherwise.
+       A taken job runs while its job bit (6 or 7) is set and gives no done event.
    * - ``rst_fab_n`` asserted while a START is pending
-     - The START is discarded. A core job bit that is set after the reset belongs to the older
-       job that held it.
+     - The START is discarded, and the start count does not advance for it.
+   * - ``rst_core_n`` while a job runs from before ``rst_fab_n``
+     - The job is reported aborted (IRQ_STATUS bit 2 or 3), as a busy job would be.
+   * - AXI4 error or tlast mismatch in the cycles around the release of ``rst_fab_n``
+     - An event that reaches the fab side in its reset, or in the four ``clk_fab`` cycles after
+       its release, is not reported (up to about 8 ns after the pin's release edge).
    * - START sent in the 2 to 3 ``clk_fab`` cycles before the fab side sees a core reset
      - The job is reported aborted, although the core may still run it. Its done event is
        ignored, and the next START of that direction is held pending until the job ends.
@@ -559,7 +567,7 @@ Reset of one domain in mid-traffic
    * - ``rst_fab_n``
      - ``ahb_hreadyout`` high, no transfer taken, ``irq`` low. Pixel, AXI4 and display traffic
        continue.
-     - Registers read as reset values, except STATUS bits 6 and 7, which show jobs that still
-       run in the core. These complete without done events. The core sees no start that the
+     - Registers read as reset values, except STATUS bits 6 to 11, which show the core's jobs
+       and start counts. Jobs that still run complete without done events. The core sees no start that the
        reset caused. A transfer in the first cycle after release is taken with two wait
        states.

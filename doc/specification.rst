@@ -606,11 +606,13 @@ level first and the toggle at the next sender edge at the earliest, and the togg
 more receiver cycles to reach the compare. No reset of one domain alone therefore creates or
 loses a start or done event.
 
-The four cycles after the receiver's own release cover overlapping resets. When the peer's
-reset ends while the receiver is still in reset, the receiver's held copy of the peer level is
-cleared by its own reset, and a toggle change made by the peer reset can still be in the delay
-flops at the release. The crossing proof passes from a hold of two cycles, and four matches the
-hold of the level receivers.
+The four cycles after the receiver's own release cover two cases. When the peer's reset ends
+while the receiver is still in reset, the receiver's held copy of the peer level is cleared by
+its own reset, and a toggle change made by the peer reset can still be in the delay flops at the
+release. The crossing proof needs two cycles for this. When a job from before ``rst_fab_n`` ends
+just before the fab side's release and a START is sent at the first chance, the old job's done
+change can reach the compare in the fifth or sixth cycle after the release. Four cycles drop it,
+and three do not, so it would be counted as the new job's done.
 
 The AXI error and tlast error pulses also cross to clk_fab as toggles. Pulses less than 16
 clk_core cycles apart are merged into one change, which is enough for the sticky status bits
@@ -638,18 +640,25 @@ Three races are known.
 - A START sent in the 2 to 3 clk_fab cycles before the fab side sees a core reset is reported
   aborted, although the core may still run it. Its done event is then ignored, and the next
   START of that direction waits until that job ends.
-- A START followed by ``rst_fab_n`` within about 5 ns of its toggle leaving the fab side may
+- A START followed by ``rst_fab_n`` within about 3 ns of its toggle leaving the fab side may
   or may not reach the core. The fab reset clears the toggle, and the core drops the change if
   it sees the fab reset level first. Either way the outcome is decided within 10 ns of the
-  reset, well inside its minimum length, and software reads it after the reset from STATUS
-  bits 6 and 7. These show the core's job level, synchronized to clk_fab. A set bit means the
-  core runs a job of that direction, which completes without a done event, and the bit clears
-  when it ends. A clear bit means the START was lost and must be written again.
+  reset, well inside its minimum length, and software reads it after the reset from STATUS.
 
-The core job bits are exact for a START written while its direction was idle (busy, pending and
-core job all clear), which is the case after any reset of the fab side alone. A START that is
-still pending when ``rst_fab_n`` is asserted is discarded, and the bit then shows the older job
-that held it.
+For each direction the core keeps a two-bit Gray count of the start events it has taken. Only
+``rst_core_n`` clears it. It crosses to clk_fab through a two-flop synchronizer and reads as
+STATUS bits 9:8 (encode) and 11:10 (decode). Beside it, STATUS bits 6 and 7 show the core's
+job level. Software reads the count before it writes START. After ``rst_fab_n`` the first read
+of STATUS is final for every START written before the reset.
+
+- The count has advanced: the core took the START. The job runs while the job bit is set and
+  has ended when it is clear. Neither case gives a done event.
+- The count is unchanged: the START was lost, or was still pending and discarded by the reset.
+  It must be written again.
+
+A job that still runs after ``rst_fab_n`` is an orphan for the fab side. If the fab side then
+sees the core reset level before the job level clears, the job is reported aborted (IRQ_STATUS
+bit 2 or 3), as a busy job would be.
 
 The crossing proof (``make crossing-proof``) shows that neither receiver reports an event caused
 by a reset of one domain alone or by overlapping resets, with either first stage taking a
@@ -684,7 +693,8 @@ What each reset alone does
    * - ``rst_fab_n``
      - Registers, IRQ_STATUS and ``irq`` clear.
      - Jobs in flight run to completion, and their done events are not reported. STATUS
-       shows them until they end. The core never sees a false start. A new START for a direction whose old job still runs in the
+       shows them until they end, and a core reset before then reports them aborted. The core
+       never sees a false start. A new START for a direction whose old job still runs in the
        core is held pending until that job ends.
 
 Minimum reset lengths

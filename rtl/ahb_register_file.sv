@@ -19,6 +19,7 @@ module ahb_register_file #(
   input  logic                       core_reset_seen,   // synchronized level, held
   input  logic                       display_in_reset,  // synchronized level
   input  logic [1:0]                 core_job_seen,     // core still holds a job, held
+  input  logic [3:0]                 core_start_count,  // Gray start counts of the core, synchronized
   input  logic [1:0]                 done_event,
   input  logic                       axi_error_event,
   input  logic                       tlast_error_event,
@@ -82,6 +83,7 @@ module ahb_register_file #(
   logic [1:0] start_send;
   logic [1:0] job_done;
   logic [1:0] job_aborted;
+  logic [1:0] orphan;
 
   logic [31:0] read_value;
 
@@ -159,9 +161,10 @@ module ahb_register_file #(
   // START AND DONE
   // A start is held pending while the core is seen in reset or still holds a
   // job of that direction (possible only after a fab reset), and is sent when
-  // both clear. A job is aborted when the core reset is seen while it is busy.
-  // Done events count only while busy, so a done that overlaps a reset is lost
-  // rather than given to a later job.
+  // both clear. A job is aborted when the core reset is seen while it is busy,
+  // or while it still runs from before a fab reset (orphan). Done events count
+  // only while busy, so a done that overlaps a reset is lost rather than given
+  // to a later job.
   always_comb begin
     for (int direction = 0; direction < 2; direction++) begin
       start_request[direction] = write_done & (phase_word == WORD_START) & ahb_hwdata[direction];
@@ -171,7 +174,7 @@ module ahb_register_file #(
       start_send[direction] = (start_accepted[direction] | pending[direction]) & ~send_hold[direction];
       pending_next[direction] = (start_accepted[direction] | pending[direction]) & send_hold[direction];
       job_done[direction] = done_event[direction] & busy[direction];
-      job_aborted[direction] = busy[direction] & core_reset_seen;
+      job_aborted[direction] = (busy[direction] | orphan[direction]) & core_reset_seen;
       busy_next[direction] = start_send[direction] | (busy[direction] & ~job_done[direction] & ~job_aborted[direction]);
     end
   end
@@ -185,6 +188,17 @@ module ahb_register_file #(
       busy <= busy_next;
       pending <= pending_next;
       start_toggle <= start_toggle ^ start_send;
+    end
+  end
+
+  // A job that the core still holds when the fab reset ends is an orphan
+  // until its job level clears. The core reset level arrives before the job
+  // level clears, because the job level is held six cycles longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      orphan <= core_job_seen;
+    end else begin
+      orphan <= orphan & core_job_seen & ~core_reset_seen;
     end
   end
 
@@ -244,7 +258,7 @@ module ahb_register_file #(
       WORD_DEC_DESCRIPTOR + 10'd1: read_value = data_base_next[1];
       WORD_DEC_DESCRIPTOR + 10'd2: read_value = {16'd0, data_pitch_next[1]};
       WORD_DEC_DESCRIPTOR + 10'd3: read_value = {6'd0, height_m1_next[1], 9'd0, width_m1_next[1]};
-      WORD_STATUS:                 read_value = {24'd0, core_job_seen, display_in_reset, core_reset_seen, pending_next, busy_next};
+      WORD_STATUS:                 read_value = {20'd0, core_start_count, core_job_seen, display_in_reset, core_reset_seen, pending_next, busy_next};
       WORD_IRQ_STATUS:             read_value = {25'd0, irq_status_next};
       WORD_IRQ_ENABLE:             read_value = {25'd0, irq_enable_next};
       WORD_ENC_LAST_WORDS:         read_value = last_words_next;

@@ -58,6 +58,7 @@ module control (
   logic                       core_reset_seen_fab;
   logic                       display_reset_synced_n;
   logic [1:0]                 core_job_seen_fab;
+  logic [3:0]                 start_count_fab;
   logic [3:0]                 fab_events;
   logic [1:0]                 start_toggle;
   logic [DESCRIPTOR_BITS-1:0] encode_launch;
@@ -67,6 +68,7 @@ module control (
   logic                       fab_reset_seen_core;
   logic [1:0]                 start_event;
   logic [1:0]                 job_accepted;
+  logic [3:0]                 start_count;      // Gray, two bits a direction
   logic [1:0]                 done_toggle;
   logic [1:0]                 error_toggle;
   logic                       encode_start_waiting;
@@ -115,6 +117,15 @@ module control (
     .level_seen (core_job_seen_fab)
   );
 
+  // Gray counts, so each pair changes one bit at a time
+  synchronizer #(
+    .WIDTH (4)
+  ) u_start_count_fab (
+    .clk (clk_fab),
+    .in  (start_count),
+    .out (start_count_fab)
+  );
+
   toggle_receiver #(
     .WIDTH (4)
   ) u_fab_event_receiver (
@@ -144,6 +155,7 @@ module control (
     .core_reset_seen   (core_reset_seen_fab),
     .display_in_reset  (~display_reset_synced_n),
     .core_job_seen     (core_job_seen_fab),
+    .core_start_count  (start_count_fab),
     .done_event        (fab_events[1:0]),
     .axi_error_event   (fab_events[2]),
     .tlast_error_event (fab_events[3]),
@@ -215,6 +227,20 @@ module control (
 
   assign {enc_desc_height_m1, enc_desc_width_m1, enc_desc_data_pitch, enc_desc_data_base, enc_desc_header_base} = encode_descriptor;
   assign {dec_desc_height_m1, dec_desc_width_m1, dec_desc_data_pitch, dec_desc_data_base, dec_desc_header_base} = decode_descriptor;
+
+  // START COUNTS
+  // Each start event that the core takes advances its direction's count. Only
+  // the core reset clears it, so software can tell after rst_fab_n whether a
+  // START written just before that reset reached the core.
+  always_ff @(posedge clk_core) begin
+    for (int direction = 0; direction < 2; direction++) begin
+      if (!core_rst_n) begin
+        start_count[2*direction +: 2] <= 2'b00;
+      end else if (start_event[direction]) begin
+        start_count[2*direction +: 2] <= {start_count[2*direction], ~start_count[2*direction + 1]};
+      end
+    end
+  end
 
   // LAST WORD COUNT
   // No reset, so that a core reset cannot change the count while the fab

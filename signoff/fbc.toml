@@ -89,6 +89,11 @@ reason = "job and peer reset levels, each into a two-flop synchronizer of the re
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_control.start_count"]
+reason = "two-bit Gray start count of each direction, one bit changing at a time, into a two-flop synchronizer of clk_fab"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_display_fifo.write_gray", "u_display_fifo.read_gray"]
 reason = "Gray-coded display FIFO pointers into two-flop synchronizers"
 
