@@ -208,6 +208,28 @@ module fbc_tb;
     if (fab_release_next)
       rst_fab_n <= 1;
 
+  // START WRITE MONITOR
+  // The bus is sampled in the middle of the cycle, because at a rising edge the bench's processes
+  // can already see what the master drives for the next cycle. The edge that ends a START write's
+  // data phase is the one on which its start toggle leaves.
+
+  localparam real FAB_RESET_MIN_NS = 40.0;
+
+  real start_data_end_ns = -1;
+  bit  start_in_data_phase = 0;
+
+  function automatic bit start_address_phase();
+    return ahb_hreadyout && ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == REG_START;
+  endfunction
+
+  always @(negedge clk_fab) begin
+    if (ahb_hreadyout) begin
+      if (start_in_data_phase)
+        start_data_end_ns = now_ns() + FAB_PERIOD_NS / 2.0;
+      start_in_data_phase = start_address_phase();
+    end
+  end
+
   // POWER WINDOWS
 
   real busy_start_ns = -1;
@@ -448,6 +470,50 @@ module fbc_tb;
       regs.check(first_address, first_value, 32'hffff_ffff, "write in the first cycle after the fab reset");
       regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, "IRQ_STATUS after the fab reset");
       note("fab reset done");
+    endtask
+
+    // Writes START and asserts rst_fab_n offset_ns after the clk_fab edge that ends the write's
+    // data phase. A negative offset puts the reset inside the data phase.
+    task start_with_fab_reset(bit [1:0] bits, real offset_ns, output real reset_ns);
+      int ticket = ahb_issued;
+      if (bits[0]) begin
+        pixel_allowance = encode_image.pixels.size();
+        pixels_accepted = 0;
+      end
+      start_data_end_ns = -1;
+      ahb_issued++;
+      ahb_requests.push_back('{1'b1, REG_START, 32'(bits)});
+      do
+        @(negedge clk_fab);
+      while (!start_address_phase());
+      #(1.5 * FAB_PERIOD_NS + offset_ns);
+      rst_fab_n <= 0;
+      reset_ns = now_ns();
+      while (ahb_completed <= ticket)
+        @(fab_edge);
+      ahb_results.delete(ticket);
+    endtask
+
+    // Releases rst_fab_n on the first clk_fab edge at least the minimum low time after reset_ns,
+    // with a read of address in the first cycle after it.
+    task fab_release_read(real reset_ns, bit [11:0] address, output bit [31:0] value);
+      int ticket;
+      do
+        @(negedge clk_fab);
+      while (now_ns() + FAB_PERIOD_NS / 2.0 < reset_ns + FAB_RESET_MIN_NS);
+      ahb_release_next = 1;
+      fab_release_next = 1;
+      ticket = ahb_issued;
+      ahb_issued++;
+      ahb_requests.push_back('{1'b0, address, 32'h0});
+      @(posedge clk_fab);
+      @(negedge clk_fab);
+      ahb_release_next = 0;
+      fab_release_next = 0;
+      while (ahb_completed <= ticket)
+        @(fab_edge);
+      value = ahb_results[ticket];
+      ahb_results.delete(ticket);
     endtask
 
     // FIGURES
@@ -700,6 +766,7 @@ module fbc_tb;
       close_encode();
       close_decode();
       wait_display_drained();
+
     endtask
 
     task test_reset_disp();
@@ -840,6 +907,116 @@ module fbc_tb;
           fail($sformatf("held decode START read %0.1f ns after the old job's last write, at least %0.1f ns expected",
                          read_first_ns - old_end_ns, held_start_ns));
         wait_display_drained();
+      end
+
+      test_start_meets_fab_reset();
+    endtask
+
+    // START MEETING A FAB RESET
+    // Offsets count from the edge on which the start toggle leaves: one clk_fab cycle early, inside
+    // the data phase, then on either side of the core's capture, then one cycle late.
+    task test_start_meets_fab_reset();
+      surface tiny = load_surface("tiny");
+      real    offsets[4] = '{-2.4, 1.6, 2.6, 7.6};
+      use_full_speed();
+      foreach (offsets[i]) begin
+        start_meets_fab_reset(0, tiny, 20 + 2 * i, offsets[i]);
+        start_meets_fab_reset(1, tiny, 21 + 2 * i, offsets[i]);
+      end
+    endtask
+
+    // The job is held past the reset, by pixels held back or slow reads, so the STATUS read in the
+    // first transfer after the release shows whether it reached the core. A START whose data phase
+    // the reset cut must be lost, and one whose toggle left a whole clk_fab cycle before must run.
+    task start_meets_fab_reset(bit decode, surface image, int slot, real offset_ns);
+      bit [31:0] job_bit = decode ? 32'h80 : 32'h40;
+      bit [31:0] done_bit = decode ? 32'h2 : 32'h1;
+      string     what = $sformatf("%s START with rst_fab_n %0.1f ns after its data phase", decode ? "decode" : "encode",
+                                  offset_ns);
+      real       lost_window_ns = 500;
+      real       reset_ns;
+      real       limit;
+      bit [31:0] status;
+
+      regs.wait_status(32'hff, 0, {"idle before the ", what});
+      if (decode) begin
+        r_latency_min = 200;
+        r_latency_max = 200;
+        prepare_decode(image, place_at(image, slot));
+      end else begin
+        pixel_hold = 1;
+        prepare_encode(image, place_at(image, slot));
+      end
+      irq_forbidden = 1;
+      start_with_fab_reset(decode ? 2'b10 : 2'b01, offset_ns, reset_ns);
+      fab_release_read(reset_ns, REG_STATUS, status);
+      regs.write(REG_IRQ_ENABLE, 32'h7f);
+      pixel_hold = 0;
+      r_latency_min = 20;
+      r_latency_max = 20;
+      if (start_data_end_ns < 0 || reset_ns - start_data_end_ns > offset_ns + 0.01
+          || reset_ns - start_data_end_ns < offset_ns - 0.01)
+        fail($sformatf("%s: rst_fab_n came %0.3f ns after the data phase", what, reset_ns - start_data_end_ns));
+      if ((status & ~job_bit & 32'hff) != 0)
+        fail($sformatf("%s: first STATUS read after the release is %08h", what, status));
+
+      // JOB RUNS WITHOUT A DONE EVENT
+      if ((status & job_bit) != 0) begin
+        if (offset_ns < 0)
+          fail($sformatf("%s: a START cut by the reset reached the core (STATUS %08h)", what, status));
+        if (decode) begin
+          wait_decode_written();
+          close_decode();
+          wait_display_drained();
+        end else begin
+          wait_encode_written();
+          close_encode(0);
+        end
+        regs.wait_status(job_bit, 0, {"core job bit after the ", what}, 200);
+        regs.check(REG_ENC_LAST_WORDS, 0, 32'hffff_ffff, {"ENC_LAST_WORDS after the ", what});
+        regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the ", what});
+        irq_forbidden = 0;
+        note($sformatf("%s: STATUS %08h, the job ran and completed without a done event", what, status));
+        return;
+      end
+
+      // JOB LOST, NO TRAFFIC, START AGAIN
+      if (offset_ns >= FAB_PERIOD_NS)
+        fail($sformatf("%s: a START whose toggle left a clk_fab cycle before the reset was lost", what));
+      if (decode ? read_first_ns >= 0 : pixels_accepted != 0)
+        fail($sformatf("%s: the job was lost but had already started", what));
+      if (decode) begin
+        decode_active = 0;
+        display_expected.delete();
+      end else begin
+        encode_active = 0;
+        pixel_allowance = 0;
+      end
+      limit = now_ns() + lost_window_ns;
+      while (now_ns() < limit) begin
+        @(posedge clk_core);
+        if (decode ? axi_arvalid : (axi_awvalid || pix_tready))
+          fail($sformatf("%s: the START was lost, yet %s", what,
+                         decode ? string'("AR valid rose") : string'("the encoder took pixels or wrote")));
+      end
+      regs.check(REG_STATUS, 0, 32'hff, {"STATUS after the lost ", what});
+      regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the lost ", what});
+      irq_forbidden = 0;
+      note($sformatf("%s: STATUS %08h, %s and no %s came within %0.0f ns", what, status,
+                     offset_ns < 0 ? string'("the write was not taken") : string'("the START was lost"),
+                     decode ? string'("AR") : string'("AW or pixel beat"), lost_window_ns));
+
+      if (decode)
+        prepare_decode(image, place_at(image, slot));
+      else
+        prepare_encode(image, place_at(image, slot), 0);
+      start(decode ? 2'b10 : 2'b01);
+      regs.wait_done(done_bit);
+      if (decode) begin
+        close_decode();
+        wait_display_drained();
+      end else begin
+        close_encode();
       end
     endtask
 
