@@ -767,6 +767,89 @@ module fbc_tb;
       close_decode();
       wait_display_drained();
 
+      test_overlapping_resets();
+    endtask
+
+    // OVERLAPPING RESETS
+    // A core reset clears the error toggle one clk_core edge after its level drops. In silicon the
+    // fab side's first stage can take that change one clk_fab edge after the level, which this
+    // simulator never does, and after a 15 ns core reset the receiver can then see the level on three
+    // edges and the change one edge behind it. The sweep builds that picture from core resets below
+    // their minimum instead. Asserted on the last clk_core edge before a clk_fab edge, a 13 ns reset
+    // gives it exactly. A 10 ns reset asserted after the edge shows the level on two edges and the
+    // change on the first. The 15 ns case keeps to the specification.
+    task test_overlapping_resets();
+      surface tiny = load_surface("tiny");
+      int     lengths[3] = '{15, 13, 10};
+      bit     before_fab_edge[3] = '{1, 1, 0};
+      int     slot = 11;
+      use_full_speed();
+      foreach (lengths[i])
+        for (int release_edge = -1; release_edge <= 4; release_edge++) begin
+          overlapping_resets(tiny, slot, lengths[i], before_fab_edge[i], release_edge);
+          slot++;
+        end
+    endtask
+
+    // Leaves the error and done toggles odd with one encode job that gets an error response, asserts
+    // rst_fab_n, then rst_core_n for core_cycles, and releases rst_fab_n on the clk_fab edge
+    // release_edge cycles after the first one that follows the core reset's release. Neither
+    // toggle change that the core reset made may be reported.
+    task overlapping_resets(surface image, int slot, int core_cycles, bit before_fab_edge, int release_edge);
+      real   fab_edge_ns;
+      real   core_release_ns;
+      real   fab_release_ns;
+      string what;
+
+      // ODD TOGGLES
+      regs.write(REG_IRQ_ENABLE, 32'h3);
+      irq_allowed = 32'h20;
+      b_errors_left = 1;
+      prepare_encode(image, place_at(image, slot));
+      start(2'b01);
+      regs.wait_done(32'h21);
+      close_encode();
+      irq_allowed = 0;
+      irq_forbidden = 1;
+
+      // FAB RESET, THEN A SHORT CORE RESET
+      @(posedge clk_fab);
+      rst_fab_n <= 0;
+      repeat (8) @(posedge clk_fab);
+      fab_edge_ns = now_ns();
+      @(posedge clk_core);
+      while (before_fab_edge && now_ns() + core_period_ns < fab_edge_ns + FAB_PERIOD_NS)
+        @(posedge clk_core);
+      rst_core_n <= 0;
+      core_release_ns = now_ns() + core_cycles * core_period_ns;
+      fab_release_ns = fab_edge_ns
+                       + FAB_PERIOD_NS * ($ceil((core_release_ns - fab_edge_ns) / FAB_PERIOD_NS) + release_edge);
+      what = $sformatf("core reset of %0d ns %s a clk_fab edge, rst_fab_n released %0.2f ns after it",
+                       core_cycles, before_fab_edge ? string'("just before") : string'("just after"),
+                       fab_release_ns - core_release_ns);
+      if (fab_release_ns - FAB_PERIOD_NS / 2.0 < now_ns())
+        fail({"overlapping resets: release planned too early, ", what});
+
+      // RELEASES
+      fork
+        begin
+          repeat (core_cycles) @(posedge clk_core);
+          rst_core_n <= 1;
+        end
+        begin
+          #(fab_release_ns - FAB_PERIOD_NS / 2.0 - now_ns());
+          fab_release_next = 1;
+          @(posedge clk_fab);
+          @(negedge clk_fab);
+          fab_release_next = 0;
+        end
+      join
+
+      regs.wait_status(32'h1f, 0, {"STATUS after the ", what});
+      regs.wait_cycles(20);
+      regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the ", what});
+      irq_forbidden = 0;
+      note({"no event after the ", what});
     endtask
 
     task test_reset_disp();
