@@ -656,7 +656,9 @@ by a reset of one domain alone or by overlapping resets, with either first stage
 change one edge late. Its check target shows that the receiver without the hold after its own
 release reports a false event when ``rst_fab_n`` is released less than four clk_fab cycles after
 a core reset shorter than five clk_fab cycles (a false AXI error would set IRQ_STATUS bit 5), and
-that a hold of one cycle is not enough.
+that a hold of one cycle is not enough. Because a simulator never takes a change late,
+``test=reset_core`` repeats the overlapping case with core resets of 13 and 10 ns, below their
+minimum.
 
 What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
