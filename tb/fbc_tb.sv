@@ -208,6 +208,28 @@ module fbc_tb;
     if (fab_release_next)
       rst_fab_n <= 1;
 
+  // START WRITE MONITOR
+  // The bus is sampled in the middle of the cycle, because at a rising edge the bench's processes
+  // can already see what the master drives for the next cycle. The edge that ends a START write's
+  // data phase is the one on which its start toggle leaves.
+
+  localparam real FAB_RESET_MIN_NS = 40.0;
+
+  real start_data_end_ns = -1;
+  bit  start_in_data_phase = 0;
+
+  function automatic bit start_address_phase();
+    return ahb_hreadyout && ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == REG_START;
+  endfunction
+
+  always @(negedge clk_fab) begin
+    if (ahb_hreadyout) begin
+      if (start_in_data_phase)
+        start_data_end_ns = now_ns() + FAB_PERIOD_NS / 2.0;
+      start_in_data_phase = start_address_phase();
+    end
+  end
+
   // POWER WINDOWS
 
   real busy_start_ns = -1;
@@ -448,6 +470,50 @@ module fbc_tb;
       regs.check(first_address, first_value, 32'hffff_ffff, "write in the first cycle after the fab reset");
       regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, "IRQ_STATUS after the fab reset");
       note("fab reset done");
+    endtask
+
+    // Writes START and asserts rst_fab_n offset_ns after the clk_fab edge that ends the write's
+    // data phase. A negative offset puts the reset inside the data phase.
+    task start_with_fab_reset(bit [1:0] bits, real offset_ns, output real reset_ns);
+      int ticket = ahb_issued;
+      if (bits[0]) begin
+        pixel_allowance = encode_image.pixels.size();
+        pixels_accepted = 0;
+      end
+      start_data_end_ns = -1;
+      ahb_issued++;
+      ahb_requests.push_back('{1'b1, REG_START, 32'(bits)});
+      do
+        @(negedge clk_fab);
+      while (!start_address_phase());
+      #(1.5 * FAB_PERIOD_NS + offset_ns);
+      rst_fab_n <= 0;
+      reset_ns = now_ns();
+      while (ahb_completed <= ticket)
+        @(fab_edge);
+      ahb_results.delete(ticket);
+    endtask
+
+    // Releases rst_fab_n on the first clk_fab edge at least the minimum low time after reset_ns,
+    // with a read of address in the first cycle after it.
+    task fab_release_read(real reset_ns, bit [11:0] address, output bit [31:0] value);
+      int ticket;
+      do
+        @(negedge clk_fab);
+      while (now_ns() + FAB_PERIOD_NS / 2.0 < reset_ns + FAB_RESET_MIN_NS);
+      ahb_release_next = 1;
+      fab_release_next = 1;
+      ticket = ahb_issued;
+      ahb_issued++;
+      ahb_requests.push_back('{1'b0, address, 32'h0});
+      @(posedge clk_fab);
+      @(negedge clk_fab);
+      ahb_release_next = 0;
+      fab_release_next = 0;
+      while (ahb_completed <= ticket)
+        @(fab_edge);
+      value = ahb_results[ticket];
+      ahb_results.delete(ticket);
     endtask
 
     // FIGURES
@@ -700,6 +766,90 @@ module fbc_tb;
       close_encode();
       close_decode();
       wait_display_drained();
+
+      test_overlapping_resets();
+    endtask
+
+    // OVERLAPPING RESETS
+    // A core reset clears the error toggle one clk_core edge after its level drops. In silicon the
+    // fab side's first stage can take that change one clk_fab edge after the level, which this
+    // simulator never does, and after a 15 ns core reset the receiver can then see the level on three
+    // edges and the change one edge behind it. The sweep builds that picture from core resets below
+    // their minimum instead. Asserted on the last clk_core edge before a clk_fab edge, a 13 ns reset
+    // gives it exactly. A 10 ns reset asserted after the edge shows the level on two edges and the
+    // change on the first. The 15 ns case keeps to the specification.
+    task test_overlapping_resets();
+      surface tiny = load_surface("tiny");
+      int     lengths[3] = '{15, 13, 10};
+      bit     before_fab_edge[3] = '{1, 1, 0};
+      int     slot = 11;
+      use_full_speed();
+      foreach (lengths[i])
+        for (int release_edge = -1; release_edge <= 4; release_edge++) begin
+          overlapping_resets(tiny, slot, lengths[i], before_fab_edge[i], release_edge);
+          slot++;
+        end
+    endtask
+
+    // Leaves the error and done toggles odd with one encode job that gets an error response, asserts
+    // rst_fab_n, then rst_core_n for core_cycles, and releases rst_fab_n on the clk_fab edge
+    // release_edge cycles after the first one that follows the core reset's release. Neither
+    // toggle change that the core reset made may be reported.
+    task overlapping_resets(surface image, int slot, int core_cycles, bit before_fab_edge, int release_edge);
+      real   fab_edge_ns;
+      real   core_release_ns;
+      real   fab_release_ns;
+      string what;
+
+      // ODD TOGGLES
+      regs.write(REG_IRQ_ENABLE, 32'h3);
+      irq_allowed = 32'h20;
+      b_errors_left = 1;
+      prepare_encode(image, place_at(image, slot));
+      start(2'b01);
+      regs.wait_done(32'h21);
+      close_encode();
+      irq_allowed = 0;
+      irq_forbidden = 1;
+
+      // FAB RESET, THEN A SHORT CORE RESET
+      @(posedge clk_fab);
+      rst_fab_n <= 0;
+      repeat (8) @(posedge clk_fab);
+      fab_edge_ns = now_ns();
+      @(posedge clk_core);
+      while (before_fab_edge && now_ns() + core_period_ns < fab_edge_ns + FAB_PERIOD_NS)
+        @(posedge clk_core);
+      rst_core_n <= 0;
+      core_release_ns = now_ns() + core_cycles * core_period_ns;
+      fab_release_ns = fab_edge_ns
+                       + FAB_PERIOD_NS * ($ceil((core_release_ns - fab_edge_ns) / FAB_PERIOD_NS) + release_edge);
+      what = $sformatf("core reset of %0d ns %s a clk_fab edge, rst_fab_n released %0.2f ns after it",
+                       core_cycles, before_fab_edge ? string'("just before") : string'("just after"),
+                       fab_release_ns - core_release_ns);
+      if (fab_release_ns - FAB_PERIOD_NS / 2.0 < now_ns())
+        fail({"overlapping resets: release planned too early, ", what});
+
+      // RELEASES
+      fork
+        begin
+          repeat (core_cycles) @(posedge clk_core);
+          rst_core_n <= 1;
+        end
+        begin
+          #(fab_release_ns - FAB_PERIOD_NS / 2.0 - now_ns());
+          fab_release_next = 1;
+          @(posedge clk_fab);
+          @(negedge clk_fab);
+          fab_release_next = 0;
+        end
+      join
+
+      regs.wait_status(32'h1f, 0, {"STATUS after the ", what});
+      regs.wait_cycles(20);
+      regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the ", what});
+      irq_forbidden = 0;
+      note({"no event after the ", what});
     endtask
 
     task test_reset_disp();
@@ -840,6 +990,116 @@ module fbc_tb;
           fail($sformatf("held decode START read %0.1f ns after the old job's last write, at least %0.1f ns expected",
                          read_first_ns - old_end_ns, held_start_ns));
         wait_display_drained();
+      end
+
+      test_start_meets_fab_reset();
+    endtask
+
+    // START MEETING A FAB RESET
+    // Offsets count from the edge on which the start toggle leaves: one clk_fab cycle early, inside
+    // the data phase, then on either side of the core's capture, then one cycle late.
+    task test_start_meets_fab_reset();
+      surface tiny = load_surface("tiny");
+      real    offsets[4] = '{-2.4, 1.6, 2.6, 7.6};
+      use_full_speed();
+      foreach (offsets[i]) begin
+        start_meets_fab_reset(0, tiny, 20 + 2 * i, offsets[i]);
+        start_meets_fab_reset(1, tiny, 21 + 2 * i, offsets[i]);
+      end
+    endtask
+
+    // The job is held past the reset, by pixels held back or slow reads, so the STATUS read in the
+    // first transfer after the release shows whether it reached the core. A START whose data phase
+    // the reset cut must be lost, and one whose toggle left a whole clk_fab cycle before must run.
+    task start_meets_fab_reset(bit decode, surface image, int slot, real offset_ns);
+      bit [31:0] job_bit = decode ? 32'h80 : 32'h40;
+      bit [31:0] done_bit = decode ? 32'h2 : 32'h1;
+      string     what = $sformatf("%s START with rst_fab_n %0.1f ns after its data phase", decode ? "decode" : "encode",
+                                  offset_ns);
+      real       lost_window_ns = 500;
+      real       reset_ns;
+      real       limit;
+      bit [31:0] status;
+
+      regs.wait_status(32'hff, 0, {"idle before the ", what});
+      if (decode) begin
+        r_latency_min = 200;
+        r_latency_max = 200;
+        prepare_decode(image, place_at(image, slot));
+      end else begin
+        pixel_hold = 1;
+        prepare_encode(image, place_at(image, slot));
+      end
+      irq_forbidden = 1;
+      start_with_fab_reset(decode ? 2'b10 : 2'b01, offset_ns, reset_ns);
+      fab_release_read(reset_ns, REG_STATUS, status);
+      regs.write(REG_IRQ_ENABLE, 32'h7f);
+      pixel_hold = 0;
+      r_latency_min = 20;
+      r_latency_max = 20;
+      if (start_data_end_ns < 0 || reset_ns - start_data_end_ns > offset_ns + 0.01
+          || reset_ns - start_data_end_ns < offset_ns - 0.01)
+        fail($sformatf("%s: rst_fab_n came %0.3f ns after the data phase", what, reset_ns - start_data_end_ns));
+      if ((status & ~job_bit & 32'hff) != 0)
+        fail($sformatf("%s: first STATUS read after the release is %08h", what, status));
+
+      // JOB RUNS WITHOUT A DONE EVENT
+      if ((status & job_bit) != 0) begin
+        if (offset_ns < 0)
+          fail($sformatf("%s: a START cut by the reset reached the core (STATUS %08h)", what, status));
+        if (decode) begin
+          wait_decode_written();
+          close_decode();
+          wait_display_drained();
+        end else begin
+          wait_encode_written();
+          close_encode(0);
+        end
+        regs.wait_status(job_bit, 0, {"core job bit after the ", what}, 200);
+        regs.check(REG_ENC_LAST_WORDS, 0, 32'hffff_ffff, {"ENC_LAST_WORDS after the ", what});
+        regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the ", what});
+        irq_forbidden = 0;
+        note($sformatf("%s: STATUS %08h, the job ran and completed without a done event", what, status));
+        return;
+      end
+
+      // JOB LOST, NO TRAFFIC, START AGAIN
+      if (offset_ns >= FAB_PERIOD_NS)
+        fail($sformatf("%s: a START whose toggle left a clk_fab cycle before the reset was lost", what));
+      if (decode ? read_first_ns >= 0 : pixels_accepted != 0)
+        fail($sformatf("%s: the job was lost but had already started", what));
+      if (decode) begin
+        decode_active = 0;
+        display_expected.delete();
+      end else begin
+        encode_active = 0;
+        pixel_allowance = 0;
+      end
+      limit = now_ns() + lost_window_ns;
+      while (now_ns() < limit) begin
+        @(posedge clk_core);
+        if (decode ? axi_arvalid : (axi_awvalid || pix_tready))
+          fail($sformatf("%s: the START was lost, yet %s", what,
+                         decode ? string'("AR valid rose") : string'("the encoder took pixels or wrote")));
+      end
+      regs.check(REG_STATUS, 0, 32'hff, {"STATUS after the lost ", what});
+      regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the lost ", what});
+      irq_forbidden = 0;
+      note($sformatf("%s: STATUS %08h, %s and no %s came within %0.0f ns", what, status,
+                     offset_ns < 0 ? string'("the write was not taken") : string'("the START was lost"),
+                     decode ? string'("AR") : string'("AW or pixel beat"), lost_window_ns));
+
+      if (decode)
+        prepare_decode(image, place_at(image, slot));
+      else
+        prepare_encode(image, place_at(image, slot), 0);
+      start(decode ? 2'b10 : 2'b01);
+      regs.wait_done(done_bit);
+      if (decode) begin
+        close_decode();
+        wait_display_drained();
+      end else begin
+        close_encode();
       end
     endtask
 
