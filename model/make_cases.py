@@ -192,7 +192,7 @@ def cases():
 
 def case_text(description):
     # one line for each strip description, so that a case reads strip by strip
-    lines = []
+    lines = [' "generator": "model/make_cases.py"']
     for key, value in description.items():
         if key == "content":
             items = ",\n".join("  " + json.dumps(item) for item in value)

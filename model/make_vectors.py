@@ -46,6 +46,7 @@ def write_case(case, directory):
     write_hex(directory / "block_last_word.hex", last_words, 8)
 
     lines = [
+        f"generator model/make_vectors.py from tests/cases/{case.name}.json",
         f"width {surface.width}",
         f"strips {surface.strips}",
         f"pixel_beats {len(pixels)}",
