@@ -93,6 +93,44 @@ def unary_run_strips(width, strips, seed):
     return content
 
 
+# 101-BIT SEGMENTS
+# The R component block SEGMENT_101 codes with k = 3 to 101 bits, and its last bit (bit 100)
+# is the unary stop bit of residual 15. Every block of the case holds it in R and in B, and each
+# is followed by a segment whose seed is 0xFF, so the eight bits after every 101-bit segment are
+# ones. In strip 0 those G and A segments are all 26 bits, so each 101-bit segment ends one bit
+# lower in its word than the one before, and the 128 of them end on every bit of a word once. In
+# strip 1 they take random lengths from 23 to 38 bits.
+
+SEGMENT_101 = [106, 84, 90, 85, 97, 106, 96, 97, 102, 94, 88, 85, 97, 82, 94, 95]
+
+
+def ones_component(random, length):
+    # seed 0xFF and length - 23 residuals of -1 (folded 1, one unary one each) keep k = 0
+    if not 23 <= length <= 38:
+        raise ValueError(f"length {length} cannot follow a 0xFF seed with residuals of 0 and -1")
+    errors = [0] * 15
+    slots = list(range(15))
+    for _ in range(length - 23):
+        errors[slots.pop(random.below(len(slots)))] = -1
+    return fbc.inverse_residuals(0xFF, errors)
+
+
+def segment_101_strips(width, seed):
+    random = Random(seed)
+    content = []
+    for sweep in (True, False):
+        lines = [[0] * (4 * width) for _ in range(4)]
+        for b in range(width):
+            length = [26, 26] if sweep else [random.between(23, 38) for _ in range(2)]
+            components = [SEGMENT_101, ones_component(random, length[0]),
+                          SEGMENT_101, ones_component(random, length[1])]
+            for i in range(16):
+                row, col = divmod(i, 4)
+                lines[row][4 * b + col] = sum(components[c][i] << (8 * c) for c in range(4))
+        content.append({"kind": "pixels", "lines": [[f"{p:08x}" for p in line] for line in lines]})
+    return content
+
+
 def cases():
     yield "tiny", {
         "width": 1, "strips": 1,
@@ -177,6 +215,47 @@ def cases():
     yield "odd_width_3", {
         "width": 3, "strips": 3, "seed": 3,
         "content": [{"kind": "flat"}, {"kind": "mix"}, {"kind": "random"}],
+    }
+
+    # 64 blocks of R and B at 101 bits: 128 such segments a strip, each followed by eight ones
+    yield "segment_101", {
+        "width": 64, "strips": 2, "seed": 101,
+        "note": "R and B are the 101-bit block (k 3), G and A start with the seed 0xFF; strip 0 ends the "
+                "101-bit segments on every bit of a word once, strip 1 at random",
+        "content": segment_101_strips(64, 101),
+    }
+
+    # SUSTAINED THROUGHPUT
+    # Eight back-to-back strips of 128 blocks each, the widest surface, for the encode figures
+    # of the specification's section Throughput. A data word is 128 bits, so a raw strip is 512
+    # words and a 2:1 strip about 256.
+    yield "rate_flat", {
+        "width": 128, "strips": 8, "seed": 8,
+        "note": "flat blocks of random colours, 23 bits a segment, 5.6:1",
+        "content": [{"kind": "flat"} for _ in range(8)],
+        "expect": {"strip_words": [92] * 8},
+    }
+
+    yield "rate_2to1", {
+        "width": 128, "strips": 8, "seed": 77,
+        "note": "2:1 reached with noise of +-5 on R, G and B about a smooth gradient and an opaque "
+                "alpha: 2038 words for 4096 raw, 2.01:1, no raw segment",
+        "content": [gradient([40 + 10 * s, 90, 160, 255], [3, 2, 1, 0], [1, 2, 3, 0], 5) for s in range(8)],
+        "expect": {"strip_words": [255, 254, 255, 255, 254, 254, 255, 256]},
+    }
+
+    yield "rate_random", {
+        "width": 128, "strips": 8, "seed": 16,
+        "note": "random content: noise of +-16 on R, G and B about a smooth gradient, opaque alpha; "
+                "segments of random length from 23 bits to raw (354 of 4096 raw), 1.44:1",
+        "content": [gradient([40 + 10 * s, 90, 160, 255], [3, 2, 1, 0], [1, 2, 3, 0], 16) for s in range(8)],
+    }
+
+    yield "rate_raw", {
+        "width": 128, "strips": 8, "seed": 128,
+        "note": "uniformly random pixels, every segment raw, 1:1",
+        "content": [{"kind": "random"} for _ in range(8)],
+        "expect": {"strip_words": [512] * 8},
     }
 
     yield "odd_width_1", {

@@ -31,6 +31,11 @@ def bits_from_string(text):
     return sum(1 << j for j, bit in enumerate(text) if bit == "1")
 
 
+def ends_with_stop_bit(segment):
+    # A coded segment ends with the zero that stops the unary code of residual 15.
+    return segment.raw or not (segment.bits >> (segment.length - 1)) & 1
+
+
 # WORKED EXAMPLES
 
 def worked_examples(checker):
@@ -78,6 +83,22 @@ def worked_examples(checker):
     checker.check((segment.length, segment.k, segment.raw) == (127, 3, False), "127 bits codes at k 3")
     checker.check(segment.header_field() == (127 << 3) | (3 << 1), "127-bit header field")
 
+    # a 101-bit segment: the block that decodes through the aligner's mask bit 100 (design review
+    # R4.1). Its last bit is the unary stop bit of residual 15, and with that bit set the stream is
+    # no longer valid.
+    samples = [106, 84, 90, 85, 97, 106, 96, 97, 102, 94, 88, 85, 97, 82, 94, 95]
+    segment = fbc.encode_component(samples)
+    checker.check(fbc.coded_lengths(samples) == [333, 189, 126, 101], "101-bit block lengths")
+    checker.check((segment.length, segment.k, segment.raw) == (101, 3, False), "101-bit block codes at k 3")
+    checker.check(ends_with_stop_bit(segment), "101-bit block ends with its stop bit")
+    checker.check(not ends_with_stop_bit(fbc.Segment(segment.bits | 1 << 100, 101, False, 3)),
+                  "a 101-bit segment with bit 100 set fails the stop-bit check")
+    try:
+        fbc.decode_component(segment.bits | 1 << 100, 0, False, 3, 101)
+        checker.check(False, "a 101-bit segment with bit 100 set decodes")
+    except fbc.FormatError:
+        pass
+
     # a flat strip of 128 blocks: 92 bits a block, block 10 ends in word 7 (bits 896 to 1023)
     surface = fbc.Surface(128, 1, [[0xFF336699] * 512 for _ in range(4)])
     strip = fbc.encode_surface(surface)[0]
@@ -120,6 +141,14 @@ def check_case(checker, path):
     if "headers" in expect:
         headers = [f"{h:016x}" for strip in encoded for h in strip.headers]
         checker.check(headers == expect["headers"], f"headers {headers}, expected {expect['headers']}")
+
+    # every coded segment ends with the stop bit 0 of its last unary code, the 101-bit ones too
+    stops = [(s, i) for s, strip in enumerate(encoded) for i, segment in enumerate(strip.segments)
+             if not ends_with_stop_bit(segment)]
+    checker.check(not stops, f"{len(stops)} coded segments end with a one, first at strip, segment {stops[:1]}")
+    lengths = [segment.length for strip in encoded for segment in strip.segments if not segment.raw]
+    if 101 in lengths:
+        print(f"  {lengths.count(101)} coded segments of 101 bits")
 
     # layout figures
     for s, strip in enumerate(encoded):
