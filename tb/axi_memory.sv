@@ -233,6 +233,7 @@ module axi_memory
         if (r_from_header) begin
           request = header_reads[0];
           record_read_beat(1, request.strip, request.index + request.beat);
+          header_beat_taken();
           request.beat++;
           if (request.beat == request.beats) begin
             void'(header_reads.pop_front());

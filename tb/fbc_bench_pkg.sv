@@ -4,6 +4,12 @@ package fbc_bench_pkg;
   // RUN CONTROL
 
   localparam real MIN_GPIXEL_S = 2.0;         // accepted minimum of either direction (8 lanes)
+  // Sustained rates at 16 samples per cycle (specification, section Throughput)
+  localparam real SUSTAINED_GPIXEL_S = 3.9;   // flat and 2:1 content, encode and decode within a strip
+  localparam real RANDOM_GPIXEL_S = 3.5;      // random content, encode
+  localparam real RAW_BLOCK_BEATS = 4.5;      // W beats a raw block takes: 4 data words and half a header beat
+  localparam real AXI_RAW_GPIXEL_S = 16.0 / RAW_BLOCK_BEATS;  // 3.556 at one W beat a cycle
+  localparam real RAW_SHARE = 0.99;           // share of it that raw content must reach (3.520)
   localparam int  LATENCY_LIMIT = 12;         // clk_core cycles from a block's last R beat to its last write
   localparam int  DISPLAY_LOSS_LIMIT = 134;   // FIFO, output and spare registers, four entries in flight
   localparam int  WAKE_LIMIT = 8;             // clk_core cycles from a waiting pixel beat to pix_tready
@@ -260,6 +266,7 @@ package fbc_bench_pkg;
   int         encode_bursts_seen;
   int         encode_responses;
   real        encode_last_response_ns;
+  real        encode_last_write_ns;         // last W beat of the job, data or header
 
   function automatic void begin_encode(surface image, placement_t place);
     int hb = image.header_beats();
@@ -348,6 +355,7 @@ package fbc_bench_pkg;
       fail($sformatf("W beat to %010h is %032h, expected %032h", address, data, write_expected[key]));
     write_seen[key] = 1;
     encode_beats_written++;
+    encode_last_write_ns = now_ns();
   endfunction
 
   function automatic bit encode_complete();
@@ -499,6 +507,7 @@ package fbc_bench_pkg;
   real   decode_span_ns = 0;
   int    decode_pixels = 0;
   real   decode_strip_rate_min = 0;
+  int    headers_in_window = 0;     // header beats taken between a strip's first and last completed block
   int    worst_latency = -1;
   string worst_latency_where = "";
   int    slot_width [2] = '{0, 0};  // blocks of the strip last filled into each line-buffer strip
@@ -506,6 +515,13 @@ package fbc_bench_pkg;
   real   decoder_busy_ns = 0;       // last read request, outstanding read or line-buffer write
   real   wake_from_ns = -1;         // strip freed while the decoder region was stopped
   int    wake_cycles = -1;          // first such wake's delay to AR valid in this run
+
+  // Called with each header beat taken. The decode rate of a strip is measured from its first
+  // completed block to its last one, so a beat taken between the two falls inside that window.
+  function automatic void header_beat_taken();
+    if (line_blocks_done > 0 && line_blocks_done < decode_image.width)
+      headers_in_window++;
+  endfunction
 
   function automatic void begin_line_buffer();
     line_strip = 0;
@@ -664,6 +680,7 @@ package fbc_bench_pkg;
     decode_span_ns = 0;
     decode_pixels = 0;
     decode_strip_rate_min = 0;
+    headers_in_window = 0;
   endfunction
 
   // PIXEL SOURCE

@@ -452,14 +452,69 @@ module fbc_tb;
 
     // FIGURES
 
-    function void report_decode_rate(string figure_name);
+    function void report_decode_rate(string figure_name, real bound = MIN_GPIXEL_S);
       real rate = decode_pixels / decode_span_ns;
-      note($sformatf("decode: %0d pixels in %0.1f ns within strips, slowest strip %0.3f pixel/ns",
-                     decode_pixels, decode_span_ns, decode_strip_rate_min));
+      note($sformatf("decode: %0d pixels in %0.1f ns within strips, slowest strip %0.3f pixel/ns, %0d header beats inside",
+                     decode_pixels, decode_span_ns, decode_strip_rate_min, headers_in_window));
       $display("FIGURE %s %0.3f", figure_name, rate);
-      if (rate < MIN_GPIXEL_S)
-        fail($sformatf("decode throughput %0.3f Gpixel/s below %0.1f", rate, MIN_GPIXEL_S));
+      if (rate < bound)
+        fail($sformatf("%s: decode throughput %0.3f Gpixel/s below %0.3f", figure_name, rate, bound));
     endfunction
+
+    // SUSTAINED THROUGHPUT
+    // One encode job of eight back-to-back strips of 128 blocks at full speed: every AW and W
+    // beat taken at once, B after 4 cycles, a pixel beat offered in every cycle. The window runs
+    // from the clk_core edge that accepts the job's first pixel beat to the edge that accepts its
+    // last one, plus one cycle, so it holds eight strip periods with the header bursts of the
+    // strips before, which leave between data bursts. The packer's buffers hold a few dozen
+    // beats of a 4,096-beat job, so a write port that falls behind holds the pixel port back
+    // within the window. The last strip's header bursts leave after it and are only reported.
+    task measure_encode(string name, string figure_name, real bound, int slot);
+      surface image = load_surface(name);
+      real    window_ns;
+      real    rate;
+      use_full_speed();
+      prepare_encode(image, place_at(image, slot));
+      start(2'b01);
+      regs.wait_done(32'h1);
+      close_encode();
+      if (image.strips < 8 || image.width != 128)
+        fail($sformatf("%s: %0d strips of %0d blocks, the sustained rate needs 8 of 128", name, image.strips,
+                       image.width));
+      window_ns = pixel_last_ns - pixel_first_ns + core_period;
+      rate = image.pixel_count() / window_ns;
+      note($sformatf("encode %s: %0d pixel beats from %0.1f to %0.1f ns, %0d W beats, the last %0.0f cycles after the last pixel beat",
+                     name, image.pixels.size(), pixel_first_ns, pixel_last_ns, encode_beats_expected,
+                     (encode_last_write_ns - pixel_last_ns) / core_period));
+      $display("FIGURE %s %0.3f", figure_name, rate);
+      if (rate < bound)
+        fail($sformatf("%s: encode throughput %0.3f Gpixel/s below %0.3f", figure_name, rate, bound));
+    endtask
+
+    // One decode job at full speed, except that each read burst, header bursts among them, is
+    // served after a random 1 to 8 cycles, and a header burst goes out in one run. The decoder
+    // asks for the next strip's headers at the current strip's last data beat, so they arrive at
+    // a random point of its last blocks (flat content, where the last beat holds five segments)
+    // or just after them. The rate within a strip runs from its first completed block (both
+    // line-buffer writes) to its last one (line-buffer monitor), and a header beat taken between
+    // the two counts as inside. The rate is the pixels of all strips over their summed windows.
+    task measure_decode(string name, string figure_name, real bound, int slot, int headers_inside);
+      surface image = load_surface(name);
+      use_full_speed();
+      header_runs = 1;
+      r_latency_min = 1;
+      r_latency_max = 8;
+      prepare_decode(image, place_at(image, slot));
+      reset_decode_rate();
+      start(2'b10);
+      regs.wait_done(32'h2);
+      close_decode();
+      report_decode_rate(figure_name, bound);
+      if (headers_in_window < headers_inside)
+        fail($sformatf("%s: %0d header beats taken inside a strip's window, at least %0d expected", figure_name,
+                       headers_in_window, headers_inside));
+      wait_display_drained(40000);
+    endtask
 
     // Waits out the decode job's tail, while only the display streams from the line buffer.
     task measure_idle_window();
@@ -490,8 +545,9 @@ module fbc_tb;
       regs.wait_done(32'h1);
       close_encode();
       rate = image.pixel_count() / (encode_last_response_ns - pixel_first_ns + core_period);
-      note($sformatf("encode: %0d pixels from %0.1f to %0.1f ns", image.pixel_count(), pixel_first_ns,
-                     encode_last_response_ns));
+      note($sformatf("encode: %0d pixels from %0.1f to %0.1f ns (last pixel beat %0.1f ns, last W beat %0.1f ns)",
+                     image.pixel_count(), pixel_first_ns, encode_last_response_ns, pixel_last_ns,
+                     encode_last_write_ns));
       $display("FIGURE encode_gpixel_s %0.3f", rate);
       if (rate < MIN_GPIXEL_S)
         fail($sformatf("encode throughput %0.3f Gpixel/s below %0.1f", rate, MIN_GPIXEL_S));
@@ -1043,7 +1099,8 @@ module fbc_tb;
     seed_random(test, seed);
     note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test, seed, core_period));
     case (test)
-      "workload", "uniform", "flat": watchdog_ns = 80000;
+      "workload": watchdog_ns = 80000;
+      "uniform", "flat": watchdog_ns = 100000;
       default: watchdog_ns = 60000;
     endcase
 
@@ -1056,16 +1113,22 @@ module fbc_tb;
         bench.test_roundtrip("flat", 0);
         bench.test_roundtrip("unary_runs", 0);
         bench.test_roundtrip("noise_low", 1);
+        bench.measure_encode("rate_flat", "encode_flat_gpixel_s", SUSTAINED_GPIXEL_S, 2);
+        bench.measure_decode("rate_flat", "decode_flat_gpixel_s", SUSTAINED_GPIXEL_S, 3, 1);
       end
       "uniform": begin
         regs.write(REG_IRQ_ENABLE, 32'h3);
         bench.test_roundtrip("uniform", 1);
         bench.test_roundtrip("noise_mid", 0);
+        bench.measure_encode("rate_2to1", "encode_2to1_gpixel_s", SUSTAINED_GPIXEL_S, 2);
+        bench.measure_decode("rate_2to1", "decode_2to1_gpixel_s", SUSTAINED_GPIXEL_S, 3, 0);
       end
       "raw": begin
         regs.write(REG_IRQ_ENABLE, 32'h3);
         bench.test_roundtrip("raw", 0, 24, 10);
         bench.test_roundtrip("noise_high", 1);
+        bench.measure_encode("rate_random", "encode_random_gpixel_s", RANDOM_GPIXEL_S, 2);
+        bench.measure_encode("rate_raw", "encode_raw_gpixel_s", RAW_SHARE * AXI_RAW_GPIXEL_S, 3);
       end
       "gradient_odd": bench.test_gradient_odd();
       "reset_core":   bench.test_reset_core();
