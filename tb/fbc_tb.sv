@@ -616,6 +616,7 @@ module fbc_tb;
       surface narrow = load_surface("odd_width_1");
       surface mix = load_surface("short_mix");
       surface tiny = load_surface("tiny");
+      surface long_segments = load_surface("segment_101");
       use_random_traffic();
       regs.write(REG_IRQ_ENABLE, 32'h3);
       prepare_encode(gradient, place_at(gradient, 0));
@@ -638,6 +639,15 @@ module fbc_tb;
       // ONE BLOCK WIDE, THEN SHORT SEGMENTS
       prepare_encode(narrow, place_at(narrow, 4));
       prepare_decode(narrow, place_at(narrow, 5));
+      start(2'b11);
+      regs.wait_done(32'h3);
+      close_encode();
+      close_decode();
+      // 101-BIT SEGMENTS
+      // Each ends on another bit of its word and is followed by eight ones (section 101-bit
+      // segments of model/make_cases.py).
+      prepare_encode(long_segments, place_at(long_segments, 10));
+      prepare_decode(long_segments, place_at(long_segments, 11));
       start(2'b11);
       regs.wait_done(32'h3);
       close_encode();
