@@ -403,10 +403,81 @@ Throughput
 The coders outrun the display by a factor of about 3.4, so each coder region is stopped for
 most of a frame. Sustained encode runs must reach 3.9 Gpixel/s on flat and 2:1 content and
 3.5 Gpixel/s on random content, and decode must reach 3.9 Gpixel/s within a strip while header
-bursts arrive.
+bursts arrive. Raw content is bound by the write port: a raw block takes 4 data beats and half
+a header beat, 4.5 cycles of the 128-bit W channel for 16 pixels, so at most 16 / 4.5 =
+3.556 Gpixel/s with headers included, and the testbench asks raw content for 99% of that,
+3.520 Gpixel/s, which also meets the 3.5 asked of random content.
 
-The unit benches of the encoder and decoder gave the figures below. The top-level testbench
-figures (``encode_gpixel_s``, ``decode_gpixel_s``) have not been measured yet.
+The top-level testbench measures these rates at ``LANES`` = 16 with the figures below. An
+encode figure is one job of eight back-to-back strips of 128 blocks at full speed, from the
+clk_core edge that accepts its first pixel beat to the edge that accepts its last one, plus a
+cycle. The window holds eight strip periods with the header bursts of the strips before, and the
+packer's buffers hold a few dozen of the job's 4,096 beats, so a write port that falls behind
+holds the pixel port back. A decode figure sums the strips of one job, each from its first
+completed block (both line-buffer writes) to its last. Every read burst is served after a random
+1 to 8 cycles and a header burst goes out in one run, so the next strip's headers, asked for at
+the strip's last data beat, arrive at a random point of its last blocks or just after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Content (case in ``tests/cases/``)
+     - Run
+     - Bound
+     - Measured
+   * - ``encode_flat_gpixel_s``
+     - flat blocks, 5.6:1 (``rate_flat``)
+     - ``test=flat``
+     - 3.9
+     - 3.980
+   * - ``decode_flat_gpixel_s``
+     - as above, 5 header beats inside the strips' windows
+     - ``test=flat``
+     - 3.9
+     - 4.000
+   * - ``encode_2to1_gpixel_s``
+     - noise of ±5 about a gradient, 2.01:1 (``rate_2to1``)
+     - ``test=uniform``
+     - 3.9
+     - 3.980
+   * - ``decode_2to1_gpixel_s``
+     - as above, header beats just after each strip
+     - ``test=uniform``
+     - 3.9
+     - 4.000
+   * - ``encode_random_gpixel_s``
+     - noise of ±16 about a gradient, segments of random length, 9% raw, 1.44:1
+       (``rate_random``)
+     - ``test=raw``
+     - 3.5
+     - 3.980
+   * - ``encode_raw_gpixel_s``
+     - uniformly random pixels, every segment raw (``rate_raw``)
+     - ``test=raw``
+     - 3.520
+     - 3.558
+   * - ``encode_gpixel_s``
+     - the mixed workload, counted to the job's last write response
+     - ``test=workload``
+     - 2.0
+     - 3.667
+   * - ``decode_gpixel_s``
+     - the mixed workload within strips, encode running beside it
+     - ``test=workload``
+     - 2.0
+     - 4.000
+
+The raw figure lies 0.06% above the port's bound because the window ends at the last pixel beat,
+while the buffered tail of the last strip is still to be written. A strip's header bursts leave one
+at a time, each filled by four header-table reads before it is issued, one 2-beat burst every 8
+cycles. Between strips they share the write port with the next strip's data, but the last strip's
+32 bursts follow its last data word, which leaves about 20 cycles after the last pixel beat, so the
+job's last write comes about 270 cycles after it. ``encode_gpixel_s`` counts them, so the
+workload's 3.667 is 3.908 over its pixel beats. The ``test=header_burst`` run also prints
+``decode_gpixel_s`` (4.000) on the gradient case.
+
+The unit benches of the encoder and decoder gave the figures below.
 
 .. list-table::
    :header-rows: 1
