@@ -6,7 +6,8 @@ requirements and the plan alone. Each finding below comes with the case that fai
 was then fixed, and the fix is part of *Thetford-FBC specification* and *Thetford-FBC
 interface*. A second review of the fixed plan, on resets and job starts, gave findings R2.1 to
 R2.4. A third review, of the local clock gates that the idle-power run called for, read the
-change, the plan and the tree-stage database, and gave findings R3.1 to R3.4.
+change, the plan and the tree-stage database, and gave findings R3.1 to R3.4. A fourth review,
+of the testbench against the mutant that survived sign-off, gave finding R4.1.
 
 The runs named below are tests of the top-level testbench (``test=NAME``). All twelve pass at
 commit e7166fd under ``signoff run signoff/fbc.toml --only lock,design,bench,mutants``. The
@@ -85,16 +86,24 @@ repository.
      - medium
      - Headers go out in two-beat bursts between data bursts, and an 8-word FIFO sits behind
        the packer.
-     - ``test=workload``, which reports ``encode_gpixel_s`` = 3.667 on its mixed content.
-       Unit bench figures at ``LANES`` = 16: 3.98 Gpixel/s on flat and 2:1 content, 3.55 on
-       raw content. The bench fails only below the specification's 2.0.
+     - ``test=flat``, ``test=uniform`` and ``test=raw``, each an encode job of eight strips
+       of 128 blocks at full speed, counted over its pixel beats: ``encode_flat_gpixel_s`` =
+       3.980, ``encode_2to1_gpixel_s`` = 3.980, ``encode_random_gpixel_s`` = 3.980 and
+       ``encode_raw_gpixel_s`` = 3.558, each failing the run below its bound (3.9, 3.9, 3.5,
+       and 99% of the write port's 3.556 for raw). ``test=workload`` reports
+       ``encode_gpixel_s`` = 3.667 on its mixed content, counted to its last write response.
    * - DR8
      - The next strip's 64 header beats arrive in one run during a strip and hold data beats
        back for about 128 cycles (3.2 Gpixel/s).
      - medium
      - The next strip's headers are requested only after the current strip's last data beat
        has arrived.
-     - ``test=header_burst``, header bursts returned in one run, which reports
+     - ``test=flat`` and ``test=uniform``: ``decode_flat_gpixel_s`` = 4.000 and
+       ``decode_2to1_gpixel_s`` = 4.000 within the strips of an eight-strip job, each failing
+       the run below 3.9. Every read burst is served after a random 1 to 8 cycles and header
+       bursts go out in one run, so the next strip's headers arrive at a random point of the
+       strip's last blocks: 5 header beats landed inside the flat strips' windows, and the flat
+       run fails with none. ``test=header_burst``, header bursts returned in one run, reports
        ``decode_gpixel_s`` = 4.000 within a strip.
    * - R2.1
      - A reset of one domain alone can still make a false start or done event. The toggle and
@@ -167,3 +176,21 @@ repository.
        in the log, and every other unconstrained endpoint still fails the stage. The ports
        keep the input budget of their bus, since the interface drives them like the rest.
      - the stage log line ``check: 10 unread inputs listed as endpoints``
+   * - R4.1
+     - Sign-off mutant 12 survives: the aligner's mask constant of bit 100 (``i < length``)
+       becomes 101, which clears bit 100 of a segment exactly 101 bits long. The README held
+       that no valid stream has a 101-bit segment, but they are common at k = 3: 56 in the
+       earlier cases, and the R block 106, 84, 90, 85, 97, 106, 96, 97, 102, 94, 88, 85, 97,
+       82, 94, 95.
+     - low
+     - No RTL change. Bit 100 of a coded 101-bit segment is its last bit, the zero that stops
+       residual 15's unary code, so the cleared bit is 0 already and the mutant changes no
+       valid stream's output. A stream with that bit set is invalid: the model's decoder
+       rejects it (the unary field runs past the segment length) and the specification gives
+       no output for it. The bit after the segment does not matter either: the unary decoder
+       takes its fifteen quotients from the bits up to the fifteenth zero.
+     - model self-test: every coded segment of every case ends with 0 (22 failures on a model
+       that sets bit 100 of each 101-bit segment), and the block, its 101 bits and the
+       rejection with bit 100 set as worked examples. ``test=gradient_odd`` encodes and
+       decodes the case ``segment_101``: 256 segments of 101 bits that end on every bit of a
+       word and are followed by eight ones. The mutant survives it, as it must.
