@@ -6,8 +6,13 @@ requirements and the plan alone. Each finding below comes with the case that fai
 was then fixed, and the fix is part of *Thetford-FBC specification* and *Thetford-FBC
 interface*. A second review of the fixed plan, on resets and job starts, gave findings R2.1 to
 R2.4. A third review, of the local clock gates that the idle-power run called for, read the
-change, the plan and the tree-stage database, and gave findings R3.1 to R3.4. A fourth review,
-of the testbench against the mutant that survived sign-off, gave finding R4.1.
+change, the plan and the tree-stage database, and gave findings R3.1 to R3.4. Finding R4.1 is
+the mutant that survived sign-off, worked through the reference model. A fourth review, of the
+change to the crossings under reset (a hold in each toggle receiver after its own release, and
+the core's job levels in STATUS), read only the specification, the interface and the change,
+and gave findings R5.1 to R5.5. It also ran its own proofs and a random simulation of the
+control with 150 seeds of overlapping resets, and found no reset order that creates, loses or
+doubles an event on that change.
 
 The runs named below are tests of the top-level testbench (``test=NAME``). All twelve pass at
 commit e7166fd under ``signoff run signoff/fbc.toml --only lock,design,bench,mutants``. The
@@ -125,8 +130,8 @@ repository.
        after the level clears. A busy job is reported aborted when the core reset level
        appears.
      - ``test=start_rules`` (START during a core reset), ``test=reset_core``. A START
-       followed within a few cycles by ``rst_fab_n`` is still lost; the specification lists
-       it as an open race.
+       followed within about 3 ns by ``rst_fab_n`` may still be lost, and software reads the
+       outcome from the start counts (R5.1, ``test=reset_fab``).
    * - R2.3
      - Pixels that arrive between encode jobs would be accepted with no descriptor behind
        them.
@@ -194,3 +199,48 @@ repository.
        rejection with bit 100 set as worked examples. ``test=gradient_odd`` encodes and
        decodes the case ``segment_101``: 256 segments of 101 bits that end on every bit of a
        word and are followed by eight ones. The mutant survives it, as it must.
+   * - R5.1
+     - A clear core job bit after ``rst_fab_n`` does not mean that the START was lost. A job
+       shorter than the fab reset runs and ends inside it, software writes START again, and
+       the job runs twice. A START sent from pending and then met by the reset looked like the
+       older job.
+     - high
+     - The core counts the start events it takes per direction, in two-bit Gray code that
+       only ``rst_core_n`` clears, shown in STATUS bits 9:8 and 11:10. The first read after the
+       fab reset is final: an advanced count means the core took the START.
+     - ``test=reset_fab``: START met by ``rst_fab_n`` one cycle before, 1.6 ns, 2.6 ns and one
+       cycle after its data phase, judged by the count, and a fab reset of 400 ns that outlasts
+       the job, after which the count has advanced and the surface was written once
+   * - R5.2
+     - A job left running by ``rst_fab_n`` and then ended by ``rst_core_n`` gave no event, and
+       its job bit cleared as if it had completed.
+     - medium
+     - A job that the core still holds when the fab reset ends is an orphan, and the core reset
+       level, which arrives before the job level clears, reports it aborted.
+     - ``test=reset_core``: a job left running by the fab reset, then a core reset of 15 ns,
+       reports the abort bit of its direction
+   * - R5.3
+     - The specification gave the receiver hold only the overlapping resets, which the proof
+       closes with two cycles. An older job that ends just before the fab release, followed by
+       a START in the first transfer, has its done change reach the compare in the fifth or
+       sixth cycle after release. With three cycles it was counted as the new job's done.
+     - low
+     - The specification gives both reasons for four cycles.
+     - ``test=reset_fab``: an old job ending around the fab release and a START in the first
+       transfer, swept over the release, with the new job's done checked against its own end
+   * - R5.4
+     - An AXI4 error or tlast mismatch that reaches the fab side in its reset, or in the four
+       cycles of hold after its release, is not reported (up to 8 ns after the pin's release
+       edge). Before the change it was reported from 10 ns before the release.
+     - low
+     - No change. The fab reset clears IRQ_STATUS, so an event at its release belongs to no
+       interval that software can read. The interface states the window.
+     - no test: the outcome is the interface's row for this case, and the bench's reset runs
+       raise no error near the release
+   * - R5.5
+     - The interface said that a START is held pending while the job bit is set, which is
+       true only while the direction is not busy, and gave the bit's clearing as six cycles
+       after the done toggle, which is eight to nine.
+     - low
+     - Both sentences corrected.
+     - reading of the register file against the interface

@@ -85,11 +85,15 @@ dict for {label tap} $taps {
 
 # LOCAL GATES
 # The always-on region's own clock gates (port data registers and job
-# descriptors) are fed from the input of the nearer tap, in parallel with it,
-# so that each heads a branch of its own like a regional gate. Fed from below
-# the tap, their registers would come one gate and one tree later than the
-# rest of the region. Each gate first moves to the centre of its registers,
-# since the placer left one of them 100 um from its loads.
+# descriptors) are fed from the input of a tap, in parallel with it, so that
+# each heads a branch of its own like a regional gate. Fed from below the tap,
+# their registers would come one gate and one tree later than the rest of the
+# region. Each gate first moves to the centre of its registers, since the
+# placer left one of them 100 um from its loads. The tap is the one with the
+# shortest trunk from the root plus feed to the gate. Taken by the feed alone,
+# the encode descriptor's gate at x = 93 um, just east of the split, was fed
+# from the south-east tap, its branch came 40 ps after the others, and the
+# balance delayed them all to match.
 set feed_index 0
 foreach iterm $local_gates {
   set gate [$iterm getInst]
@@ -100,7 +104,10 @@ foreach iterm $local_gates {
   set tap ""
   foreach candidate [dict values $taps] {
     lassign [$candidate getLocation] tap_x tap_y
-    set distance [expr {abs([to_um $tap_x] - $gate_x) + abs([to_um $tap_y] - $gate_y)}]
+    set tap_x [to_um $tap_x]
+    set tap_y [to_um $tap_y]
+    set distance [expr {abs($tap_x - [to_um $root_x]) + abs($tap_y - [to_um $root_y]) \
+      + abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]
     if {$tap eq "" || $distance < $tap_distance} {
       set tap $candidate
       set tap_distance $distance
