@@ -494,27 +494,39 @@ module fbc_tb;
       ahb_results.delete(ticket);
     endtask
 
-    // Releases rst_fab_n on the first clk_fab edge at least the minimum low time after reset_ns,
-    // with a read of address in the first cycle after it.
-    task fab_release_read(real reset_ns, bit [11:0] address, output bit [31:0] value);
+    // Releases rst_fab_n on the first clk_fab edge at or after release_ns, with one transfer in the
+    // first cycle after it, and gives the time of that edge.
+    task fab_release_transfer(real release_ns, bit write, bit [11:0] address, bit [31:0] value,
+                              output bit [31:0] result, output real edge_ns);
       int ticket;
       do
         @(negedge clk_fab);
-      while (now_ns() + FAB_PERIOD_NS / 2.0 < reset_ns + FAB_RESET_MIN_NS);
+      while (now_ns() + FAB_PERIOD_NS / 2.0 < release_ns);
       ahb_release_next = 1;
       fab_release_next = 1;
       ticket = ahb_issued;
       ahb_issued++;
-      ahb_requests.push_back('{1'b0, address, 32'h0});
+      ahb_requests.push_back('{write, address, value});
       @(posedge clk_fab);
+      edge_ns = now_ns();
       @(negedge clk_fab);
       ahb_release_next = 0;
       fab_release_next = 0;
       while (ahb_completed <= ticket)
         @(fab_edge);
-      value = ahb_results[ticket];
+      result = ahb_results[ticket];
       ahb_results.delete(ticket);
     endtask
+
+    // START COUNTS
+
+    function bit [1:0] start_count(bit [31:0] status, bit decode);
+      return decode ? status[11:10] : status[9:8];
+    endfunction
+
+    function bit [1:0] gray_next(bit [1:0] count);
+      return {count[0], ~count[1]};
+    endfunction
 
     // FIGURES
 
@@ -1008,45 +1020,65 @@ module fbc_tb;
       end
     endtask
 
-    // The job is held past the reset, by pixels held back or slow reads, so the STATUS read in the
-    // first transfer after the release shows whether it reached the core. A START whose data phase
-    // the reset cut must be lost, and one whose toggle left a whole clk_fab cycle before must run.
-    task start_meets_fab_reset(bit decode, surface image, int slot, real offset_ns);
+    // With held set the job is kept running past the reset, by pixels held back or slow reads. The
+    // start count read before the START and in the first transfer after the release decides whether
+    // the core took it. A START whose data phase the reset cut must be lost, and one whose toggle left
+    // a whole clk_fab cycle before must be taken.
+    task start_meets_fab_reset(bit decode, surface image, int slot, real offset_ns,
+                               real low_ns = FAB_RESET_MIN_NS, bit held = 1);
       bit [31:0] job_bit = decode ? 32'h80 : 32'h40;
       bit [31:0] done_bit = decode ? 32'h2 : 32'h1;
-      string     what = $sformatf("%s START with rst_fab_n %0.1f ns after its data phase", decode ? "decode" : "encode",
-                                  offset_ns);
+      string     what = $sformatf("%s START with rst_fab_n %0.1f ns after its data phase for %0.0f ns",
+                                  decode ? "decode" : "encode", offset_ns, low_ns);
       real       lost_window_ns = 500;
       real       reset_ns;
+      real       release_ns;
       real       limit;
       bit [31:0] status;
+      bit [31:0] later;
+      bit [1:0]  count_before;
+      bit [1:0]  count_after;
+      bit        finished;
+      bit        ran;
 
       regs.wait_status(32'hff, 0, {"idle before the ", what});
       if (decode) begin
-        r_latency_min = 200;
-        r_latency_max = 200;
+        if (held) begin
+          r_latency_min = 200;
+          r_latency_max = 200;
+        end
         prepare_decode(image, place_at(image, slot));
       end else begin
-        pixel_hold = 1;
+        pixel_hold = held;
         prepare_encode(image, place_at(image, slot));
       end
+      regs.read(REG_STATUS, status);
+      count_before = start_count(status, decode);
       irq_forbidden = 1;
       start_with_fab_reset(decode ? 2'b10 : 2'b01, offset_ns, reset_ns);
-      fab_release_read(reset_ns, REG_STATUS, status);
+      fab_release_transfer(reset_ns + low_ns, 0, REG_STATUS, 0, status, release_ns);
+      count_after = start_count(status, decode);
+      finished = decode ? decode_complete() : encode_complete();
       regs.write(REG_IRQ_ENABLE, 32'h7f);
       pixel_hold = 0;
       r_latency_min = 20;
       r_latency_max = 20;
+      ran = decode ? read_first_ns >= 0 : pixels_accepted != 0 || encode_bursts_seen != 0;
       if (start_data_end_ns < 0 || reset_ns - start_data_end_ns > offset_ns + 0.01
           || reset_ns - start_data_end_ns < offset_ns - 0.01)
         fail($sformatf("%s: rst_fab_n came %0.3f ns after the data phase", what, reset_ns - start_data_end_ns));
       if ((status & ~job_bit & 32'hff) != 0)
         fail($sformatf("%s: first STATUS read after the release is %08h", what, status));
 
-      // JOB RUNS WITHOUT A DONE EVENT
-      if ((status & job_bit) != 0) begin
+      // START TAKEN, THE JOB RUNS ONCE WITHOUT A DONE EVENT
+      if (count_after != count_before) begin
+        if (count_after != gray_next(count_before))
+          fail($sformatf("%s: start count went from %0d to %0d, not one step", what, count_before, count_after));
         if (offset_ns < 0)
           fail($sformatf("%s: a START cut by the reset reached the core (STATUS %08h)", what, status));
+        if ((status & job_bit) == 0 && !finished)
+          fail($sformatf("%s: start count advanced and job bit clear (STATUS %08h), yet the job has not ended (%s)",
+                         what, status, job_progress()));
         if (decode) begin
           wait_decode_written();
           close_decode();
@@ -1058,16 +1090,26 @@ module fbc_tb;
         regs.wait_status(job_bit, 0, {"core job bit after the ", what}, 200);
         regs.check(REG_ENC_LAST_WORDS, 0, 32'hffff_ffff, {"ENC_LAST_WORDS after the ", what});
         regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the ", what});
+        regs.read(REG_STATUS, later);
+        if (start_count(later, decode) != count_after)
+          fail($sformatf("%s: start count moved on from %0d to %0d after the job (STATUS %08h)", what, count_after,
+                         start_count(later, decode), later));
         irq_forbidden = 0;
-        note($sformatf("%s: STATUS %08h, the job ran and completed without a done event", what, status));
+        note($sformatf("%s: STATUS %08h, start count %0d to %0d, the job %s and completed once without a done event",
+                       what, status, count_before, count_after,
+                       (status & job_bit) != 0 ? string'("ran on") : string'("had ended")));
         return;
       end
 
-      // JOB LOST, NO TRAFFIC, START AGAIN
+      // START LOST, NO TRAFFIC, START AGAIN
+      if (ran || finished)
+        fail($sformatf("%s: START judged lost (start count %0d before and after), but the job ran (%s)", what,
+                       count_before, job_progress()));
+      if ((status & job_bit) != 0)
+        fail($sformatf("%s: START judged lost (start count %0d before and after), but the job bit is set (STATUS %08h)",
+                       what, count_before, status));
       if (offset_ns >= FAB_PERIOD_NS)
         fail($sformatf("%s: a START whose toggle left a clk_fab cycle before the reset was lost", what));
-      if (decode ? read_first_ns >= 0 : pixels_accepted != 0)
-        fail($sformatf("%s: the job was lost but had already started", what));
       if (decode) begin
         decode_active = 0;
         display_expected.delete();
@@ -1085,8 +1127,8 @@ module fbc_tb;
       regs.check(REG_STATUS, 0, 32'hff, {"STATUS after the lost ", what});
       regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the lost ", what});
       irq_forbidden = 0;
-      note($sformatf("%s: STATUS %08h, %s and no %s came within %0.0f ns", what, status,
-                     offset_ns < 0 ? string'("the write was not taken") : string'("the START was lost"),
+      note($sformatf("%s: STATUS %08h, start count %0d unchanged, %s and no %s came within %0.0f ns", what, status,
+                     count_before, offset_ns < 0 ? string'("the write was not taken") : string'("the START was lost"),
                      decode ? string'("AR") : string'("AW or pixel beat"), lost_window_ns));
 
       if (decode)
