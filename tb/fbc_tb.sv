@@ -1009,7 +1009,9 @@ module fbc_tb;
 
     // START MEETING A FAB RESET
     // Offsets count from the edge on which the start toggle leaves: one clk_fab cycle early, inside
-    // the data phase, then on either side of the core's capture, then one cycle late.
+    // the data phase, then on either side of the core's capture, then one cycle late. The last two
+    // cases hold the reset longer than a tiny job, which then ends inside it, so its job bit is
+    // clear after the release and only the start count shows that it ran.
     task test_start_meets_fab_reset();
       surface tiny = load_surface("tiny");
       real    offsets[4] = '{-2.4, 1.6, 2.6, 7.6};
@@ -1018,6 +1020,8 @@ module fbc_tb;
         start_meets_fab_reset(0, tiny, 20 + 2 * i, offsets[i]);
         start_meets_fab_reset(1, tiny, 21 + 2 * i, offsets[i]);
       end
+      start_meets_fab_reset(0, tiny, 28, 7.6, 400, 0);
+      start_meets_fab_reset(1, tiny, 29, 7.6, 400, 0);
     endtask
 
     // With held set the job is kept running past the reset, by pixels held back or slow reads. The
