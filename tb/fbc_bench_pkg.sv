@@ -285,6 +285,62 @@ package fbc_bench_pkg;
     encode_active = 1;
   endfunction
 
+  // CLEARED DESCRIPTOR
+  // A START written before any descriptor register after rst_fab_n launches the cleared descriptor:
+  // one block, one strip, headers and data both from address 0. Its bursts are told apart by their
+  // IDs, and its W beats are checked in the order of their bursts.
+
+  bit         encode_by_id = 0;
+  bit [127:0] write_order[$];
+
+  function automatic int check_cleared_request(bit [3:0] id, bit [39:0] address, bit [7:0] length,
+                                               bit [2:0] size, bit [1:0] burst);
+    surface image = encode_image;
+    string  what = $sformatf("AW id %0d address %010h length %0d (cleared descriptor)", id, address, length);
+    int     beats = int'(length) + 1;
+    int     index = int'(address / 16);
+    int     expected_beats;
+    if (!encode_active)
+      fail({what, " with no encode job running"});
+    if (burst != 2'b01 || size != 3'd4)
+      fail($sformatf("%s: burst type %0d size %0d, expected INCR of 16 bytes", what, burst, size));
+    if (id == 1) begin
+      if (address % 32 != 0 || index >= image.header_beats())
+        fail({what, ": not a header burst start"});
+      expected_beats = image.header_beats() - index;
+      if (expected_beats > 2)
+        expected_beats = 2;
+      for (int k = 0; k < beats && index + k < image.header_beats(); k++)
+        write_order.push_back(image.headers[index + k]);
+    end else if (id == 0) begin
+      if (address % 128 != 0 || index >= image.strip_words[0])
+        fail({what, ": not a data burst start"});
+      expected_beats = image.strip_words[0] - index;
+      if (expected_beats > 8)
+        expected_beats = 8;
+      for (int k = 0; k < beats && index + k < image.strip_words[0]; k++)
+        write_order.push_back(image.data[index + k]);
+    end else begin
+      fail({what, ": AWID other than 0 or 1"});
+    end
+    if (beats != expected_beats)
+      fail($sformatf("%s: %0d beats, expected %0d", what, beats, expected_beats));
+    encode_bursts_seen++;
+    return beats;
+  endfunction
+
+  function automatic void check_cleared_beat(bit [39:0] address, bit [127:0] data, bit [15:0] strobe);
+    bit [127:0] expected;
+    if (write_order.size() == 0)
+      fail($sformatf("W beat to %010h beyond the bursts of the cleared descriptor", address));
+    expected = write_order.pop_front();
+    if (strobe != 16'hffff)
+      fail($sformatf("W beat to %010h has strobes %04h", address, strobe));
+    if (data != expected)
+      fail($sformatf("W beat to %010h is %032h, expected %032h (cleared descriptor)", address, data, expected));
+    encode_beats_written++;
+  endfunction
+
   // Checks one AW request against the running encode job and returns the burst length in beats.
   function automatic int check_write_request(bit [3:0] id, bit [39:0] address, bit [7:0] length,
                                              bit [2:0] size, bit [1:0] burst);
@@ -296,6 +352,8 @@ package fbc_bench_pkg;
     bit [39:0]  offset;
     int         strip;
     int         index;
+    if (encode_by_id)
+      return check_cleared_request(id, address, length, size, burst);
     if (!encode_active)
       fail({what, " with no encode job running"});
     if (burst != 2'b01 || size != 3'd4)
@@ -338,6 +396,10 @@ package fbc_bench_pkg;
 
   function automatic void check_write_beat(bit [39:0] address, bit [127:0] data, bit [15:0] strobe);
     bit [35:0] key = 36'(address >> 4);
+    if (encode_by_id) begin
+      check_cleared_beat(address, data, strobe);
+      return;
+    end
     if (!write_expected.exists(key))
       fail($sformatf("W beat to %010h, which the encode job does not write", address));
     if (strobe != 16'hffff)

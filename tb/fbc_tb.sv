@@ -214,6 +214,9 @@ module fbc_tb;
   // data phase is the one on which its start toggle leaves.
 
   localparam real FAB_RESET_MIN_NS = 40.0;
+  localparam int  OLD_DONE_PASSES = 15;
+  localparam int  OLD_DONE_LATENCY = 43;          // clk_core cycles, first pass
+  localparam int  OLD_DONE_RELEASE_CYCLES = 17;   // clk_fab cycles from the START's data phase
 
   real start_data_end_ns = -1;
   bit  start_in_data_phase = 0;
@@ -1005,6 +1008,7 @@ module fbc_tb;
       end
 
       test_start_meets_fab_reset();
+      test_old_done_after_fab_release();
     endtask
 
     // START MEETING A FAB RESET
@@ -1147,6 +1151,82 @@ module fbc_tb;
       end else begin
         close_encode();
       end
+    endtask
+
+    // OLD DONE RIGHT AFTER THE FAB RELEASE
+    // An encode job left running by rst_fab_n waits for its write responses, which come one clk_core
+    // cycle later each pass, so its last response moves from 7.56 ns before the pin's release edge to
+    // 6.44 ns after it. START is the first transfer after the release, so it launches the cleared
+    // descriptor, and it is sent as soon as the old job's level has cleared. At 2.44 ns the START is
+    // still sent at once and the old done change reaches the fab compare in the sixth cycle after
+    // the release edge, where only the receiver's four-cycle hold after its own release drops it.
+    // From 3.44 ns on the START is held pending.
+    task test_old_done_after_fab_release();
+      surface tiny = load_surface("tiny");
+      use_full_speed();
+      for (int pass = 0; pass < OLD_DONE_PASSES; pass++)
+        old_done_after_fab_release(tiny, 30 + pass, OLD_DONE_LATENCY + pass);
+    endtask
+
+    // The release edge is a fixed number of clk_fab cycles after the START's data phase, so only the
+    // response latency moves the old job's end against it. IRQ_STATUS is read back to back until the
+    // new job's last write response, and no read may show the encode done before it.
+    task old_done_after_fab_release(surface image, int slot, int response_cycles);
+      placement_t cleared = '{40'h0, 40'h0, 256};
+      real        reset_ns;
+      real        release_ns;
+      real        old_end_ns;
+      real        limit;
+      int         taken;
+      bit [31:0]  status;
+      bit [31:0]  value;
+      string      what;
+
+      // OLD JOB, LEFT RUNNING
+      b_latency_min = response_cycles;
+      b_latency_max = response_cycles;
+      prepare_encode(image, place_at(image, slot));
+      irq_forbidden = 1;
+      start_with_fab_reset(2'b01, 7.6, reset_ns);
+      fab_release_transfer(start_data_end_ns + OLD_DONE_RELEASE_CYCLES * FAB_PERIOD_NS - 1.0, 1, REG_START,
+                           32'h1, value, release_ns);
+      regs.read(REG_STATUS, status);
+      regs.write(REG_IRQ_ENABLE, 32'h3);
+      irq_forbidden = 0;
+      wait_encode_written();
+      close_encode(0);
+      old_end_ns = encode_last_response_ns;
+      b_latency_min = 4;
+      b_latency_max = 4;
+      what = $sformatf("encode START first after rst_fab_n, old job's last write response %0.2f ns after the release",
+                       old_end_ns - release_ns);
+      if (release_ns - reset_ns < FAB_RESET_MIN_NS)
+        fail($sformatf("%s: rst_fab_n low for only %0.1f ns", what, release_ns - reset_ns));
+
+      // NEW JOB ON THE CLEARED DESCRIPTOR
+      write_order.delete();
+      encode_by_id = 1;
+      begin_encode(image, cleared);
+      queue_pixels(image);
+      pixel_allowance = image.pixels.size();
+      pixels_accepted = 0;
+      limit = now_ns() + 2000;
+      while (encode_responses < encode_bursts_expected) begin
+        taken = encode_responses;
+        regs.read(REG_IRQ_STATUS, value);
+        if (value[IRQ_ENC_DONE])
+          fail($sformatf("%s: IRQ_STATUS %08h shows the encode done with %0d of %0d write responses of the new job",
+                         what, value, taken, encode_bursts_expected));
+        if (value != 0)
+          fail($sformatf("%s: IRQ_STATUS %08h", what, value));
+        if (now_ns() > limit)
+          fail($sformatf("%s: new job not finished (%s)", what, job_progress()));
+      end
+      regs.wait_done(32'h1);
+      close_encode();
+      encode_by_id = 0;
+      note($sformatf("%s: START %s, done only after the new job's last response", what,
+                     status[STATUS_ENC_PENDING] ? string'("held pending") : string'("sent at once")));
     endtask
 
     task test_pause();
