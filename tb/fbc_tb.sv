@@ -783,6 +783,7 @@ module fbc_tb;
       wait_display_drained();
 
       test_overlapping_resets();
+      test_orphan_core_reset();
     endtask
 
     // OVERLAPPING RESETS
@@ -865,6 +866,91 @@ module fbc_tb;
       regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the ", what});
       irq_forbidden = 0;
       note({"no event after the ", what});
+    endtask
+
+    // ORPHAN ENDED BY A CORE RESET
+    // A START taken just before rst_fab_n leaves its job running after the release, held by pixels
+    // held back or slow reads. A core reset then ends it, and the fab side must report it aborted.
+    task test_orphan_core_reset();
+      surface tiny = load_surface("tiny");
+      use_full_speed();
+      orphan_core_reset(0, tiny, 30, 15);
+      orphan_core_reset(1, tiny, 31, 15);
+      orphan_core_reset(0, tiny, 32, 40);
+    endtask
+
+    task orphan_core_reset(bit decode, surface image, int slot, int core_cycles);
+      bit [31:0] job_bit = decode ? 32'h80 : 32'h40;
+      bit [31:0] aborted_bit = decode ? 32'h8 : 32'h4;
+      bit [31:0] done_bit = decode ? 32'h2 : 32'h1;
+      string     what = $sformatf("%s job left running by rst_fab_n, then a core reset of %0d ns",
+                                  decode ? "decode" : "encode", core_cycles);
+      real       reset_ns;
+      real       release_ns;
+      bit [31:0] earlier;
+      bit [31:0] status;
+      bit [31:0] after;
+
+      // ORPHAN
+      regs.wait_status(32'hff, 0, {"idle before the ", what});
+      if (decode) begin
+        r_latency_min = 200;
+        r_latency_max = 200;
+        prepare_decode(image, place_at(image, slot));
+      end else begin
+        pixel_hold = 1;
+        prepare_encode(image, place_at(image, slot));
+      end
+      regs.read(REG_STATUS, earlier);
+      irq_forbidden = 1;
+      start_with_fab_reset(decode ? 2'b10 : 2'b01, 7.6, reset_ns);
+      fab_release_transfer(reset_ns + FAB_RESET_MIN_NS, 0, REG_STATUS, 0, status, release_ns);
+      if ((status & 32'hff) != job_bit)
+        fail($sformatf("%s: first STATUS read after the fab release is %08h, the job should run", what, status));
+
+      // CORE RESET
+      @(posedge clk_core);
+      rst_core_n <= 0;
+      if (decode) begin
+        decode_active = 0;
+        display_expected.delete();
+      end else begin
+        encode_active = 0;
+        pixel_queue.delete();
+        pixel_allowance = 0;
+      end
+      repeat (core_cycles) @(posedge clk_core);
+      rst_core_n <= 1;
+      pixel_hold = 0;
+      r_latency_min = 20;
+      r_latency_max = 20;
+      regs.wait_status(32'h1f, 0, {"core reset released after the ", what});
+      regs.check(REG_IRQ_STATUS, aborted_bit, 32'hffff_ffff, {"IRQ_STATUS after the ", what});
+      regs.write(REG_IRQ_STATUS, aborted_bit);
+      regs.read(REG_STATUS, after);
+      if ((after & 32'hfc0) != 0)
+        fail($sformatf("%s: STATUS %08h, job bits and start counts should be 0", what, after));
+      if (start_count(status, decode) != gray_next(start_count(earlier, decode)))
+        fail($sformatf("%s: start count went from %0d to %0d across the fab reset", what,
+                       start_count(earlier, decode), start_count(status, decode)));
+      irq_forbidden = 0;
+      note($sformatf("%s: STATUS %08h after the fab reset, aborted, STATUS %08h after the core reset", what, status,
+                     after));
+
+      // DIRECTION WORKS AGAIN
+      regs.write(REG_IRQ_ENABLE, 32'h3);
+      if (decode)
+        prepare_decode(image, place_at(image, slot));
+      else
+        prepare_encode(image, place_at(image, slot));
+      start(decode ? 2'b10 : 2'b01);
+      regs.wait_done(done_bit);
+      if (decode) begin
+        close_decode();
+        wait_display_drained();
+      end else begin
+        close_encode();
+      end
     endtask
 
     task test_reset_disp();
