@@ -1249,15 +1249,27 @@ module fbc_tb;
     // From 3.44 ns on the START is held pending.
     task test_old_done_after_fab_release();
       surface tiny = load_surface("tiny");
+      bit     held;
+      bit     sent_seen = 0;
+      bit     held_seen = 0;
       use_full_speed();
-      for (int pass = 0; pass < OLD_DONE_PASSES; pass++)
-        old_done_after_fab_release(tiny, 30 + pass, OLD_DONE_LATENCY + pass);
+      for (int pass = 0; pass < OLD_DONE_PASSES; pass++) begin
+        old_done_after_fab_release(tiny, 30 + pass, OLD_DONE_LATENCY + pass, held);
+        if (held && !sent_seen)
+          fail("old done after the fab release: the first pass already holds the START pending");
+        sent_seen |= !held;
+        held_seen |= held;
+      end
+
+      // The case that needs the hold is the last pass sent at once, so the sweep must reach past it.
+      if (!held_seen)
+        fail("old done after the fab release: no pass held the START pending, the sweep ends too early");
     endtask
 
     // The release edge is a fixed number of clk_fab cycles after the START's data phase, so only the
     // response latency moves the old job's end against it. IRQ_STATUS is read back to back until the
     // new job's last write response, and no read may show the encode done before it.
-    task old_done_after_fab_release(surface image, int slot, int response_cycles);
+    task old_done_after_fab_release(surface image, int slot, int response_cycles, output bit held);
       placement_t cleared = '{40'h0, 40'h0, 256};
       real        reset_ns;
       real        release_ns;
@@ -1277,6 +1289,7 @@ module fbc_tb;
       fab_release_transfer(start_data_end_ns + OLD_DONE_RELEASE_CYCLES * FAB_PERIOD_NS - 1.0, 1, REG_START,
                            32'h1, value, release_ns);
       regs.read(REG_STATUS, status);
+      held = status[STATUS_ENC_PENDING];
       regs.write(REG_IRQ_ENABLE, 32'h3);
       irq_forbidden = 0;
       wait_encode_written();
@@ -1312,7 +1325,7 @@ module fbc_tb;
       close_encode();
       encode_by_id = 0;
       note($sformatf("%s: START %s, done only after the new job's last response", what,
-                     status[STATUS_ENC_PENDING] ? string'("held pending") : string'("sent at once")));
+                     held ? string'("held pending") : string'("sent at once")));
     endtask
 
     task test_pause();
