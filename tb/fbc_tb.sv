@@ -214,6 +214,9 @@ module fbc_tb;
   // data phase is the one on which its start toggle leaves.
 
   localparam real FAB_RESET_MIN_NS = 40.0;
+  localparam int  OLD_DONE_PASSES = 15;
+  localparam int  OLD_DONE_LATENCY = 43;          // clk_core cycles, first pass
+  localparam int  OLD_DONE_RELEASE_CYCLES = 17;   // clk_fab cycles from the START's data phase
 
   real start_data_end_ns = -1;
   bit  start_in_data_phase = 0;
@@ -494,27 +497,39 @@ module fbc_tb;
       ahb_results.delete(ticket);
     endtask
 
-    // Releases rst_fab_n on the first clk_fab edge at least the minimum low time after reset_ns,
-    // with a read of address in the first cycle after it.
-    task fab_release_read(real reset_ns, bit [11:0] address, output bit [31:0] value);
+    // Releases rst_fab_n on the first clk_fab edge at or after release_ns, with one transfer in the
+    // first cycle after it, and gives the time of that edge.
+    task fab_release_transfer(real release_ns, bit write, bit [11:0] address, bit [31:0] value,
+                              output bit [31:0] result, output real edge_ns);
       int ticket;
       do
         @(negedge clk_fab);
-      while (now_ns() + FAB_PERIOD_NS / 2.0 < reset_ns + FAB_RESET_MIN_NS);
+      while (now_ns() + FAB_PERIOD_NS / 2.0 < release_ns);
       ahb_release_next = 1;
       fab_release_next = 1;
       ticket = ahb_issued;
       ahb_issued++;
-      ahb_requests.push_back('{1'b0, address, 32'h0});
+      ahb_requests.push_back('{write, address, value});
       @(posedge clk_fab);
+      edge_ns = now_ns();
       @(negedge clk_fab);
       ahb_release_next = 0;
       fab_release_next = 0;
       while (ahb_completed <= ticket)
         @(fab_edge);
-      value = ahb_results[ticket];
+      result = ahb_results[ticket];
       ahb_results.delete(ticket);
     endtask
+
+    // START COUNTS
+
+    function bit [1:0] start_count(bit [31:0] status, bit decode);
+      return decode ? status[11:10] : status[9:8];
+    endfunction
+
+    function bit [1:0] gray_next(bit [1:0] count);
+      return {count[0], ~count[1]};
+    endfunction
 
     // FIGURES
 
@@ -834,6 +849,7 @@ module fbc_tb;
       wait_display_drained();
 
       test_overlapping_resets();
+      test_orphan_core_reset();
     endtask
 
     // OVERLAPPING RESETS
@@ -916,6 +932,91 @@ module fbc_tb;
       regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the ", what});
       irq_forbidden = 0;
       note({"no event after the ", what});
+    endtask
+
+    // ORPHAN ENDED BY A CORE RESET
+    // A START taken just before rst_fab_n leaves its job running after the release, held by pixels
+    // held back or slow reads. A core reset then ends it, and the fab side must report it aborted.
+    task test_orphan_core_reset();
+      surface tiny = load_surface("tiny");
+      use_full_speed();
+      orphan_core_reset(0, tiny, 30, 15);
+      orphan_core_reset(1, tiny, 31, 15);
+      orphan_core_reset(0, tiny, 32, 40);
+    endtask
+
+    task orphan_core_reset(bit decode, surface image, int slot, int core_cycles);
+      bit [31:0] job_bit = decode ? 32'h80 : 32'h40;
+      bit [31:0] aborted_bit = decode ? 32'h8 : 32'h4;
+      bit [31:0] done_bit = decode ? 32'h2 : 32'h1;
+      string     what = $sformatf("%s job left running by rst_fab_n, then a core reset of %0d ns",
+                                  decode ? "decode" : "encode", core_cycles);
+      real       reset_ns;
+      real       release_ns;
+      bit [31:0] earlier;
+      bit [31:0] status;
+      bit [31:0] after;
+
+      // ORPHAN
+      regs.wait_status(32'hff, 0, {"idle before the ", what});
+      if (decode) begin
+        r_latency_min = 200;
+        r_latency_max = 200;
+        prepare_decode(image, place_at(image, slot));
+      end else begin
+        pixel_hold = 1;
+        prepare_encode(image, place_at(image, slot));
+      end
+      regs.read(REG_STATUS, earlier);
+      irq_forbidden = 1;
+      start_with_fab_reset(decode ? 2'b10 : 2'b01, 7.6, reset_ns);
+      fab_release_transfer(reset_ns + FAB_RESET_MIN_NS, 0, REG_STATUS, 0, status, release_ns);
+      if ((status & 32'hff) != job_bit)
+        fail($sformatf("%s: first STATUS read after the fab release is %08h, the job should run", what, status));
+
+      // CORE RESET
+      @(posedge clk_core);
+      rst_core_n <= 0;
+      if (decode) begin
+        decode_active = 0;
+        display_expected.delete();
+      end else begin
+        encode_active = 0;
+        pixel_queue.delete();
+        pixel_allowance = 0;
+      end
+      repeat (core_cycles) @(posedge clk_core);
+      rst_core_n <= 1;
+      pixel_hold = 0;
+      r_latency_min = 20;
+      r_latency_max = 20;
+      regs.wait_status(32'h1f, 0, {"core reset released after the ", what});
+      regs.check(REG_IRQ_STATUS, aborted_bit, 32'hffff_ffff, {"IRQ_STATUS after the ", what});
+      regs.write(REG_IRQ_STATUS, aborted_bit);
+      regs.read(REG_STATUS, after);
+      if ((after & 32'hfc0) != 0)
+        fail($sformatf("%s: STATUS %08h, job bits and start counts should be 0", what, after));
+      if (start_count(status, decode) != gray_next(start_count(earlier, decode)))
+        fail($sformatf("%s: start count went from %0d to %0d across the fab reset", what,
+                       start_count(earlier, decode), start_count(status, decode)));
+      irq_forbidden = 0;
+      note($sformatf("%s: STATUS %08h after the fab reset, aborted, STATUS %08h after the core reset", what, status,
+                     after));
+
+      // DIRECTION WORKS AGAIN
+      regs.write(REG_IRQ_ENABLE, 32'h3);
+      if (decode)
+        prepare_decode(image, place_at(image, slot));
+      else
+        prepare_encode(image, place_at(image, slot));
+      start(decode ? 2'b10 : 2'b01);
+      regs.wait_done(done_bit);
+      if (decode) begin
+        close_decode();
+        wait_display_drained();
+      end else begin
+        close_encode();
+      end
     endtask
 
     task test_reset_disp();
@@ -1059,11 +1160,14 @@ module fbc_tb;
       end
 
       test_start_meets_fab_reset();
+      test_old_done_after_fab_release();
     endtask
 
     // START MEETING A FAB RESET
     // Offsets count from the edge on which the start toggle leaves: one clk_fab cycle early, inside
-    // the data phase, then on either side of the core's capture, then one cycle late.
+    // the data phase, then on either side of the core's capture, then one cycle late. The last two
+    // cases hold the reset longer than a tiny job, which then ends inside it, so its job bit is
+    // clear after the release and only the start count shows that it ran.
     task test_start_meets_fab_reset();
       surface tiny = load_surface("tiny");
       real    offsets[4] = '{-2.4, 1.6, 2.6, 7.6};
@@ -1072,47 +1176,69 @@ module fbc_tb;
         start_meets_fab_reset(0, tiny, 20 + 2 * i, offsets[i]);
         start_meets_fab_reset(1, tiny, 21 + 2 * i, offsets[i]);
       end
+      start_meets_fab_reset(0, tiny, 28, 7.6, 400, 0);
+      start_meets_fab_reset(1, tiny, 29, 7.6, 400, 0);
     endtask
 
-    // The job is held past the reset, by pixels held back or slow reads, so the STATUS read in the
-    // first transfer after the release shows whether it reached the core. A START whose data phase
-    // the reset cut must be lost, and one whose toggle left a whole clk_fab cycle before must run.
-    task start_meets_fab_reset(bit decode, surface image, int slot, real offset_ns);
+    // With held set the job is kept running past the reset, by pixels held back or slow reads. The
+    // start count read before the START and in the first transfer after the release decides whether
+    // the core took it. A START whose data phase the reset cut must be lost, and one whose toggle left
+    // a whole clk_fab cycle before must be taken.
+    task start_meets_fab_reset(bit decode, surface image, int slot, real offset_ns,
+                               real low_ns = FAB_RESET_MIN_NS, bit held = 1);
       bit [31:0] job_bit = decode ? 32'h80 : 32'h40;
       bit [31:0] done_bit = decode ? 32'h2 : 32'h1;
-      string     what = $sformatf("%s START with rst_fab_n %0.1f ns after its data phase", decode ? "decode" : "encode",
-                                  offset_ns);
+      string     what = $sformatf("%s START with rst_fab_n %0.1f ns after its data phase for %0.0f ns",
+                                  decode ? "decode" : "encode", offset_ns, low_ns);
       real       lost_window_ns = 500;
       real       reset_ns;
+      real       release_ns;
       real       limit;
       bit [31:0] status;
+      bit [31:0] later;
+      bit [1:0]  count_before;
+      bit [1:0]  count_after;
+      bit        finished;
+      bit        ran;
 
       regs.wait_status(32'hff, 0, {"idle before the ", what});
       if (decode) begin
-        r_latency_min = 200;
-        r_latency_max = 200;
+        if (held) begin
+          r_latency_min = 200;
+          r_latency_max = 200;
+        end
         prepare_decode(image, place_at(image, slot));
       end else begin
-        pixel_hold = 1;
+        pixel_hold = held;
         prepare_encode(image, place_at(image, slot));
       end
+      regs.read(REG_STATUS, status);
+      count_before = start_count(status, decode);
       irq_forbidden = 1;
       start_with_fab_reset(decode ? 2'b10 : 2'b01, offset_ns, reset_ns);
-      fab_release_read(reset_ns, REG_STATUS, status);
+      fab_release_transfer(reset_ns + low_ns, 0, REG_STATUS, 0, status, release_ns);
+      count_after = start_count(status, decode);
+      finished = decode ? decode_complete() : encode_complete();
       regs.write(REG_IRQ_ENABLE, 32'h7f);
       pixel_hold = 0;
       r_latency_min = 20;
       r_latency_max = 20;
+      ran = decode ? read_first_ns >= 0 : pixels_accepted != 0 || encode_bursts_seen != 0;
       if (start_data_end_ns < 0 || reset_ns - start_data_end_ns > offset_ns + 0.01
           || reset_ns - start_data_end_ns < offset_ns - 0.01)
         fail($sformatf("%s: rst_fab_n came %0.3f ns after the data phase", what, reset_ns - start_data_end_ns));
       if ((status & ~job_bit & 32'hff) != 0)
         fail($sformatf("%s: first STATUS read after the release is %08h", what, status));
 
-      // JOB RUNS WITHOUT A DONE EVENT
-      if ((status & job_bit) != 0) begin
+      // START TAKEN, THE JOB RUNS ONCE WITHOUT A DONE EVENT
+      if (count_after != count_before) begin
+        if (count_after != gray_next(count_before))
+          fail($sformatf("%s: start count went from %0d to %0d, not one step", what, count_before, count_after));
         if (offset_ns < 0)
           fail($sformatf("%s: a START cut by the reset reached the core (STATUS %08h)", what, status));
+        if ((status & job_bit) == 0 && !finished)
+          fail($sformatf("%s: start count advanced and job bit clear (STATUS %08h), yet the job has not ended (%s)",
+                         what, status, job_progress()));
         if (decode) begin
           wait_decode_written();
           close_decode();
@@ -1124,16 +1250,26 @@ module fbc_tb;
         regs.wait_status(job_bit, 0, {"core job bit after the ", what}, 200);
         regs.check(REG_ENC_LAST_WORDS, 0, 32'hffff_ffff, {"ENC_LAST_WORDS after the ", what});
         regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the ", what});
+        regs.read(REG_STATUS, later);
+        if (start_count(later, decode) != count_after)
+          fail($sformatf("%s: start count moved on from %0d to %0d after the job (STATUS %08h)", what, count_after,
+                         start_count(later, decode), later));
         irq_forbidden = 0;
-        note($sformatf("%s: STATUS %08h, the job ran and completed without a done event", what, status));
+        note($sformatf("%s: STATUS %08h, start count %0d to %0d, the job %s and completed once without a done event",
+                       what, status, count_before, count_after,
+                       (status & job_bit) != 0 ? string'("ran on") : string'("had ended")));
         return;
       end
 
-      // JOB LOST, NO TRAFFIC, START AGAIN
+      // START LOST, NO TRAFFIC, START AGAIN
+      if (ran || finished)
+        fail($sformatf("%s: START judged lost (start count %0d before and after), but the job ran (%s)", what,
+                       count_before, job_progress()));
+      if ((status & job_bit) != 0)
+        fail($sformatf("%s: START judged lost (start count %0d before and after), but the job bit is set (STATUS %08h)",
+                       what, count_before, status));
       if (offset_ns >= FAB_PERIOD_NS)
         fail($sformatf("%s: a START whose toggle left a clk_fab cycle before the reset was lost", what));
-      if (decode ? read_first_ns >= 0 : pixels_accepted != 0)
-        fail($sformatf("%s: the job was lost but had already started", what));
       if (decode) begin
         decode_active = 0;
         display_expected.delete();
@@ -1151,8 +1287,8 @@ module fbc_tb;
       regs.check(REG_STATUS, 0, 32'hff, {"STATUS after the lost ", what});
       regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the lost ", what});
       irq_forbidden = 0;
-      note($sformatf("%s: STATUS %08h, %s and no %s came within %0.0f ns", what, status,
-                     offset_ns < 0 ? string'("the write was not taken") : string'("the START was lost"),
+      note($sformatf("%s: STATUS %08h, start count %0d unchanged, %s and no %s came within %0.0f ns", what, status,
+                     count_before, offset_ns < 0 ? string'("the write was not taken") : string'("the START was lost"),
                      decode ? string'("AR") : string'("AW or pixel beat"), lost_window_ns));
 
       if (decode)
@@ -1167,6 +1303,95 @@ module fbc_tb;
       end else begin
         close_encode();
       end
+    endtask
+
+    // OLD DONE RIGHT AFTER THE FAB RELEASE
+    // An encode job left running by rst_fab_n waits for its write responses, which come one clk_core
+    // cycle later each pass, so its last response moves from 7.56 ns before the pin's release edge to
+    // 6.44 ns after it. START is the first transfer after the release, so it launches the cleared
+    // descriptor, and it is sent as soon as the old job's level has cleared. At 2.44 ns the START is
+    // still sent at once and the old done change reaches the fab compare in the sixth cycle after
+    // the release edge, where only the receiver's four-cycle hold after its own release drops it.
+    // From 3.44 ns on the START is held pending.
+    task test_old_done_after_fab_release();
+      surface tiny = load_surface("tiny");
+      bit     held;
+      bit     sent_seen = 0;
+      bit     held_seen = 0;
+      use_full_speed();
+      for (int pass = 0; pass < OLD_DONE_PASSES; pass++) begin
+        old_done_after_fab_release(tiny, 30 + pass, OLD_DONE_LATENCY + pass, held);
+        if (held && !sent_seen)
+          fail("old done after the fab release: the first pass already holds the START pending");
+        sent_seen |= !held;
+        held_seen |= held;
+      end
+
+      // The case that needs the hold is the last pass sent at once, so the sweep must reach past it.
+      if (!held_seen)
+        fail("old done after the fab release: no pass held the START pending, the sweep ends too early");
+    endtask
+
+    // The release edge is a fixed number of clk_fab cycles after the START's data phase, so only the
+    // response latency moves the old job's end against it. IRQ_STATUS is read back to back until the
+    // new job's last write response, and no read may show the encode done before it.
+    task old_done_after_fab_release(surface image, int slot, int response_cycles, output bit held);
+      placement_t cleared = '{40'h0, 40'h0, 256};
+      real        reset_ns;
+      real        release_ns;
+      real        old_end_ns;
+      real        limit;
+      int         taken;
+      bit [31:0]  status;
+      bit [31:0]  value;
+      string      what;
+
+      // OLD JOB, LEFT RUNNING
+      b_latency_min = response_cycles;
+      b_latency_max = response_cycles;
+      prepare_encode(image, place_at(image, slot));
+      irq_forbidden = 1;
+      start_with_fab_reset(2'b01, 7.6, reset_ns);
+      fab_release_transfer(start_data_end_ns + OLD_DONE_RELEASE_CYCLES * FAB_PERIOD_NS - 1.0, 1, REG_START,
+                           32'h1, value, release_ns);
+      regs.read(REG_STATUS, status);
+      held = status[STATUS_ENC_PENDING];
+      regs.write(REG_IRQ_ENABLE, 32'h3);
+      irq_forbidden = 0;
+      wait_encode_written();
+      close_encode(0);
+      old_end_ns = encode_last_response_ns;
+      b_latency_min = 4;
+      b_latency_max = 4;
+      what = $sformatf("encode START first after rst_fab_n, old job's last write response %0.2f ns after the release",
+                       old_end_ns - release_ns);
+      if (release_ns - reset_ns < FAB_RESET_MIN_NS)
+        fail($sformatf("%s: rst_fab_n low for only %0.1f ns", what, release_ns - reset_ns));
+
+      // NEW JOB ON THE CLEARED DESCRIPTOR
+      write_order.delete();
+      encode_by_id = 1;
+      begin_encode(image, cleared);
+      queue_pixels(image);
+      pixel_allowance = image.pixels.size();
+      pixels_accepted = 0;
+      limit = now_ns() + 2000;
+      while (encode_responses < encode_bursts_expected) begin
+        taken = encode_responses;
+        regs.read(REG_IRQ_STATUS, value);
+        if (value[IRQ_ENC_DONE])
+          fail($sformatf("%s: IRQ_STATUS %08h shows the encode done with %0d of %0d write responses of the new job",
+                         what, value, taken, encode_bursts_expected));
+        if (value != 0)
+          fail($sformatf("%s: IRQ_STATUS %08h", what, value));
+        if (now_ns() > limit)
+          fail($sformatf("%s: new job not finished (%s)", what, job_progress()));
+      end
+      regs.wait_done(32'h1);
+      close_encode();
+      encode_by_id = 0;
+      note($sformatf("%s: START %s, done only after the new job's last response", what,
+                     held ? string'("held pending") : string'("sent at once")));
     endtask
 
     task test_pause();
