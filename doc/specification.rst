@@ -727,9 +727,15 @@ of STATUS is final for every START written before the reset.
 - The count is unchanged: the START was lost, or was still pending and discarded by the reset.
   It must be written again.
 
+The rule assumes that ``rst_core_n`` was not asserted between the two reads. A core reset
+clears the counts and ends every job, so a count that reads one step on after it does not mean
+that the START ran.
+
 A job that still runs after ``rst_fab_n`` is an orphan for the fab side. If the fab side then
 sees the core reset level before the job level clears, the job is reported aborted (IRQ_STATUS
-bit 2 or 3), as a busy job would be.
+bit 2 or 3), as a busy job would be. The job level clears eight to nine ``clk_fab`` cycles after
+the job ends, so an orphan that has just completed is reported aborted by a core reset in that
+window.
 
 The crossing proof (``make crossing-proof``) shows that neither receiver reports an event caused
 by a reset of one domain alone or by overlapping resets, with either first stage taking a
