@@ -154,7 +154,8 @@ clock-report: $(FINISH_DIR)/fbc.def $(FINISH_DIR)/fbc.spef
 # views come last.
 signoff: $(FINISH_DIR)/fbc.gds $(SYNTH_NETLIST) $(PLACE_DIR)/fbc.odb
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	  $(MAKE) -k clock-report idle-power layout-check scan-shift reset-x-check crossing-proof handoff \
+	  $(MAKE) -k clock-report idle-power layout-check scan-shift reset-x-check crossing-proof \
+	    crossing-proof-check equivalence equivalence-placed handoff \
 	    SCAN_NETLIST=$(PLACE_DIR)/fbc.v || status=1; \
 	  exit $$status
 
