@@ -15,7 +15,8 @@ control with 150 seeds of overlapping resets, and found no reset order that crea
 doubles an event on that change.
 
 The runs named below are tests of the top-level testbench (``test=NAME``). All twelve pass at
-commit e7166fd under ``signoff run signoff/fbc.toml --only lock,design,bench,mutants``. The
+commit d522d2e in the whole ``signoff run signoff/fbc.toml --record``, on the RTL and on the
+synthesized and routed netlists. The
 latency monitor checks every run against the 12-cycle limit. Figures marked as unit bench
 figures come from the unit benches of the encoder and decoder, which are not kept in the
 repository.

@@ -23,3 +23,10 @@ make_signoff_clean,2026-12-20,d1cfd74,signoff,16,59.1,0,1.9,,0,57145,8136.4,"mak
 signoff_pass_r2,2026-12-20,21ce6ea,signoff,16,59.1,0,5.6,,0,57257,8144.6,"whole run with --record, ECO target 10 ps (239 BUFx2 at 228 ends); SIGNOFF PASS, 28 checks; func hold +5.6 ps and shift hold +6.0 ps at FF; clock latency 276.1 ps, skew 70.7 ps; clock report clk_core 310.5 ps, 56.7 ps"
 handoff_one_file,2026-12-20,21ce6ea,hand-off,16,,,,,,,,"one hand-off SDC a mode, each port budget on the register nearest the mean at SS, TT and FF together: port slacks miss the project's by up to 1.433 ps at func SS (81 clk_fab slacks over 1 ps), FAIL; no clk_fab register comes within 1.06 ps of the per-corner choices at SS and FF"
 handoff_views,2026-12-20,21ce6ea,hand-off,16,,,,,,57257,,"make handoff from an empty folder with the scripts of 6add280, 225 s: SDC per mode and corner, port slacks read from the hand-off set alone equal the project's (0.000 ps, 733 ports, both modes at SS, TT, FF); shift views with a clock per pin; views lose the scan_out[15] crossing bound, the reset bounds and the shift-mode output bounds; clock-to-output arcs without the 5% derates; clk_core insertion 215.6/249.9/306.0 ps at SS"
+flow_r1,2026-12-20,12f90d4,signoff slack,16,38.5,0,12.6,,,,,"RTL of afacb9e (receiver hold after release), ECO margin and target 15 ps, setup floor 55 ps a buffer plus 5 ps; --only slack,electrical: slack passes, slew FAIL at SS on 10 pins (scan enable INVx1 into nine INVx4, 327 ps against 320)"
+flow_r2,2026-12-20,e4f09df,route,16,,,,,,,,"slew repaired and reported with scan_en's case analysis lifted; the route stage's report shows a hold buffer at the end of a line-buffer write-data net at 328 ps; not judged by sign-off"
+flow_r3,2026-12-20,e4f09df,signoff slack,16,32.6,0,10.7,,,56540,8023.2,"slew repaired again after hold repair in the tree and route stages; --only slack,electrical passes; 300 ECO buffers at FF"
+flow_r4,2026-12-20,a55b769,route,16,-56.4,-14115,,,,,,"RTL with the start counts: encode descriptor branch 314-328 ps on the tree estimate (its gate fed from the south-east tap), every branch balanced to 312-338 ps; global-route slack at SS, 624 failing ends, 1,531 hold buffers; ECO -26.4 ps; stopped"
+flow_r5,2026-12-20,897cc87,signoff slack,16,8.9,0,12.2,888,0,57324,8085.6,"local gates fed from the tap nearest along the trunk: descriptor branch 277-290 ps, branches 280-309 ps; --only slack,electrical passes; 157 ECO buffers at 132 ends, none left alone; clock report met; idle power 11.1% at TT, 14.9% at SS"
+signoff_rebuilt,2026-12-20,897cc87,signoff,16,8.9,0,12.2,888,0,57324,8085.6,"whole run with --record on the layout of flow_r5 and the bench of 897cc87: SIGNOFF PASS, 28 checks; mutants 28 of 30, survivor 23 (a start count synchronizer bit) besides 12"
+signoff_closure,2026-12-20,d522d2e,signoff,16,8.9,0,12.2,888,0,57324,8085.6,"whole run with --record, same layout, bench with the start count, orphan and old-done checks: SIGNOFF PASS, 28 checks; setup +8.9/+167.8/+242.1 ps and function hold +34.9/+22.9/+12.2 ps at SS/TT/FF; clock latency 279.4 ps, skew 77.9 ps, port skew 34.8 ps; IR drop 1.62%; 45.3 mW; mutants 29 of 30 (survivor 12), 20 of 20; coverage 99.7% of lines, 99.1% of branches"

@@ -1,22 +1,28 @@
 name,figure,value
 fbc,bench_busy_end_ns,9654.4
 fbc,bench_busy_start_ns,5074.4
+fbc,bench_decode_2to1_gpixel_s,4
+fbc,bench_decode_flat_gpixel_s,4
 fbc,bench_decode_gpixel_s,4
 fbc,bench_decode_latency_cycles,11
+fbc,bench_encode_2to1_gpixel_s,3.98
+fbc,bench_encode_flat_gpixel_s,3.98
 fbc,bench_encode_gpixel_s,3.667
+fbc,bench_encode_random_gpixel_s,3.98
+fbc,bench_encode_raw_gpixel_s,3.558
 fbc,bench_idle_end_ns,19387.2
 fbc,bench_idle_start_ns,16689.4
 fbc,bench_pixel_wake_cycles,5
-fbc,cell_area_um2,8144.61
+fbc,cell_area_um2,8085.63
 fbc,core_area_um2,26537.9
 fbc,die_area_um2,28001.1
-fbc,excepted_endpoints,3814
+fbc,excepted_endpoints,3822
 fbc,exceptions,26
-fbc,hold_slack_ns,0.005551
+fbc,hold_slack_ns,0.012182
 fbc,max_delays_ns,12.6835
 fbc,period_ns,1
-fbc,power_mw,45.3536
-fbc,setup_slack_ns,0.059057
-fbc,synth_cells,47090
-fbc,timed_endpoints,39268
-fbc,wire_length_um,532958
+fbc,power_mw,45.2705
+fbc,setup_slack_ns,0.008897
+fbc,synth_cells,46605
+fbc,timed_endpoints,39356
+fbc,wire_length_um,532388
