@@ -2,14 +2,16 @@ Thetford-FBC integration notes
 ==============================
 
 The chip takes ``fbc`` as a hard block, twice, one instance per display pipe. Each instance is
-the same routed layout of 57,257 placed cells and seven SRAM and register-file macros in ASAP7,
-with signals on M1 to M7 and the supply on M8 and M9. The block has three asynchronous clocks
-(``clk_core``, ``clk_disp``, ``clk_fab``), a reset pin for each, 16 scan chains shifted by one scan
-clock on all three clock pins, and the four interfaces of *Thetford-FBC interface*.
+the same routed layout of 57,324 placed standard cells (taps and fillers aside) and seven SRAM
+and register-file macros in ASAP7, with signals on M1 to M7 and the supply on M8 and M9. The
+block has three asynchronous clocks (``clk_core``, ``clk_disp``, ``clk_fab``), a reset pin for
+each, 16 scan chains shifted by one scan clock on all three clock pins, and the four interfaces
+of *Thetford-FBC interface*.
 
-Every figure below was measured on the layout that the finish stage builds at commit 21ce6ea. The
-layout scripts of this commit build the same layout. Figures that rest on the macros' typical-only timing
-views or on their fixed power figures are marked as estimates.
+Every figure below was measured on the layout that the finish stage builds at commit d522d2e,
+from the layout scripts of commit 897cc87 and the RTL of commit a55b769. Where a figure comes
+from a file of the hand-off set, the file is named. Figures that rest on the macros'
+typical-only timing views or on their fixed power figures are marked as estimates.
 
 
 Outline and placement
@@ -57,11 +59,11 @@ We place both instances in R0.
 Pins
 ----
 
-Each signal pin is a 0.084 um deep shape at the die edge, 0.024 um wide. The budgets are the
-external delays of the block's constraints, counted from the mean clock arrival at the block's
-port registers (section Clocks). An input may arrive as late as its input budget after that edge,
-and an output leaves its output budget of the period to the logic outside. Every minimum delay
-is 0. Every input goes straight to a flop and every output comes straight from one.
+Each signal pin is a 0.084 um deep shape at the die edge, 0.024 um wide. The spans below are
+those of the pin centres in ``fbc.lef``. The budgets are the external delays of the block's
+constraints, counted from the mean clock arrival at the block's port registers (section Clocks).
+An input may arrive as late as its input budget after that edge, and an output leaves its output
+budget of the period to the logic outside. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +123,11 @@ is 0. Every input goes straight to a flop and every output comes straight from o
      -
      -
 
-The 733 signal pins are those of *Thetford-FBC interface*. The constraints assume a
+The 733 signal pins are those of *Thetford-FBC interface*. The timing views hold no
+combinational arc, so every input path ends at a register and every output path starts at one.
+Every output is driven from a flop through buffers and inverters alone, except the 27 that the
+design ties to a constant (``ahb_hresp``, ``axi_awburst``, ``axi_awsize``, ``axi_arburst``,
+``axi_arsize``, ``axi_wstrb``), which come from tie cells and have no arc. The constraints assume a
 BUFx8_ASAP7_75t_L on each clock pin, a BUFx4_ASAP7_75t_L on every other input and 5 fF on every
 output, so the chip's drivers and loads should be no worse. In function mode the scan ports are
 timed against ``clk_core`` with half a period only so that no endpoint is left unconstrained.
@@ -147,7 +153,7 @@ multiple of 21.6 um. The chip's M8 and M9 straps must continue this pattern over
      - 10 straps, x 6.76 to 202.76 um
      - 6 straps, y 6.76 to 116.36 um
 
-Sign-off computes the static drop at TT (0.70 V) over the workload's average power (45.4 mW, of
+Sign-off computes the static drop at TT (0.70 V) over the workload's average power (45.3 mW, of
 which the macros' fixed figures are 34.6 mW), with the supply fed at the block's M9 pin shapes.
 The chip's bumps and its own grid are not part of it. The figures are estimates, because the
 macro power is fixed rather than simulated.
@@ -160,17 +166,19 @@ macro power is fixed rather than simulated.
      - Limit per rail
      - Left for the chip down to the block's M9 pins
    * - ``VDD``
-     - 1.62% (11.3 mV), worst at the display FIFO macro
+     - 1.62% (11.4 mV), worst at the display FIFO macro
      - 2% (14.0 mV)
-     - 0.38% (2.7 mV)
+     - 0.38% (2.6 mV)
    * - ``VSS``
-     - 1.34% (9.4 mV), worst at the display FIFO macro
+     - 1.35% (9.4 mV), worst at the display FIFO macro
      - 2% (14.0 mV)
-     - 0.66% (4.6 mV)
+     - 0.65% (4.6 mV)
 
-The drops of the two levels add, because the chip's grid carries the block's current to its M9
-pins. The block already takes four fifths of the VDD limit, so the chip's grid must feed each
-instance with less than 2.7 mV of drop, or the limit has to be shared out again.
+The requirements of the project share the IR-drop limit out between the levels of a hierarchy,
+because their drops add. The chip's grid carries the block's current to its M9 pins, and the
+block's own drop comes on top of the chip's. The block already takes four fifths of the VDD limit, so the
+chip's grid must feed each instance with less than 2.6 mV of drop on VDD and 4.6 mV on VSS, or
+the limit has to be shared out again.
 
 
 Clocks
@@ -181,12 +189,13 @@ clock groups. Their periods and uncertainties are those of *Thetford-FBC specifi
 Clocks and regions. In shift mode the tester drives one ``scan_clk`` of 10 ns into all three clock
 pins.
 
-The chip's clock tree sees each pin as a sink with the insertion below. Insertion is the late
-arrival at the latest sink (register or macro clock pin) from the block's pin, with the
-constraints' 5% derates on the extracted wires. Skew is the spread of the sinks' arrivals midway
-between early and late. The SS row is the finish stage's clock report. The TT and FF rows, and the
-``scan_clk`` column, come from timing sessions on the routed database and its SPEF with one corner
-and one mode each. They agree to 0.1 ps with the clock report's own TT and FF rows.
+The chip's clock tree sees each pin as a sink with the insertion below, from the finish stage's
+clock report (repeated in ``fbc_clocks.txt``). Insertion is the late arrival at the latest sink
+(register, latch or macro clock pin) from the block's pin, and skew is the spread of the sinks'
+arrivals midway between early and late. Both are timed with the constraints' 5% derates on the
+extracted wires and their BUFx8_ASAP7_75t_L on the pin. In shift mode the scan clock reaches the
+sinks of all three pins, and those of ``clk_core`` hold both the earliest and the latest arrival,
+so the ``scan_clk`` column equals the ``clk_core`` one.
 
 **Clock insertion by corner** (insertion / skew, ps)
 
@@ -194,32 +203,59 @@ and one mode each. They agree to 0.1 ps with the clock report's own TT and FF ro
    :header-rows: 1
 
    * - Corner
-     - ``clk_core`` (8,541 sinks)
+     - ``clk_core`` (8,549 sinks)
      - ``clk_disp`` (192)
-     - ``clk_fab`` (526)
-     - ``scan_clk``, shift (9,259)
+     - ``clk_fab`` (540)
+     - ``scan_clk``, shift (9,281)
      - Regional gate clock pins, encoder and decoder
    * - SS
-     - 310.5 / 56.7
-     - 296.0 / 20.6
-     - 287.8 / 20.9
-     - 310.5 / 56.7
-     - 37.9 and 41.6
+     - 318.3 / 72.2
+     - 299.9 / 27.8
+     - 290.4 / 19.0
+     - 318.3 / 72.2
+     - 39.2 and 43.9
    * - TT
-     - 235.4 / 48.6
-     - 220.8 / 15.2
-     - 217.8 / 20.2
-     - 235.4 / 48.6
-     - 28.0 and 31.5
+     - 249.4 / 65.2
+     - 223.8 / 20.8
+     - 218.7 / 16.5
+     - 249.4 / 65.2
+     - 28.8 and 33.4
    * - FF
-     - 192.8 / 44.4
-     - 178.3 / 12.2
-     - 177.9 / 19.8
-     - 192.8 / 44.4
-     - 22.5 and 26.2
+     - 211.4 / 61.5
+     - 180.9 / 17.3
+     - 179.4 / 17.0
+     - 211.4 / 61.5
+     - 23.1 and 27.8
 
-The port budgets count from the mean arrival at the port registers, which sign-off measured as
-below (ps).
+``clk_core`` counts seven macro clock pins and ``clk_disp`` one. Seen from the pin alone, with
+no driving cell as the timing views see it, ``fbc_clocks.txt`` gives these earliest and latest
+arrivals at the sinks (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 208.9 to 313.8
+     - 157.7 to 246.4
+     - 128.2 to 209.2
+   * - ``clk_disp``
+     - 234.8 to 294.6
+     - 175.8 to 220.3
+     - 142.2 to 178.4
+   * - ``clk_fab``
+     - 234.6 to 285.9
+     - 175.6 to 215.7
+     - 141.2 to 177.2
+
+The port budgets count from the mean arrival at the port registers below (ps), which the
+comments of the hand-off constraints ``fbc_func_ss.sdc`` to ``fbc_func_ff.sdc`` give for the
+function-mode clocks and those of ``fbc_shift_ss.sdc`` to ``fbc_shift_ff.sdc`` for ``scan_clk``.
+Sign-off's clock check, which times the same layout on its own, reads these means between
+0.5 ps earlier and 1.7 ps later.
 
 .. list-table::
    :header-rows: 1
@@ -230,34 +266,36 @@ below (ps).
      - ``clk_fab``
      - ``scan_clk``
    * - SS
-     - 257.1
-     - 276.1
-     - 266.3
-     - 258.0
+     - 266.6
+     - 279.9
+     - 263.3
+     - 266.7
    * - TT
-     - 190.5
-     - 206.2
-     - 198.0
-     - 191.2
+     - 196.9
+     - 208.8
+     - 196.3
+     - 197.1
    * - FF
-     - 152.8
-     - 166.8
-     - 159.4
-     - 153.4
+     - 157.5
+     - 168.8
+     - 158.3
+     - 157.8
 
 In shift mode the block's own paths between the three pins' flops are timed with the scan clock
-arriving at all three pins at once. Their hold slack is small at FF. Sign-off reads 6.0 ps from a
-``clk_fab`` flop to a ``clk_core`` flop (``u_control.u_register_file.encode_launch`` into the encode
-descriptor), and a single-corner session reads 10.0 ps for ``clk_fab`` to ``clk_core``, 10.5 ps for
-``clk_core`` to ``clk_fab``, 10.8 ps for ``clk_disp`` to ``clk_core`` and 11.3 ps for ``clk_core`` to
-``clk_disp``. The chip must therefore bring the scan clock to the three pins of one instance
-within 6 ps of each other at FF. The ``clk_disp`` and ``clk_fab`` trees inside the block are
-delayed at their pins to arrive with ``clk_core`` for this reason (run record *Clock tree and
-first routing*).
+arriving at all three pins at once. Sign-off's smallest shift-mode hold slack is 12.2 ps at FF,
+on a ``clk_core`` path into a line-buffer macro, so no path between the pins has less. A session at
+FF with the hand-off shift constraints and a clock of its own on each pin reads the least between
+the pins as 15.1 ps, from a ``clk_fab`` flop to a ``clk_core`` flop
+(``u_control.u_register_file.decode_launch`` into the decode descriptor), and 16.4 ps from
+``clk_core`` to ``clk_disp`` and to ``clk_fab``. The chip must therefore bring the scan clock to the
+three pins of one instance within 12 ps of each other at FF. The ``clk_disp`` and ``clk_fab`` trees
+inside the block are delayed at their pins to arrive with ``clk_core`` for this reason (run record
+*Clock tree and first routing*).
 
-The smallest hold slack in function mode is 5.6 ps at FF (sign-off, ``axi_rid[1]``). Flat timing at
-the chip level can read hold inside a block a few picoseconds worse than the block's own
-sign-off (run record *Sign-off of the gated layout*).
+The smallest hold slack in function mode is also 12.2 ps at FF (sign-off, from
+``u_block_decoder.lb_upper_data[112]`` into the write data of ``u_line_buffer.u_strip0_upper``), an
+estimate since it ends at a macro. Flat timing at the chip level can read hold inside a block a
+few picoseconds worse than the block's own sign-off (run record *Sign-off of the gated layout*).
 
 
 Resets
@@ -293,17 +331,29 @@ lengths. What a reset of one domain alone does to that domain and the other two 
      - synchronous to ``clk_fab``
      - an AHB-Lite input with its 2,000 ps budget, recovery at its synchronizer included
 
-``rst_core_n`` is also the reset of the AXI4 interconnect and of the pixel source. The known
-races of a reset that follows a START closely are listed in *Thetford-FBC specification*, section
-Job starts.
+``rst_core_n`` is also the reset of the AXI4 interconnect and of the pixel source. How software
+reads STATUS after ``rst_fab_n`` to learn whether a START written before it was taken, and the
+known races of a reset that follows a START closely, are given in *Thetford-FBC specification*,
+section Job starts.
 
 
 Scan
 ----
 
-The chains were counted by tracing each ``scan_out`` back to its ``scan_in`` through the netlist
-written from the routed database. A chain marked inverted holds an odd number of inversions, so
-its ``scan_out`` shows the complement of what entered.
+The chains were counted on the hand-off netlist ``fbc.v``, which is written from the routed
+database, by the trace step of the project's scan shift script:
+
+.. code-block:: text
+
+   python3 scripts/scan_shift.py trace --netlist build/fbc/handoff/fbc.v \
+     --cells $FLOW_HOME/platforms/asap7/verilog/stdcell --lef $FLOW_HOME/platforms/asap7/lef \
+     --bench tb/scan_shift_tb.sv --out build/scan/handoff
+
+It follows each ``scan_out`` back to its ``scan_in`` through buffers, inverters, lockup latches
+and each flop's QN and SI, and fails if a chain is broken, if a crossing between clock pins has
+no lockup latch on the launching clock, or if a scan flop is on no chain. The placed netlist gives
+the same chains. A chain marked inverted holds an odd number of inversions, so its ``scan_out``
+shows the complement of what entered.
 
 .. list-table::
    :header-rows: 1
@@ -314,35 +364,32 @@ its ``scan_out`` shows the complement of what entered.
      - Lockup latches
      - Clock pins, in chain order
    * - 0
-     - 578
+     - 580
      - no
      - 1, from ``clk_fab`` to ``clk_core``
-     - ``clk_fab`` 523, ``clk_core`` 55
-   * - 1 to 10
-     - 578 each
-     - no
-     - none
-     - ``clk_core``
-   * - 11 to 14
-     - 577 each
+     - ``clk_fab`` 537, ``clk_core`` 43
+   * - 1 to 14
+     - 579 each
      - yes
      - none
      - ``clk_core``
    * - 15
-     - 577
+     - 579
      - yes
      - 1, from ``clk_core`` to ``clk_disp``
-     - ``clk_core`` 388, ``clk_disp`` 189
+     - ``clk_core`` 390, ``clk_disp`` 189
 
-The 16 chains hold 9,243 scan flops. The six reset synchronizer flops have an asynchronous clear,
+The 16 chains hold 9,265 scan flops. The six reset synchronizer flops have an asynchronous clear,
 for which ASAP7 has no scan flop, and are on no chain. The lockup latches are DLLx1 cells on the
 launching flop's clock.
 
-``scan_en`` drives the two regional gates directly. The 9,243 scan enables, the six local clock
-gates and twelve pins of the gates that hold the macro enables low are reached through 655 buffers
-and inverters, up to 21 deep. Both modes hold ``scan_en`` constant, so this tree is not timed. Its
-latest enable settles 1.70 ns after the pin at SS (a timing session without derates). That is well
-inside one 10 ns scan period, but the tester must allow for it before the first shift edge.
+``scan_en`` drives the two regional gates directly. The 9,265 scan enables, the six local clock
+gates and twelve pins of the gates that hold the macro enables low are reached through 664
+buffers and inverters, up to 12 deep (counted on ``fbc.v``). Both modes hold ``scan_en``
+constant, so this tree is not timed. Its latest enable settles 1.17 ns after the pin at SS, at
+``u_bit_packer.header_strips_pending[0]``, in a timing session on the finish stage's database
+and SPEF with the constraints' BUFx4 driving cell and no derates. That is well inside one 10 ns
+scan period, but the tester must allow for it before the first shift edge.
 
 
 Two instances
@@ -387,38 +434,85 @@ Hand-off views
    * - ``fbc_func_ss.lib``, ``fbc_func_tt.lib``, ``fbc_func_ff.lib``
      - timing model of the function mode at each corner
      - hand-off run, a router session for each corner
-     - path exceptions with ``-to`` or ``-through``, power, and any macro figure beyond the kit's
-       typical view
+     - the exceptions listed below, power, and any macro figure beyond the kit's typical view
    * - ``fbc_shift_ss.lib``, ``fbc_shift_tt.lib``, ``fbc_shift_ff.lib``
      - timing model of the shift mode at each corner
      - hand-off run, a router session for each corner
      - as the function-mode views
    * - ``fbc.v``
-     - logical netlist, 57,264 instances with the macros
+     - logical netlist, 57,331 instances with the macros
      - hand-off run, router session without a corner
      - taps, fillers and supplies
    * - ``fbc_physical.v``
-     - netlist with the 288,686 taps and fillers and every supply connection
+     - netlist with the 290,814 taps and fillers and every supply connection
      - hand-off run, router session without a corner
      -
    * - ``fbc.spef``
      - parasitics of the routed signal nets
      - finish stage, copied by the hand-off run
      - corner-specific wires (one extraction serves SS, TT and FF) and the supply nets
-   * - ``fbc_func.sdc``, ``fbc_shift.sdc``
-     - constraints of both modes for the block alone, the port budgets resolved to plain SDC
-     - hand-off run
-     - the chip's own clocks and exceptions
-   * - ``fbc_clock_report.txt``
-     - insertion and skew by region and corner, and the gates' arrivals and enable slack
-     - hand-off run
+   * - ``fbc_func_ss.sdc``, ``fbc_func_tt.sdc``, ``fbc_func_ff.sdc``, ``fbc_shift_ss.sdc``,
+       ``fbc_shift_tt.sdc``, ``fbc_shift_ff.sdc``
+     - constraints of one mode at one corner for the block alone, each port budget referred to
+       the register clock pin nearest the mean arrival at that corner (``-reference_pin``)
+     - hand-off run, a router session for each mode and corner
+     - the chip's own clocks and exceptions. The reference pins lie inside the block, so the
+       budgets hold where the chip times ``fbc.v`` with ``fbc.spef``, not the Liberty views
+   * - ``fbc_views.txt``
+     - the exceptions that each view keeps or loses, and the arcs of each view against the
+       routed block for the worst port of every interface, direction and clock
+     - hand-off run, a router session for each mode and corner on the block and one on the view
+     - every port outside the sample
+   * - ``fbc_clocks.txt``
+     - insertion from each clock pin at each corner without a driving cell, and the finish
+       stage's clock report by region, with the gates' arrivals and enable slack
+     - hand-off run, a router session for each corner and one for the report
      -
+
+The hand-off constraints give every port the same setup and hold slack as the project's
+constraints on the routed database, in both modes and at every corner (``make handoff`` compares
+them). The timing views lose the exceptions below at the ports (``fbc_views.txt``). The
+crossing bounds inside the block are lost as well, but touch no port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Exception
+     - Port paths
+     - What chip-level timing sees
+   * - func
+     - 1 ns bound without latency, and no hold, from ``rst_core_n`` and ``rst_disp_n``
+     - ``rst_core_n`` to ``clk_core``, ``rst_disp_n`` to ``clk_disp``
+     - a recovery check of one clock period that credits the tree's latency; the hold false path
+       is kept
+   * - func
+     - 1 ns bound and hold false path from ``clk_disp`` and ``clk_fab`` to ``scan_out``
+     - ``scan_out[15]`` from ``clk_disp``
+     - a ``clk_disp`` clock-to-output arc with a hold check, which against the ``scan_out``
+       budget on ``clk_core`` is timed as synchronous unless the chip declares the clocks
+       asynchronous or false-paths ``scan_out`` in function mode
+   * - shift
+     - 10 ns bound and hold false path to the functional outputs
+     - 338
+     - clock-to-output arcs with hold checks on outputs that the tester ignores
+   * - shift
+     - 10 ns bound from the held functional inputs
+     - 322
+     - setup checks of one scan period that credit the latency; the hold false path is kept
+
+The clock-to-output arcs of the views are written without the constraints' derates, so the
+chip must derate the views' cell arcs by 5% as the block's constraints do. Otherwise it reads
+outputs up to 28.8 ps early at SS for setup and up to 15.6 ps late at FF for hold
+(``fbc_views.txt``).
 
 **Figures of the hand-off views**
 
-These figures belong to the timing views and constraints above. The function-mode rows come from
-views written now from the finish stage's database in the same way, one session a corner, and read
-back into one top. They are estimates, because every corner reads the macros' typical view.
+These figures belong to the timing views and constraints above. The periods and the clock tree
+path come from the Liberty files. The clock-to-output times are those of ``fbc_views.txt``, where
+each view is timed alone with 5 fF on every output and no driving cell, and they equal the
+Liberty tables at zero clock slew. They are estimates, because every corner reads the macros'
+typical view.
 
 .. list-table::
    :header-rows: 1
@@ -428,30 +522,37 @@ back into one top. They are estimates, because every corner reads the macros' ty
      - TT
      - FF
    * - Function mode, minimum period of ``clk_core``, ``clk_disp``, ``clk_fab``
-     - 972.5, 797.5, 1,919.9
-     - 688.8, 554.8, 1,288.0
-     - 558.8, 423.7, 947.4
+     - 1,000.0, 752.3, 2,014.0
+     - 705.6, 519.9, 1,399.3
+     - 571.4, 393.3, 1,051.8
    * - Function mode, latest clock to output at 5 fF, ``clk_core``, ``clk_disp``, ``clk_fab``
-     - 619.8, 577.9, 632.7
-     - 427.4, 413.9, 432.3
-     - 318.6, 319.7, 318.7
+     - 545.4, 576.4, 558.2
+     - 403.9, 412.3, 392.0
+     - 325.1, 323.2, 299.1
    * - Function mode, ``clk_core`` clock tree path in the view, min and max (rising, zero input
        slew)
-     - 227.0, 291.4
-     - 167.4, 221.4
-     - 133.2, 181.6
-   * - Shift mode, minimum period of ``scan_clk``
-     - not measured in this build
-     - not measured in this build
-     - not measured in this build
+     - 219.9, 298.8
+     - 166.0, 234.7
+     - 134.9, 199.3
+   * - Shift mode, minimum period of ``scan_clk`` at ``clk_core``, ``clk_disp``, ``clk_fab``
+     - 1,125.3, 702.3, 1,864.0
+     - 825.6, 469.9, 1,249.3
+     - 691.4, 343.3, 901.8
    * - Shift mode, latest ``scan_clk`` to ``scan_out`` at 5 fF
-     - not measured in this build
-     - not measured in this build
-     - not measured in this build
-   * - Stand-alone constraints, clock arrival that the port budgets are resolved against
-     - not measured in this build
-     - not measured in this build
-     - not measured in this build
+     - 569.3 (``scan_out[15]``, from ``clk_disp``)
+     - 412.3 (``scan_out[15]``, from ``clk_disp``)
+     - 325.1 (``scan_out[8]``, from ``clk_core``)
+   * - Stand-alone constraints, clock arrival that the budgets are resolved against (the
+       reference pin's) less the mean arrival of section Clocks, ``clk_core``, ``clk_disp``,
+       ``clk_fab``, ``scan_clk``
+     - +0.004, +0.002, -0.020, +0.001
+     - +0.003, +0.003, -0.008, -0.001
+     - -0.001, -0.001, -0.004, -0.002
+
+At SS the view gives ``clk_core`` its own period as its minimum, where the routed block, timed in
+one session with the views' constraints, reads 972.7 ps. The timer gives the least period of
+``clk_core`` and ``clk_fab`` only as an estimate, because each of these clocks opens a lockup
+latch. We have not found why the view differs, and it errs on the safe side.
 
 
 Not covered
@@ -463,3 +564,6 @@ Not covered
 - The block was checked in R0 only.
 - The IR drop stops at the block's M9 pins, and dynamic drop is not computed.
 - ``scan_en`` and the capture of scan patterns are not timed in either mode.
+- The hand-off constraints were read by the router's timer only. They keep the project's Tcl
+  (``set``, ``if``, ``get_ports -filter``, ``delete_from_list``), and other tools are untried.
+- The views' arcs were compared with the block on a sample of ports, not on every port.
