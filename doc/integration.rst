@@ -284,7 +284,8 @@ Sign-off's clock check, which times the same layout on its own, reads these mean
 In shift mode the block's own paths between the three pins' flops are timed with the scan clock
 arriving at all three pins at once. Sign-off's smallest shift-mode hold slack is 12.2 ps at FF,
 on a ``clk_core`` path into a line-buffer macro, so no path between the pins has less. A session at
-FF with the hand-off shift constraints and a clock of its own on each pin reads the least between
+FF with the hand-off shift constraints and a clock of its own on each pin (run on the finish
+stage's database of d522d2e, its script not kept in the repository) reads the least between
 the pins as 15.1 ps, from a ``clk_fab`` flop to a ``clk_core`` flop
 (``u_control.u_register_file.decode_launch`` into the decode descriptor), and 16.4 ps from
 ``clk_core`` to ``clk_disp`` and to ``clk_fab``. The chip must therefore bring the scan clock to the
@@ -388,7 +389,8 @@ gates and twelve pins of the gates that hold the macro enables low are reached t
 buffers and inverters, up to 12 deep (counted on ``fbc.v``). Both modes hold ``scan_en``
 constant, so this tree is not timed. Its latest enable settles 1.17 ns after the pin at SS, at
 ``u_bit_packer.header_strips_pending[0]``, in a timing session on the finish stage's database
-and SPEF with the constraints' BUFx4 driving cell and no derates. That is well inside one 10 ns
+and SPEF with the constraints' BUFx4 driving cell and no derates (its script not kept in the
+repository). That is well inside one 10 ns
 scan period, but the tester must allow for it before the first shift edge.
 
 
@@ -550,7 +552,8 @@ typical view.
      - -0.001, -0.001, -0.004, -0.002
 
 At SS the view gives ``clk_core`` its own period as its minimum, where the routed block, timed in
-one session with the views' constraints, reads 972.7 ps. The timer gives the least period of
+one session with the views' constraints (its script not kept in the repository), reads 972.7 ps.
+The timer gives the least period of
 ``clk_core`` and ``clk_fab`` only as an estimate, because each of these clocks opens a lockup
 latch. We have not found why the view differs, and it errs on the safe side.
 
