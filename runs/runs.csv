@@ -30,3 +30,5 @@ flow_r4,2026-12-20,a55b769,route,16,-56.4,-14115,,,,,,"RTL with the start counts
 flow_r5,2026-12-20,897cc87,signoff slack,16,8.9,0,12.2,888,0,57324,8085.6,"local gates fed from the tap nearest along the trunk: descriptor branch 277-290 ps, branches 280-309 ps; --only slack,electrical passes; 157 ECO buffers at 132 ends, none left alone; clock report met; idle power 11.1% at TT, 14.9% at SS"
 signoff_rebuilt,2026-12-20,897cc87,signoff,16,8.9,0,12.2,888,0,57324,8085.6,"whole run with --record on the layout of flow_r5 and the bench of 897cc87: SIGNOFF PASS, 28 checks; mutants 28 of 30, survivor 23 (a start count synchronizer bit) besides 12"
 signoff_closure,2026-12-20,d522d2e,signoff,16,8.9,0,12.2,888,0,57324,8085.6,"whole run with --record, same layout, bench with the start count, orphan and old-done checks: SIGNOFF PASS, 28 checks; setup +8.9/+167.8/+242.1 ps and function hold +34.9/+22.9/+12.2 ps at SS/TT/FF; clock latency 279.4 ps, skew 77.9 ps, port skew 34.8 ps; IR drop 1.62%; 45.3 mW; mutants 29 of 30 (survivor 12), 20 of 20; coverage 99.7% of lines, 99.1% of branches"
+make_signoff_release,2026-12-20,3d6ba98,signoff,16,8.9,0,12.2,888,0,57324,8085.6,"make signoff in a clean clone, 54.2 min, exit 0: layout rebuilt from synthesis in 5.5 min (DEF identical to d522d2e's), SIGNOFF PASS with the record check 29 of 29, clock report met, idle power 11.1% at TT, layout check 41 of 41, scan shift, reset check, crossing proof and check target, both equivalence checks, hand-off views with their read-back"
+release_1_0,2026-12-20,3d6ba98,signoff,16,8.9,0,12.2,888,0,57324,8085.6,"signoff run --release on the same build, 21.0 min, exit 0: SIGNOFF PASS, 29 checks, nothing pending; 130 of 131 figures equal to d522d2e's run (the bench's wall time differs)"
