@@ -416,6 +416,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/fbc/handoff`` from the finish stage's database.
+The set handed over is the one of release 1.0 (commit 3d6ba98), which ``make signoff`` wrote and
+read back in a clean clone (run record Release 1.0). Its layout is the same as that of d522d2e,
+on which the figures here were measured.
 
 .. list-table::
    :header-rows: 1
