@@ -32,3 +32,4 @@ signoff_rebuilt,2026-12-20,897cc87,signoff,16,8.9,0,12.2,888,0,57324,8085.6,"who
 signoff_closure,2026-12-20,d522d2e,signoff,16,8.9,0,12.2,888,0,57324,8085.6,"whole run with --record, same layout, bench with the start count, orphan and old-done checks: SIGNOFF PASS, 28 checks; setup +8.9/+167.8/+242.1 ps and function hold +34.9/+22.9/+12.2 ps at SS/TT/FF; clock latency 279.4 ps, skew 77.9 ps, port skew 34.8 ps; IR drop 1.62%; 45.3 mW; mutants 29 of 30 (survivor 12), 20 of 20; coverage 99.7% of lines, 99.1% of branches"
 make_signoff_release,2026-12-20,3d6ba98,signoff,16,8.9,0,12.2,888,0,57324,8085.6,"make signoff in a clean clone, 54.2 min, exit 0: layout rebuilt from synthesis in 5.5 min (DEF identical to d522d2e's), SIGNOFF PASS with the record check 29 of 29, clock report met, idle power 11.1% at TT, layout check 41 of 41, scan shift, reset check, crossing proof and check target, both equivalence checks, hand-off views with their read-back"
 release_1_0,2026-12-20,3d6ba98,signoff,16,8.9,0,12.2,888,0,57324,8085.6,"signoff run --release on the same build, 21.0 min, exit 0: SIGNOFF PASS, 29 checks, nothing pending; 130 of 131 figures equal to d522d2e's run (the bench's wall time differs)"
+awready_hold,2026-12-20,3d6ba98,hold diagnosis,16,,,,,,,,"the nine hold buffers from axi_awready came from the route stage's hold repair on global routes, asked by FF hold at u_write_address.out_data[31]/D (-36.0 ps, required 258.9, arrival 222.9) with the AW gate's clock 40.8 ps later than extracted; corners mixed in one session 0 ps, reference picked before wires 5.7 ps; final layout at out_data[31] without them FF hold -4.8 ps and SS setup +169.6 ps, with them +78.8 and +9.0 ps; no change made"
