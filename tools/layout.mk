@@ -60,7 +60,7 @@ define run_laypnr
 endef
 
 .PHONY: floorplan place cts route eco finish clock-report signoff layout-check picture picture-routed \
-  picture-regions layout-always
+  picture-regions layout-always awready-hold
 
 floorplan: $(FLOORPLAN_DIR)/fbc.odb
 place: $(PLACE_DIR)/fbc.odb
@@ -144,6 +144,31 @@ clock-report: $(FINISH_DIR)/fbc.def $(FINISH_DIR)/fbc.spef
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/clock_report.tcl \
 	  > $(FINISH_DIR)/clock_report.log 2>&1 || (tail -20 $(FINISH_DIR)/clock_report.log; false)
 	@cat $(FINISH_DIR)/clock_report.txt
+
+# AXI_AWREADY HOLD BUFFERS
+# The route stage's view of the port's hold ends on the tree's database, with
+# three corners and with FF alone on the same global routes, and sign-off's
+# view of the final layout at FF and SS with and without the port's hold
+# buffers. The stage databases and the sign-off SPEF are only read, so nothing
+# here rebuilds a stage.
+AWREADY_DIR ?= $(LAYOUT_BUILD)/../awready_hold
+SIGNOFF_SPEF_DIR ?= $(LAYOUT_BUILD)/../signoff/fbc/parasitics
+
+define run_awready
+	AWREADY_OUTPUT=$(abspath $(AWREADY_DIR))/$(1) AWREADY_CORNERS="$(2)" $(3) \
+	LAYOUT_INPUT=$(abspath $(4)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) \
+	  $(LAYPNR) -exit -no_init -threads 4 scripts/awready_hold.tcl > $(AWREADY_DIR)/$(1).log 2>&1 \
+	  || (tail -20 $(AWREADY_DIR)/$(1).log; false)
+	@grep -E '^awready: ' $(AWREADY_DIR)/$(1).log | grep -v 'chain net '
+endef
+
+awready-hold:
+	@mkdir -p $(AWREADY_DIR)
+	$(call run_awready,route_repair,ss tt ff,AWREADY_AFTER=repair,$(CTS_DIR)/fbc.odb)
+	$(call run_awready,route_reread,ss tt ff,AWREADY_AFTER=reread,$(CTS_DIR)/fbc.odb)
+	$(call run_awready,route_ff,ff,AWREADY_AFTER=reread AWREADY_GUIDES=$(abspath $(AWREADY_DIR))/route_repair/fbc.guide,$(CTS_DIR)/fbc.odb)
+	$(call run_awready,signoff_ff,ff,AWREADY_SPEF=$(abspath $(SIGNOFF_SPEF_DIR))/FF.spef,$(FINISH_DIR)/fbc.odb)
+	$(call run_awready,signoff_ss,ss,AWREADY_SPEF=$(abspath $(SIGNOFF_SPEF_DIR))/SS.spef,$(FINISH_DIR)/fbc.odb)
 
 # SIGN-OFF
 # The whole check reads the synthesized netlist, the final DEF and the GDS named
