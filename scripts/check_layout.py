@@ -306,6 +306,9 @@ def check_floorplan(report, layout, masters, settings):
         size = masters[component["master"]]["size"]
         area = size[0] * size[1]
         kind = masters[component["master"]]["class"]
+        # Fill of a finished layout takes no share of the core
+        if "SPACER" in kind:
+            continue
         if kind.startswith("BLOCK"):
             macro_area += area
         elif "WELLTAP" in kind:

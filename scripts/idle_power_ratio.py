@@ -32,14 +32,16 @@ def case_folder(base, window, corner):
 
 
 # SCRATCH CONFIGURATIONS
-# The name stays fbc, so the lock and the project's pending list still apply to these runs.
+# The name stays that of the configuration, so the lock and the project's pending list still
+# apply to these runs.
 def write_config(folder, config, window, corner):
     start, end = WINDOWS[window]
+    name = os.path.splitext(os.path.basename(config))[0]
     os.makedirs(folder, exist_ok=True)
-    path = os.path.join(folder, "fbc.toml")
+    path = os.path.join(folder, f"{name}.toml")
     with open(path, "w") as toml:
         toml.write(f'include = "{config}"\n')
-        toml.write('name = "fbc"\n\n')
+        toml.write(f'name = "{name}"\n\n')
         toml.write("[power]\n")
         toml.write(f'from_ns = "{start}"\n')
         toml.write(f'to_ns = "{end}"\n')
