@@ -65,19 +65,33 @@ $(EQ_DIR)/passed: $(SYNTH_NETLIST)
 # with scan_en at 0 they feed nothing that is compared.
 $(PLACED_NETLIST): $(PLACED_ODB)
 
-$(EQ_PLACED_DIR)/passed: $(PLACED_ODB) $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	test $(PLACED_NETLIST) -nt $(PLACED_ODB) || { echo "$(PLACED_NETLIST) is missing or older than the placed design"; exit 1; }
-	$(call equivalence_inputs,$(EQ_PLACED_DIR))
+define layout_netlist_equivalence
+	$(call equivalence_inputs,$(2))
 	awk '/^ (TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [^ ]+ *\(\);$$/ {next} \
 	  $$0 == "    scan_out," {next} \
 	  $$0 == "    scan_out);" {sub(/,$$/, ");", held); next} \
 	  /^ output \[[0-9]+:0\] scan_out;$$/ {sub(/output/, "wire")} \
 	  {if (NR > 1) print held; held = $$0} \
-	  END {print held}' $(PLACED_NETLIST) > $(EQ_PLACED_DIR)/in/fbc.v
-	! grep -Eq '^ *(output.* scan_out;|scan_out[,)]|(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* )' $(EQ_PLACED_DIR)/in/fbc.v
-	$(call run_equivalence,$(EQ_PLACED_DIR))
+	  END {print held}' $(1) > $(2)/in/fbc.v
+	! grep -Eq '^ *(output.* scan_out;|scan_out[,)]|(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* )' $(2)/in/fbc.v
+	$(call run_equivalence,$(2))
+endef
+
+$(EQ_PLACED_DIR)/passed: $(PLACED_ODB) $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	test $(PLACED_NETLIST) -nt $(PLACED_ODB) || { echo "$(PLACED_NETLIST) is missing or older than the placed design"; exit 1; }
+	$(call layout_netlist_equivalence,$(PLACED_NETLIST),$(EQ_PLACED_DIR))
 	touch $@
 
-.PHONY: equivalence equivalence-placed
+# NETLIST OF THE THRESHOLD-VOLTAGE SWAP
+# The swap stage writes its netlist beside its database, fill and taps included.
+VT_SWAP_NETLIST := $(LAYOUT_BUILD)/vt_swap/fbc.v
+EQ_VT_SWAP_DIR := $(LAYOUT_BUILD)/equivalence-vt-swap
+
+$(EQ_VT_SWAP_DIR)/passed: $(VT_SWAP_NETLIST) $(SYNTH_NETLIST)
+	$(call layout_netlist_equivalence,$(VT_SWAP_NETLIST),$(EQ_VT_SWAP_DIR))
+	touch $@
+
+.PHONY: equivalence equivalence-placed equivalence-vt-swap
 equivalence: $(EQ_DIR)/passed
 equivalence-placed: $(EQ_PLACED_DIR)/passed
+equivalence-vt-swap: $(EQ_VT_SWAP_DIR)/passed

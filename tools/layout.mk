@@ -59,8 +59,8 @@ define run_laypnr
 	@grep -E '^$(2): ' $(@D)/$(2).log
 endef
 
-.PHONY: floorplan place cts route eco finish clock-report signoff layout-check picture picture-routed \
-  picture-regions layout-always awready-hold
+.PHONY: floorplan place cts route eco finish clock-report signoff signoff-start layout-check picture \
+  picture-routed picture-regions layout-always awready-hold
 
 floorplan: $(FLOORPLAN_DIR)/fbc.odb
 place: $(PLACE_DIR)/fbc.odb
@@ -177,7 +177,17 @@ awready-hold:
 # measure, the layout check the floorplan and scan targets, and the scan shift
 # runs on the placed netlist, since the finish stage writes none. The hand-off
 # views come last.
-signoff: $(FINISH_DIR)/fbc.gds $(SYNTH_NETLIST) $(PLACE_DIR)/fbc.odb
+#
+# Release 1.1 is the threshold-voltage swap on release 1.0's database, so make
+# signoff judges release 1.0 first and then the swap, each with its own
+# configuration and checks.
+signoff:
+	status=0; \
+	  $(MAKE) signoff-start || status=1; \
+	  $(MAKE) signoff-vt-swap || status=1; \
+	  exit $$status
+
+signoff-start: $(FINISH_DIR)/fbc.gds $(SYNTH_NETLIST) $(PLACE_DIR)/fbc.odb
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	  $(MAKE) -k clock-report idle-power layout-check scan-shift reset-x-check crossing-proof \
 	    crossing-proof-check equivalence equivalence-placed handoff \
@@ -208,3 +218,73 @@ picture: $(PLACE_DIR)/fbc.def
 	  > $(PLACE_DIR)/picture.log 2>&1 || (tail -5 $(PLACE_DIR)/picture.log; false)
 
 layout-always:
+
+# THRESHOLD-VOLTAGE SWAP
+# A stage on the finish database of release 1.0 that gives cells a higher
+# threshold voltage where the timing allows, and changes no placement or wire.
+# It times the swaps on sign-off's extraction of its start, which a parasitics
+# run of the release's sign-off configuration writes.
+VT_SWAP_DIR := $(LAYOUT_BUILD)/vt_swap
+VT_SWAP_START := $(VT_SWAP_DIR)/start
+VT_SWAP_CONFIG ?= signoff/fbc_vt_swap.toml
+VT_SWAP_INPUTS := $(FINISH_DIR)/fbc.odb $(LAYOUT_SDC) $(SHIFT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
+  $(LAYOUT_DESIGN)/vt_swap.tcl flow/scripts/vt_swap.tcl flow/scripts/vt_swap_shift.tcl $(LAYOUT_LIBRARY)
+
+.PHONY: vt-swap clock-report-vt-swap signoff-vt-swap layout-check-vt-swap
+vt-swap: $(VT_SWAP_DIR)/fbc.gds
+
+$(VT_SWAP_START)/parasitics/SS.spef: $(FINISH_DIR)/fbc.gds
+	@mkdir -p $(VT_SWAP_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(VT_SWAP_START) > $(VT_SWAP_DIR)/start.log 2>&1 \
+	  || (tail -20 $(VT_SWAP_DIR)/start.log; false)
+	@grep -E '^(PASS|FAIL|N/A) +parasitics' $(VT_SWAP_DIR)/start.log
+	test -s $@
+
+$(VT_SWAP_DIR)/inputs.md5: $(VT_SWAP_INPUTS) layout-always
+	$(call input_sums,$(VT_SWAP_INPUTS))
+
+# The swap is timed in function mode, and a session with the shift constraints
+# then checks the shift-mode ends of its result.
+$(VT_SWAP_DIR)/fbc.odb: $(VT_SWAP_DIR)/inputs.md5 $(VT_SWAP_START)/parasitics/SS.spef
+	VT_SWAP_SPEF=$(abspath $(VT_SWAP_START)/parasitics/SS.spef) \
+	  $(call run_laypnr,$(FINISH_DIR)/fbc.odb,vt_swap)
+	LAYOUT_INPUT=$(abspath $@) LAYOUT_SDC=$(abspath $(SHIFT_SDC)) LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) \
+	VT_SWAP_SPEF=$(abspath $(VT_SWAP_START)/parasitics/SS.spef) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/vt_swap_shift.tcl \
+	  > $(VT_SWAP_DIR)/vt_swap_shift.log 2>&1 || (rm -f $(VT_SWAP_DIR)/inputs.md5 $@; tail -20 $(VT_SWAP_DIR)/vt_swap_shift.log; false)
+	@grep -E '^vt_swap_shift: ' $(VT_SWAP_DIR)/vt_swap_shift.log
+
+$(VT_SWAP_DIR)/fbc.def $(VT_SWAP_DIR)/fbc.spef $(VT_SWAP_DIR)/fbc.v: $(VT_SWAP_DIR)/fbc.odb
+
+$(VT_SWAP_DIR)/fbc.gds: $(VT_SWAP_DIR)/fbc.odb scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def=$(VT_SWAP_DIR)/fbc.def \
+	  -rd lyt=$(GDS_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" \
+	  -rd empty='^fake' -rd out=$(VT_SWAP_DIR)/fbc.part.gds > $(VT_SWAP_DIR)/merge_gds.log 2>&1 \
+	  || (tail -20 $(VT_SWAP_DIR)/merge_gds.log; false)
+	mv $(VT_SWAP_DIR)/fbc.part.gds $@
+	@tail -1 $(VT_SWAP_DIR)/merge_gds.log
+
+# The clock report of the swapped database, on the flow's extraction of it
+clock-report-vt-swap: $(VT_SWAP_DIR)/fbc.odb $(VT_SWAP_DIR)/fbc.spef
+	CLOCK_REPORT_DESIGN=$(abspath $(VT_SWAP_DIR)/fbc.odb) CLOCK_REPORT_SPEF=$(abspath $(VT_SWAP_DIR)/fbc.spef) \
+	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) \
+	CLOCK_REPORT_OUTPUT=$(abspath $(VT_SWAP_DIR)/clock_report.txt) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/clock_report.tcl \
+	  > $(VT_SWAP_DIR)/clock_report.log 2>&1 || (tail -20 $(VT_SWAP_DIR)/clock_report.log; false)
+	@cat $(VT_SWAP_DIR)/clock_report.txt
+
+# The swap's whole sign-off, then the project's checks on the same database:
+# its clock report, idle power and targets against release 1.0, the layout
+# check, scan shift and equivalence of its netlist, and its hand-off views.
+# The reset and crossing checks run on the RTL, which the swap does not change.
+signoff-vt-swap: $(VT_SWAP_DIR)/fbc.gds $(SYNTH_NETLIST)
+	signoff run $(VT_SWAP_CONFIG); status=$$?; \
+	  $(MAKE) -k clock-report-vt-swap idle-power-vt-swap layout-check-vt-swap scan-shift \
+	    reset-x-check crossing-proof crossing-proof-check equivalence-vt-swap \
+	    SCAN_NETLIST=$(VT_SWAP_DIR)/fbc.v SCAN_DIR=build/scan/shift_vt_swap || status=1; \
+	  $(MAKE) vt-swap-targets || status=1; \
+	  $(MAKE) handoff HANDOFF_SOURCE=$(VT_SWAP_DIR) HANDOFF_DIR=$(LAYOUT_BUILD)/handoff_vt_swap || status=1; \
+	  exit $$status
+
+layout-check-vt-swap: $(VT_SWAP_DIR)/fbc.def
+	$(PYTHON) scripts/check_layout.py --def $(VT_SWAP_DIR)/fbc.def --flow $(LAYOUT_DESIGN)
