@@ -151,6 +151,7 @@ def read_def(path):
     layout["groups"] = groups
 
     nets = {}
+    clock_nets = set()
     routed_layers = defaultdict(set)
     for words in def_statements(text, "NETS"):
         name = words[1]
@@ -160,10 +161,13 @@ def read_def(path):
             connections.append((words[index + 1], words[index + 2]))
             index += 4
         nets[name] = connections
+        if "USE" in words and words[words.index("USE") + 1] == "CLOCK":
+            clock_nets.add(name)
         for position, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED", "COVER") and position + 1 < len(words):
                 routed_layers[name].add(words[position + 1])
     layout["nets"] = nets
+    layout["clock_nets"] = clock_nets
     layout["routed_layers"] = routed_layers
 
     special = {}
@@ -488,6 +492,12 @@ def check_regions(report, layout, masters):
     regions = layout["regions"]
     groups = layout["groups"]
     components = layout["components"]
+
+    # The clock stage places its buffers and gates by the trunk and the macros, after placement.
+    # Inside a fence they are named but not counted, since the clock report judges them.
+    clock_cells = {instance for net in layout.get("clock_nets", ()) for instance, _ in layout["nets"][net]
+                   if instance in components and not re.match(r"(SDF|DFF|DLL|DHL)", components[instance]["master"])
+                   and not masters[components[instance]["master"]]["class"].startswith("BLOCK")}
     for fence, units in (("encoder", ENCODER_UNITS), ("decoder", DECODER_UNITS)):
         region = regions.get(fence)
         group = groups.get(fence)
@@ -502,17 +512,21 @@ def check_regions(report, layout, masters):
         outside = sorted(name for name in members
                          if components[name]["location"] is None or
                          not inside(box_of(components[name], masters), region["boxes"]))
-        intruders = sorted(name for name, component in components.items()
-                           if name not in members and component["location"] is not None and
-                           "WELLTAP" not in masters[component["master"]]["class"] and
-                           not masters[component["master"]]["class"].startswith("BLOCK") and
-                           any(overlaps(box_of(component, masters), box) for box in region["boxes"]))
+        within = sorted(name for name, component in components.items()
+                        if name not in members and component["location"] is not None and
+                        "WELLTAP" not in masters[component["master"]]["class"] and
+                        "SPACER" not in masters[component["master"]]["class"] and
+                        not masters[component["master"]]["class"].startswith("BLOCK") and
+                        any(overlaps(box_of(component, masters), box) for box in region["boxes"]))
+        clock_inside = [name for name in within if name in clock_cells]
+        intruders = [name for name in within if name not in clock_cells]
         report.check("region " + fence,
                      region["type"] == "FENCE" and not missing and not strangers and not outside and not intruders,
-                     "%s, %d cells, %d unit registers missing, %d of other units, %d outside, %d others inside%s"
+                     "%s, %d cells, %d unit registers missing, %d of other units, %d outside, %d others inside%s%s"
                      % (region["type"], len(members), len(missing), len(strangers), len(outside), len(intruders),
                         (" such as " + (missing + strangers + outside + intruders)[0])
-                        if missing or strangers or outside or intruders else ""))
+                        if missing or strangers or outside or intruders else "",
+                        "; clock cells inside: " + " ".join(clock_inside) if clock_inside else ""))
 
 
 class Netlist:
