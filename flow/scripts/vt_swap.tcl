@@ -81,10 +81,25 @@ proc report_vt_groups {label} {
   }
 }
 
+# Worst slack, and the ends by slack up to 50 ps above the floor
 proc report_floors {label} {
-  foreach {corner delay} {ss max ff min} {
+  foreach {corner delay floor} [list ss max $::swap_setup_floor ff min $::swap_hold_floor] {
     set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
     puts [format "%-10s worst %s %s slack %.1f ps" $label $corner $delay [get_property [lindex $paths 0] slack]]
+    set bins [dict create]
+    foreach path [find_timing_paths -corner $corner -path_delay $delay -slack_max [expr {$floor + 50}] \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+      set above [expr {[get_property $path slack] - $floor}]
+      foreach top {0 5 10 20 50} {
+        if {$above < $top} {
+          dict incr bins $top
+          break
+        }
+      }
+    }
+    set counts [lmap top {0 5 10 20 50} {expr {[dict exists $bins $top] ? [dict get $bins $top] : 0}}]
+    puts [format "%-10s %s %s ends under the floor %d, 0-5 ps above %d, 5-10 %d, 10-20 %d, 20-50 %d" \
+      $label $corner $delay {*}$counts]
   }
 }
 
