@@ -8,10 +8,38 @@ block has three asynchronous clocks (``clk_core``, ``clk_disp``, ``clk_fab``), a
 each, 16 scan chains shifted by one scan clock on all three clock pins, and the four interfaces
 of *Thetford-FBC interface*.
 
-Every figure below was measured on the layout that the finish stage builds at commit d522d2e,
-from the layout scripts of commit 897cc87 and the RTL of commit a55b769. Where a figure comes
-from a file of the hand-off set, the file is named. Figures that rest on the macros'
-typical-only timing views or on their fixed power figures are marked as estimates.
+The block is handed over as release 1.1, which is release 1.0's layout with 8,689 cells moved to
+a higher threshold voltage to halve the leakage (section Release 1.1). Unless a section says
+otherwise, its figures were measured on release 1.0's layout, the one that the finish stage
+builds at commit d522d2e, from the layout scripts of commit 897cc87 and the RTL of commit
+a55b769. They hold for release 1.1 where section Release 1.1 does not list a change. Where a
+figure comes from a file of the hand-off set, the file is named. Figures that rest on the
+macros' typical-only timing views or on their fixed power figures are marked as estimates.
+
+
+Release 1.1
+-----------
+
+Release 1.1 keeps release 1.0's netlist connections, placement, wires, pins, outline and clock
+tree, and changes the threshold voltage of 8,689 standard cells: 4,090 from SLVT to LVT, 1,485
+from SLVT to RVT and 3,114 from LVT to RVT (run record *Release 1.1: threshold-voltage swap*).
+Sign-off's frozen check compared its DEF with release 1.0's and found no cell added, removed or
+moved and no net routed again. For the chip this means:
+
+- The abstract, the supply pins and the pin shapes are release 1.0's. The GDS differs only
+  inside the swapped cells, whose layouts carry the other threshold voltage's implant.
+- The clock insertion, skew and gate arrivals of every clock stay within 0.4 ps of section
+  Clocks at every corner, since no clock cell changed and only the clock-pin loads of the 319
+  swapped registers moved.
+- Paths through swapped cells are slower. The swap kept every setup end at SS and every hold
+  end at FF at 10 ps or more, or at its own slack where it started lower. The chip must use
+  release 1.1's timing views and constraints, whose arcs and port slacks differ from release
+  1.0's (``fbc_views.txt``).
+- Standard-cell leakage at SS halves (0.780 to 0.369 mW in the idle window), and the
+  idle-power ratio falls to 10.8% at TT and 12.7% at SS.
+- The hand-off views are timed on sign-off's own extraction of the wires, which the flow's
+  extraction reads up to 24 ps slower on some paths into the decoder's header table. Release
+  1.0's views used the flow's extraction.
 
 
 Outline and placement

@@ -33,3 +33,8 @@ signoff_closure,2026-12-20,d522d2e,signoff,16,8.9,0,12.2,888,0,57324,8085.6,"who
 make_signoff_release,2026-12-20,3d6ba98,signoff,16,8.9,0,12.2,888,0,57324,8085.6,"make signoff in a clean clone, 54.2 min, exit 0: layout rebuilt from synthesis in 5.5 min (DEF identical to d522d2e's), SIGNOFF PASS with the record check 29 of 29, clock report met, idle power 11.1% at TT, layout check 41 of 41, scan shift, reset check, crossing proof and check target, both equivalence checks, hand-off views with their read-back"
 release_1_0,2026-12-20,3d6ba98,signoff,16,8.9,0,12.2,888,0,57324,8085.6,"signoff run --release on the same build, 21.0 min, exit 0: SIGNOFF PASS, 29 checks, nothing pending; 130 of 131 figures equal to d522d2e's run (the bench's wall time differs)"
 awready_hold,2026-12-20,3d6ba98,hold diagnosis,16,,,,,,,,"the nine hold buffers from axi_awready came from the route stage's hold repair on global routes, asked by FF hold at u_write_address.out_data[31]/D (-36.0 ps, required 258.9, arrival 222.9) with the AW gate's clock 40.8 ps later than extracted; corners mixed in one session 0 ps, reference picked before wires 5.7 ps; final layout at out_data[31] without them FF hold -4.8 ps and SS setup +169.6 ps, with them +78.8 and +9.0 ps; no change made"
+vt_swap_r1,2026-12-20,e03e46c,vt swap,16,8.5,0,12.1,,,57324,8085.6,"release 1.0's finish database, one pass by slack with RVT then LVT tried for each cell: 7,875 swaps (SL to L 1,248, SL to R 2,593, L to R 4,034); session's SS leakage estimate 0.376 of 0.618 mW (61%); the remaining SLVT cells had had 50 to 100 ps before other cells on their paths used it; this run's script differs from the committed stage"
+vt_swap_r2,2026-12-20,e03e46c,vt swap,16,6.9,0,12.2,,,57324,8085.6,"passes SL to R, SL to L, L to R: 6,881 swaps, leakage estimate 61%; position_ends[14][5] fell to +6.9 ps because registers on its launch clock leaf were swapped later and moved the leaf's arrival; this run's script differs from the committed stage"
+vt_swap_r3,2026-12-20,e03e46c,vt swap,16,5.7,0,12.1,,,57324,8085.6,"passes SL to L, then L to R, registers on the clock net watched: 8,953 swaps, leakage estimate 46%; position_ends[13][6] fell to +5.7 ps through the worst-slew merge at carry outputs fed by other swapped paths; this run's script differs from the committed stage"
+vt_swap_r4,2026-12-20,e03e46c,vt swap,16,8.5,0,12.1,,,57324,8085.6,"as r3 with every end read after the passes and 264 swaps on or beside 9 paths under their floor undone: 8,689 swaps (SL to L 4,090, SL to R 1,485, L to R 3,114), 0 ends under their floor, shift-mode ends checked; session figures; the database of release 1.1"
+vt_swap_checks,2026-12-20,e03e46c,signoff frozen slack clocks,16,9.2,0,12.2,,,57324,8085.6,"signoff --only frozen,slack,clocks,electrical,goals on vt_swap_r4: frozen 26 of 26 (0 added, removed, moved, rerouted; 8,689 resized), slack 45 of 45, electrical 13 of 13; setup +9.2 ps at SS, hold +12.15 ps at FF in both modes; every clock goal within 1 ps of release 1.0; idle power 10.8% at TT, 12.7% at SS; leakage at SS 0.369 of 0.780 mW idle, 0.305 of 0.647 busy; clock report within 0.4 ps; layout check 41 of 41, scan shift and equivalence of the swapped netlist pass"
