@@ -1,6 +1,8 @@
 # The set is written from the finish database unless HANDOFF_SOURCE names the
 # folder of a later stage with its own fbc.odb, fbc.spef and fbc.gds.
+# HANDOFF_SPEF can name another extraction of the same wires.
 HANDOFF_SOURCE ?= $(FINISH_DIR)
+HANDOFF_SPEF ?= $(HANDOFF_SOURCE)/fbc.spef
 HANDOFF_DIR ?= $(LAYOUT_BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
@@ -17,7 +19,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/fbc.gds $(HANDOFF_DIR)/fbc.lef $(HANDOFF_LIBERTY
   $(HANDOFF_DIR)/fbc.v $(HANDOFF_DIR)/fbc_physical.v $(HANDOFF_DIR)/fbc.spef $(HANDOFF_SDC) \
   $(HANDOFF_DIR)/fbc_clocks.txt $(HANDOFF_DIR)/fbc_views.txt
 HANDOFF_SLACK := $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/port_slack_$(case).txt)
-HANDOFF_INPUTS := $(HANDOFF_SOURCE)/fbc.odb $(HANDOFF_SOURCE)/fbc.spef constraints/fbc_func.sdc \
+HANDOFF_INPUTS := $(HANDOFF_SOURCE)/fbc.odb $(HANDOFF_SPEF) constraints/fbc_func.sdc \
   constraints/fbc_shift.sdc $(LAYOUT_DESIGN)/setup.tcl flow/scripts/handoff.tcl \
   flow/scripts/handoff_sdc.tcl flow/scripts/port_slack.tcl flow/scripts/view_arcs.tcl \
   scripts/clock_report.tcl scripts/clock_insertion.tcl $(LAYOUT_LIBRARY)
@@ -41,7 +43,7 @@ define handoff_session
 	@grep -E '^$(4)' $(HANDOFF_WORK)/$(3).log
 endef
 
-FINISH_ENV = LAYOUT_INPUT=$(abspath $(HANDOFF_SOURCE)/fbc.odb) LAYOUT_SPEF=$(abspath $(HANDOFF_SOURCE)/fbc.spef)
+FINISH_ENV = LAYOUT_INPUT=$(abspath $(HANDOFF_SOURCE)/fbc.odb) LAYOUT_SPEF=$(abspath $(HANDOFF_SPEF))
 
 # HAND-OFF CONSTRAINTS
 # One file for each mode and corner, with the port budgets resolved on the
@@ -70,7 +72,11 @@ $(HANDOFF_DIR)/fbc.lef: $(HANDOFF_WORK)/inputs.md5
 
 $(HANDOFF_DIR)/fbc.v $(HANDOFF_DIR)/fbc_physical.v: $(HANDOFF_DIR)/fbc.lef
 
-$(HANDOFF_DIR)/fbc.gds $(HANDOFF_DIR)/fbc.spef: $(HANDOFF_DIR)/%: $(HANDOFF_SOURCE)/%
+$(HANDOFF_DIR)/fbc.gds: $(HANDOFF_SOURCE)/fbc.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/fbc.spef: $(HANDOFF_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -82,7 +88,7 @@ $(HANDOFF_DIR)/fbc.gds $(HANDOFF_DIR)/fbc.spef: $(HANDOFF_DIR)/%: $(HANDOFF_SOUR
 $(HANDOFF_WORK)/slack_project_%.txt: $(HANDOFF_WORK)/inputs.md5
 	$(call handoff_session,PORT_SLACK_CORNER=$(call corner_of,$*) \
 	  PORT_SLACK_SDC=$(abspath constraints/fbc_$(call mode_of,$*).sdc) \
-	  PORT_SLACK_DESIGN=$(abspath $(HANDOFF_SOURCE)/fbc.odb) PORT_SLACK_SPEF=$(abspath $(HANDOFF_SOURCE)/fbc.spef) \
+	  PORT_SLACK_DESIGN=$(abspath $(HANDOFF_SOURCE)/fbc.odb) PORT_SLACK_SPEF=$(abspath $(HANDOFF_SPEF)) \
 	  PORT_SLACK_OUTPUT=$(abspath $@),flow/scripts/port_slack.tcl,slack_project_$*,port slack: )
 
 $(HANDOFF_WORK)/slack_handoff_%.txt: $(HANDOFF_DIR)/fbc_%.sdc $(HANDOFF_DIR)/fbc.v $(HANDOFF_DIR)/fbc.spef
@@ -126,12 +132,12 @@ $(HANDOFF_DIR)/fbc_views.txt: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/vi
 # driving cell as in the views, and the per-region clock report
 $(HANDOFF_WORK)/insertion_%.txt: $(HANDOFF_WORK)/views_func_%.sdc $(HANDOFF_WORK)/inputs.md5
 	$(call handoff_session,CLOCK_INSERTION_CORNER=$* CLOCK_INSERTION_DESIGN=$(abspath $(HANDOFF_SOURCE)/fbc.odb) \
-	  CLOCK_INSERTION_SPEF=$(abspath $(HANDOFF_SOURCE)/fbc.spef) CLOCK_INSERTION_SDC=$(abspath $<) \
+	  CLOCK_INSERTION_SPEF=$(abspath $(HANDOFF_SPEF)) CLOCK_INSERTION_SDC=$(abspath $<) \
 	  CLOCK_INSERTION_OUTPUT=$(abspath $@),scripts/clock_insertion.tcl,insertion_$*,clk_)
 
 $(HANDOFF_WORK)/clock_report.txt: $(HANDOFF_WORK)/inputs.md5
 	$(call handoff_session,CLOCK_REPORT_DESIGN=$(abspath $(HANDOFF_SOURCE)/fbc.odb) \
-	  CLOCK_REPORT_SPEF=$(abspath $(HANDOFF_SOURCE)/fbc.spef) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+	  CLOCK_REPORT_SPEF=$(abspath $(HANDOFF_SPEF)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
 	  LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) CLOCK_REPORT_OUTPUT=$(abspath $@), \
 	  scripts/clock_report.tcl,clock_report,clock report: )
 

@@ -277,14 +277,28 @@ clock-report-vt-swap: $(VT_SWAP_DIR)/fbc.odb $(VT_SWAP_DIR)/fbc.spef
 # its clock report, idle power and targets against release 1.0, the layout
 # check, scan shift and equivalence of its netlist, and its hand-off views.
 # The reset and crossing checks run on the RTL, which the swap does not change.
+# The hand-off views are timed on sign-off's extraction of the swapped layout,
+# as the swap was judged on its extraction of the start. The flow's own
+# extraction reads some paths into the decoder's header table up to 24 ps
+# slower, which left release 1.1's view of clk_core at SS a minimum period of
+# 1013 ps.
 signoff-vt-swap: $(VT_SWAP_DIR)/fbc.gds $(SYNTH_NETLIST)
 	signoff run $(VT_SWAP_CONFIG); status=$$?; \
 	  $(MAKE) -k clock-report-vt-swap idle-power-vt-swap layout-check-vt-swap scan-shift \
 	    reset-x-check crossing-proof crossing-proof-check equivalence-vt-swap \
 	    SCAN_NETLIST=$(VT_SWAP_DIR)/fbc.v SCAN_DIR=build/scan/shift_vt_swap || status=1; \
 	  $(MAKE) vt-swap-targets || status=1; \
-	  $(MAKE) handoff HANDOFF_SOURCE=$(VT_SWAP_DIR) HANDOFF_DIR=$(LAYOUT_BUILD)/handoff_vt_swap || status=1; \
+	  $(MAKE) handoff HANDOFF_SOURCE=$(VT_SWAP_DIR) HANDOFF_SPEF=$(VT_SWAP_SIGNOFF_SPEF) \
+	    HANDOFF_DIR=$(LAYOUT_BUILD)/handoff_vt_swap || status=1; \
 	  exit $$status
+
+VT_SWAP_SIGNOFF_SPEF := $(VT_SWAP_DIR)/signoff/parasitics/SS.spef
+
+$(VT_SWAP_SIGNOFF_SPEF): $(VT_SWAP_DIR)/fbc.gds
+	signoff run $(VT_SWAP_CONFIG) --only parasitics --out $(VT_SWAP_DIR)/signoff > $(VT_SWAP_DIR)/signoff.log 2>&1 \
+	  || (tail -20 $(VT_SWAP_DIR)/signoff.log; false)
+	@grep -E '^(PASS|FAIL|N/A) +parasitics' $(VT_SWAP_DIR)/signoff.log
+	test -s $@
 
 layout-check-vt-swap: $(VT_SWAP_DIR)/fbc.def
 	$(PYTHON) scripts/check_layout.py --def $(VT_SWAP_DIR)/fbc.def --flow $(LAYOUT_DESIGN)
