@@ -213,3 +213,84 @@ the sum over the power check's instances without the macros.
 
 The script was seen to fail when it read release 1.0's power runs as the swap's (leakage and the
 SS ratio) and when one insertion of a copy of the clock report was raised by 1.2 ps.
+
+Sign-off and project checks
+---------------------------
+
+The whole run of ``signoff/fbc_vt_swap.toml`` with ``--record`` on the layout of
+``vt_swap_r4`` ended ``SIGNOFF PASS`` with 29 checks in 28.3 minutes (row ``signoff_vt_swap``).
+
+.. code-block:: text
+
+   PASS  frozen       26 of 26 items passed, 772 s
+   note: cells_resized = 8689, with no bound
+   SIGNOFF PASS fbc_vt_swap: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its extraction of the swapped layout equals the one of release 1.0's finish layout that the
+stage read, except for the driver cells that the SPEF names on its ``*I`` lines (35,027 lines).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (d522d2e)
+     - Release 1.1
+   * - Setup at SS / TT / FF, function mode (ps)
+     - +8.9 / +167.8 / +242.1
+     - +9.2 / +148.0 / +222.1
+   * - Hold at SS / TT / FF, both modes (ps)
+     - +34.9 / +22.9 / +12.2
+     - +34.5 / +23.8 / +12.2
+   * - Clock latency, skew, port skew (ps)
+     - 279.4, 77.9, 34.8
+     - 279.4, 77.9, 34.3
+   * - Workload power at TT (mW)
+     - 45.27
+     - 45.13
+   * - IR drop, VDD and VSS
+     - 1.62%, 1.35%
+     - 1.62%, 1.35%
+   * - Standard-cell leakage at SS, idle and busy windows (mW)
+     - 0.780, 0.647
+     - 0.369, 0.305
+   * - Idle-power ratio, TT and SS
+     - 11.1%, 14.9%
+     - 10.8%, 12.7%
+   * - SLVT, LVT, RVT cells
+     - 7,494, 6,094, 43,736
+     - 1,919, 7,070, 48,335
+   * - Clock report, clk_core at SS (insertion, skew, ps)
+     - 318.3, 72.2
+     - 318.0, 71.9
+
+The clock report, the layout check (41 of 41 on the swapped DEF), the scan shift and the
+equivalence of the swapped netlist with the RTL passed on the same database. The layout check
+had to learn two things of a finished DEF, which it had only read placed: fill overlaps both
+coder fences, and the clock stage places the header table's clock driver ``clock_macro_0`` and
+the encode sequencer's descriptor gate inside the encoder fence. Fill is now left out as taps
+are, and clock cells are named but not counted. The four-state reset check and the crossing
+proof run on the RTL, which the swap does not change.
+
+Hand-off views
+--------------
+
+The first hand-off of the swapped layout, on the flow's own extraction as release 1.0's, gave
+the SS function view of ``clk_core`` a minimum period of 1,013.2 ps (release 1.0: 1,000.0). The
+timing model counts it from the worst register-to-register path, and with the views'
+constraints that path, into ``u_block_decoder.u_header_table.u_macro/wd_in[51]``, read -13.2 ps on
+the flow's extraction and +11.3 ps on sign-off's. The flow's extraction was left as it is,
+because release 1.0's database depends on it, and release 1.1's views are timed on sign-off's
+extraction of the swapped layout (``HANDOFF_SPEF``). With it the worst register-to-register path
+of the SS view reads +10.0 ps.
+
+Not checked
+-----------
+
+- Shift mode was timed only after the swap, by its own session and by sign-off, and needed no
+  repair. The swap and its repair run in function mode.
+- The session's leakage estimate uses the timer's default activity; only sign-off's power runs
+  judge the targets.
+- Runs r1 to r3 ran scripts that differ from the committed stage and are kept only as these
+  figures.
+- No swap was tried on the clock network, which the frozen check holds. Clock cells are LVT and
+  RVT already.
