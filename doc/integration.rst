@@ -444,9 +444,14 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/fbc/handoff`` from the finish stage's database.
-The set handed over is the one of release 1.0 (commit 3d6ba98), which ``make signoff`` wrote and
-read back in a clean clone (run record Release 1.0). Its layout is the same as that of d522d2e,
-on which the figures here were measured.
+The set handed over is the one of release 1.1, which ``make signoff`` writes from the swapped
+database into ``build/fbc/handoff_vt_swap`` (``make handoff HANDOFF_SOURCE=build/fbc/vt_swap
+HANDOFF_SPEF=build/fbc/vt_swap/signoff/parasitics/SS.spef HANDOFF_DIR=build/fbc/handoff_vt_swap``)
+and reads back (run record *Release 1.1*). Each file below is made by the same step for both
+releases. Release 1.1's timing views, constraints, clock insertion and port slacks are timed on
+sign-off's extraction of the swapped layout, which is also its ``fbc.spef``, and release 1.0's
+on the flow's extraction. The figures of this section are release 1.1's where the table at its
+end says so.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +462,7 @@ on which the figures here were measured.
      - Leaves out
    * - ``fbc.gds``
      - routed layout with the standard cells' layouts merged in
-     - finish stage (the GDS merge), copied by the hand-off run
+     - the swap stage's GDS merge (release 1.0: the finish stage's), copied by the hand-off run
      - the macros' layouts (the kit has none, so they are empty cells) and metal fill
    * - ``fbc.lef``
      - abstract with the signal pins, the M8 and M9 straps as supply pins, and every layer in use
@@ -482,7 +487,8 @@ on which the figures here were measured.
      -
    * - ``fbc.spef``
      - parasitics of the routed signal nets
-     - finish stage, copied by the hand-off run
+     - sign-off's extraction of the swapped layout, from a parasitics run of
+       ``signoff/fbc_vt_swap.toml`` (release 1.0: the finish stage's), copied by the hand-off run
      - corner-specific wires (one extraction serves SS, TT and FF) and the supply nets
    * - ``fbc_func_ss.sdc``, ``fbc_func_tt.sdc``, ``fbc_func_ff.sdc``, ``fbc_shift_ss.sdc``,
        ``fbc_shift_tt.sdc``, ``fbc_shift_ff.sdc``

@@ -26,10 +26,12 @@ second session with the shift constraints then checks the shift-mode ends of the
   its own. 10 ps is the hold ECO's figure, so the chip sees one margin for both checks. The 18
   ends that start under 10 ps (``axi_awready`` into the AW slice, +8.0 ps in the session) keep
   their own slack as floor.
-- Kept cells. The clock network (524 cells with a clock on an output: trunk, repeaters, tree
-  buffers, the two regional and six local gates), the macros, the 80 synchronizer flops
-  (``*.stage1*``, ``*.stage2*``) and the two lockup latches. That leaves 13,062 SLVT and LVT
-  logic cells and registers as candidates.
+- Kept cells, each group for its own reason. The clock network (524 cells with a clock on an
+  output: trunk, repeaters, tree buffers, the two regional and six local gates) keeps its
+  insertion and skew as signed off. The macros have one threshold voltage. The 80 synchronizer
+  flops (``*.stage1*``, ``*.stage2*``) keep the settling time that their crossings were judged
+  with, and the two lockup latches the shift-mode hold between clock pins that they provide.
+  That leaves 13,062 SLVT and LVT logic cells and registers as candidates.
 - Check of each swap. The slack of every pin that the swap can move is read before and after:
   the cell's outputs, the drivers of its inputs (ports included), and for a register the
   outputs and data inputs of every register on its clock net, whose arrival shifts with the

@@ -129,6 +129,8 @@ reason = "scan_out carries no function data while scan_en is 0, and the chain en
 
 # TARGETS OF THE SWAP
 # Release 1.0's figures from its whole sign-off run stand beside each bound.
+# Leakage, idle and busy power and the clock report are judged against release
+# 1.0's build by scripts/vt_swap_targets.py (make vt-swap-targets).
 # Nothing is added, removed, moved or rerouted.
 [[goal]]
 figure = "cells_added"
