@@ -302,3 +302,13 @@ $(VT_SWAP_SIGNOFF_SPEF): $(VT_SWAP_DIR)/fbc.gds
 
 layout-check-vt-swap: $(VT_SWAP_DIR)/fbc.def
 	$(PYTHON) scripts/check_layout.py --def $(VT_SWAP_DIR)/fbc.def --flow $(LAYOUT_DESIGN)
+
+# Placed cells by threshold voltage, release 1.0's finish DEF beside the swap's
+VT_PICTURES ?= doc/images/fbc_vt_release_1_0.png doc/images/fbc_vt_release_1_1.png
+.PHONY: picture-vt
+picture-vt: $(FINISH_DIR)/fbc.def $(VT_SWAP_DIR)/fbc.def
+	@mkdir -p $(dir $(word 1,$(VT_PICTURES)))
+	cd scripts && QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) vt_picture.py --def $(abspath $(FINISH_DIR)/fbc.def) \
+	  --out $(abspath $(word 1,$(VT_PICTURES)))
+	cd scripts && QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) vt_picture.py --def $(abspath $(VT_SWAP_DIR)/fbc.def) \
+	  --out $(abspath $(word 2,$(VT_PICTURES)))
