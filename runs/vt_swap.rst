@@ -97,9 +97,13 @@ worst slew over all inputs of a pin, and swaps on their other inputs' paths had 
 A check by pins cannot see that, so the stage now reads every end after the passes and undoes
 the swaps on and beside the paths that fall under their floor.
 
-``vt_swap_r4``. The repair took three rounds at SS (6, 2 and 1 ends under their floor) and
-undid 264 swaps. Hold at FF needed none. The shift-mode session read every end above both floors
-(worst hold +12.1 ps at FF). This is the database of release 1.1.
+``vt_swap_r4``. The stage's log now counts the ends near the floors after each pass. The first
+pass already took one end under its floor (19 under it against 18 at the start), and the
+second six more (24), all by the slew merge. The repair took three rounds at SS (6, 2 and 1
+ends under their floor) and undid 264 swaps. Hold at FF needed none. The shift-mode session read every end above both floors
+(worst hold +12.1 ps at FF). This is the database of release 1.1. The stage of commit 0f3a8fa,
+which adds only these counts to the log, gave the same DEF again (SHA-256 1b608606bcacf8ac...),
+and the counts below come from its log.
 
 .. code-block:: text
 
