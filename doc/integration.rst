@@ -39,7 +39,37 @@ moved and no net routed again. For the chip this means:
   idle-power ratio falls to 10.8% at TT and 12.7% at SS.
 - The hand-off views are timed on sign-off's own extraction of the wires, which the flow's
   extraction reads up to 24 ps slower on some paths into the decoder's header table. Release
-  1.0's views used the flow's extraction.
+  1.0's views used the flow's extraction. On sign-off's extraction the clock trees read up to
+  5 ps longer than the tables of section Clocks, which come from the flow's. Release 1.1's
+  ``fbc_clocks.txt`` gives them, and the mean arrivals that its constraints' port budgets count
+  from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``, earliest to latest from the pin, mean (ps)
+     - ``clk_disp``
+     - ``clk_fab``
+     - ``scan_clk`` mean, shift
+   * - SS
+     - 213.3 to 318.2, 268.3
+     - 235.2 to 293.6, 279.2
+     - 236.1 to 288.7, 264.9
+     - 268.3
+   * - TT
+     - 164.2 to 253.7, 198.3
+     - 176.2 to 220.0, 208.6
+     - 176.8 to 217.8, 197.6
+     - 198.5
+   * - FF
+     - 134.2 to 216.4, 159.0
+     - 142.7 to 178.4, 168.8
+     - 142.2 to 178.7, 159.5
+     - 159.2
+
+  The clock report on sign-off's extraction reads ``clk_core`` at 322.7 ps of insertion and
+  73.1 ps of skew at SS, within the targets of 350 and 80 ps.
 
 
 Outline and placement
@@ -547,7 +577,8 @@ outputs up to 28.8 ps early at SS for setup and up to 15.6 ps late at FF for hol
 
 **Figures of the hand-off views**
 
-These figures belong to the timing views and constraints above. The periods and the clock tree
+These figures belong to the timing views and constraints of release 1.1 above, with release
+1.0's in parentheses where they differ. The periods and the clock tree
 path come from the Liberty files. The clock-to-output times are those of ``fbc_views.txt``, where
 each view is timed alone with 5 fF on every output and no driving cell, and they equal the
 Liberty tables at zero clock slew. They are estimates, because every corner reads the macros'
@@ -561,35 +592,41 @@ typical view.
      - TT
      - FF
    * - Function mode, minimum period of ``clk_core``, ``clk_disp``, ``clk_fab``
-     - 1,000.0, 752.3, 2,014.0
-     - 705.6, 519.9, 1,399.3
-     - 571.4, 393.3, 1,051.8
+     - 1,000.0, 746.4 (752.3), 1,965.4 (2,014.0)
+     - 736.5 (705.6), 516.4 (519.9), 1,368.9 (1,399.3)
+     - 599.7 (571.4), 391.1 (393.3), 1,032.1 (1,051.8)
    * - Function mode, latest clock to output at 5 fF, ``clk_core``, ``clk_disp``, ``clk_fab``
-     - 545.4, 576.4, 558.2
-     - 403.9, 412.3, 392.0
-     - 325.1, 323.2, 299.1
+     - 672.1 (545.4), 662.7 (576.4), 551.5 (558.2)
+     - 473.2 (403.9), 463.5 (412.3), 388.3 (392.0)
+     - 362.8 (325.1), 350.9 (323.2), 297.0 (299.1)
    * - Function mode, ``clk_core`` clock tree path in the view, min and max (rising, zero input
        slew)
-     - 219.9, 298.8
-     - 166.0, 234.7
-     - 134.9, 199.3
+     - 224.5 (219.9), 303.1 (298.8)
+     - 172.9 (166.0), 241.6 (234.7)
+     - 141.2 (134.9), 206.1 (199.3)
    * - Shift mode, minimum period of ``scan_clk`` at ``clk_core``, ``clk_disp``, ``clk_fab``
-     - 1,125.3, 702.3, 1,864.0
-     - 825.6, 469.9, 1,249.3
-     - 691.4, 343.3, 901.8
+     - 1,124.4 (1,125.3), 696.4 (702.3), 1,815.4 (1,864.0)
+     - 856.5 (825.6), 466.4 (469.9), 1,218.9 (1,249.3)
+     - 719.7 (691.4), 341.1 (343.3), 882.1 (901.8)
    * - Shift mode, latest ``scan_clk`` to ``scan_out`` at 5 fF
-     - 569.3 (``scan_out[15]``, from ``clk_disp``)
-     - 412.3 (``scan_out[15]``, from ``clk_disp``)
-     - 325.1 (``scan_out[8]``, from ``clk_core``)
+     - 672.1 (``scan_out[8]``, from ``clk_core``; release 1.0 569.3 at ``scan_out[15]``)
+     - 473.2 (``scan_out[8]``; 412.3 at ``scan_out[15]``)
+     - 362.8 (``scan_out[8]``; 325.1)
    * - Stand-alone constraints, clock arrival that the budgets are resolved against (the
-       reference pin's) less the mean arrival of section Clocks, ``clk_core``, ``clk_disp``,
-       ``clk_fab``, ``scan_clk``
-     - +0.004, +0.002, -0.020, +0.001
-     - +0.003, +0.003, -0.008, -0.001
-     - -0.001, -0.001, -0.004, -0.002
+       reference pin's) less the mean arrival of the constraints' comments, ``clk_core``,
+       ``clk_disp``, ``clk_fab``, ``scan_clk``
+     - +0.000, +0.007, -0.381, -0.002
+     - +0.000, +0.003, -0.100, +0.001
+     - +0.002, -0.007, -0.023, +0.000
 
-At SS the view gives ``clk_core`` its own period as its minimum, where the routed block, timed in
-one session with the views' constraints (its script not kept in the repository), reads 972.7 ps.
+The slowest outputs of release 1.1 are ``scan_out[8]`` and ``scan_out[15]``, whose function-mode
+paths had 200 ps and more of slack and were swapped to RVT. The functional outputs moved less
+(``axi_awaddr[30]``, for example, 528.3 ps against 505.1 ps at SS in ``fbc_views.txt``).
+
+At SS the view gives ``clk_core`` its own period as its minimum. For release 1.0 the routed
+block, timed in one session with the views' constraints (its script not kept in the repository),
+read 972.7 ps. For release 1.1 the same kind of session on sign-off's extraction reads its worst
+register-to-register path at +10.0 ps.
 The timer gives the least period of
 ``clk_core`` and ``clk_fab`` only as an estimate, because each of these clocks opens a lockup
 latch. We have not found why the view differs, and it errs on the safe side.
