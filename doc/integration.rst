@@ -36,7 +36,9 @@ moved and no net routed again. For the chip this means:
   release 1.1's timing views and constraints, whose arcs and port slacks differ from release
   1.0's (``fbc_views.txt``).
 - Standard-cell leakage at SS halves (0.780 to 0.369 mW in the idle window), and the
-  idle-power ratio falls to 10.8% at TT and 12.7% at SS.
+  idle-power ratio falls to 10.8% at TT and 12.7% at SS. The workload's average power at TT is
+  45.1 mW (45.3 mW), and the static IR drop stays at 1.62% on VDD and 1.35% on VSS, set at the
+  display FIFO macro by its fixed power figure.
 - The hand-off views are timed on sign-off's own extraction of the wires, which the flow's
   extraction reads up to 24 ps slower on some paths into the decoder's header table. Release
   1.0's views used the flow's extraction. On sign-off's extraction the clock trees read up to
