@@ -39,3 +39,5 @@ vt_swap_r3,2026-12-20,e03e46c,vt swap,16,5.7,0,12.1,,,57324,8085.6,"passes SL to
 vt_swap_r4,2026-12-20,e03e46c,vt swap,16,8.5,0,12.1,,,57324,8085.6,"as r3 with every end read after the passes and 264 swaps on or beside 9 paths under their floor undone: 8,689 swaps (SL to L 4,090, SL to R 1,485, L to R 3,114), 0 ends under their floor, shift-mode ends checked; session figures; the database of release 1.1"
 vt_swap_checks,2026-12-20,e03e46c,signoff frozen slack clocks,16,9.2,0,12.2,,,57324,8085.6,"signoff --only frozen,slack,clocks,electrical,goals on vt_swap_r4: frozen 26 of 26 (0 added, removed, moved, rerouted; 8,689 resized), slack 45 of 45, electrical 13 of 13; setup +9.2 ps at SS, hold +12.15 ps at FF in both modes; every clock goal within 1 ps of release 1.0; idle power 10.8% at TT, 12.7% at SS; leakage at SS 0.369 of 0.780 mW idle, 0.305 of 0.647 busy; clock report within 0.4 ps; layout check 41 of 41, scan shift and equivalence of the swapped netlist pass"
 signoff_vt_swap,2026-12-20,a733370,signoff,16,9.2,0,12.2,888,0,57324,8085.6,"whole run of signoff/fbc_vt_swap.toml with --record on the layout of vt_swap_r4, 28.3 min: SIGNOFF PASS, 29 checks; frozen 26 of 26; setup +9.2/+148.0/+222.1 ps and function hold +34.5/+23.8/+12.2 ps at SS/TT/FF, shift hold the same; clock latency 279.4 ps, skew 77.9 ps, port skew 34.3 ps; IR drop 1.62%; 45.13 mW; mutants 29 of 30 (survivor 12), 20 of 20; coverage 99.7% of lines, 99.1% of branches; its extraction equals the one of release 1.0's finish layout but for the driver cells named in the SPEF"
+make_signoff_release_1_1,2026-12-20,0f6e9f7,signoff,16,9.2,0,12.2,888,0,57324,8085.6,"make signoff in a clean clone, 160.3 min, exit 0: release 1.0 rebuilt (finish DEF MD5 2f5ac403, as release 1.0) with SIGNOFF PASS (28 checks, record 29 of 29) and all its project checks and views; the swap rebuilt to the same DEF (SHA-256 1b608606), SIGNOFF PASS fbc_vt_swap with 30 checks (lock, frozen 26 of 26, goals 41 of 41, record 29 of 29), clock report, idle power 10.8%/12.7% at TT/SS, layout check 41 of 41, scan shift, reset check, crossing proof, equivalence, targets against release 1.0, hand-off views on sign-off's extraction with read-back"
+release_1_1,2026-12-20,0f6e9f7,signoff,16,9.2,0,12.2,888,0,57324,8085.6,"signoff run signoff/fbc_vt_swap.toml --release on the same build, 36.4 min alongside the end of make signoff, exit 0: SIGNOFF PASS, 30 checks, nothing pending; 135 of 136 figures equal to the make signoff run (the bench's wall time differs)"
