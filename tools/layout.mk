@@ -312,3 +312,53 @@ picture-vt: $(FINISH_DIR)/fbc.def $(VT_SWAP_DIR)/fbc.def
 	  --out $(abspath $(word 1,$(VT_PICTURES)))
 	cd scripts && QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) vt_picture.py --def $(abspath $(VT_SWAP_DIR)/fbc.def) \
 	  --out $(abspath $(word 2,$(VT_PICTURES)))
+
+# HOLD-BUFFER RECOVERY
+# A stage on release 1.1's database that takes out the hold buffers of the route
+# stage's repair and of the hold ECO where sign-off's extraction of release 1.1
+# shows them unneeded, routes the joined nets again and fills the freed sites.
+# A session in shift mode first finds the buffers that shift mode needs, and
+# one after the stage reads the shift-mode ends of the result.
+HOLD_RECOVERY_DIR := $(LAYOUT_BUILD)/hold_recovery
+HOLD_RECOVERY_SCRIPTS := flow/scripts/hold_recovery.tcl flow/scripts/hold_recovery_lib.tcl \
+  flow/scripts/hold_recovery_shift.tcl flow/scripts/hold_recovery_check.tcl
+HOLD_RECOVERY_INPUTS := $(VT_SWAP_DIR)/fbc.odb $(VT_SWAP_SIGNOFF_SPEF) $(CTS_DIR)/fbc.def \
+  $(LAYOUT_SDC) $(SHIFT_SDC) $(LAYOUT_DESIGN)/setup.tcl $(LAYOUT_DESIGN)/hold_recovery.tcl \
+  $(HOLD_RECOVERY_SCRIPTS) $(LAYOUT_LIBRARY)
+
+define hold_recovery_env
+	LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) HOLD_RECOVERY_TREE_DEF=$(abspath $(CTS_DIR)/fbc.def) \
+	HOLD_RECOVERY_SHIFT_KEPT=$(abspath $(HOLD_RECOVERY_DIR))/shift_kept.txt
+endef
+
+.PHONY: hold-recovery
+hold-recovery: $(HOLD_RECOVERY_DIR)/fbc.gds
+
+$(HOLD_RECOVERY_DIR)/inputs.md5: $(HOLD_RECOVERY_INPUTS) layout-always
+	$(call input_sums,$(HOLD_RECOVERY_INPUTS))
+
+$(HOLD_RECOVERY_DIR)/fbc.odb: $(HOLD_RECOVERY_DIR)/inputs.md5
+	$(hold_recovery_env) LAYOUT_INPUT=$(abspath $(VT_SWAP_DIR)/fbc.odb) LAYOUT_SDC=$(abspath $(SHIFT_SDC)) \
+	HOLD_RECOVERY_SPEF=$(abspath $(VT_SWAP_SIGNOFF_SPEF)) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/hold_recovery_shift.tcl \
+	  > $(HOLD_RECOVERY_DIR)/hold_recovery_shift.log 2>&1 \
+	  || (rm -f $(HOLD_RECOVERY_DIR)/inputs.md5; tail -20 $(HOLD_RECOVERY_DIR)/hold_recovery_shift.log; false)
+	@grep -E '^hold_recovery_shift: [0-9]' $(HOLD_RECOVERY_DIR)/hold_recovery_shift.log
+	$(hold_recovery_env) HOLD_RECOVERY_SPEF=$(abspath $(VT_SWAP_SIGNOFF_SPEF)) \
+	  $(call run_laypnr,$(VT_SWAP_DIR)/fbc.odb,hold_recovery,$(ROUTE_THREADS))
+	$(hold_recovery_env) LAYOUT_INPUT=$(abspath $@) LAYOUT_SDC=$(abspath $(SHIFT_SDC)) HOLD_RECOVERY_MODE=shift \
+	HOLD_RECOVERY_SPEF=$(abspath $(HOLD_RECOVERY_DIR))/fbc.spef \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/hold_recovery_check.tcl \
+	  > $(HOLD_RECOVERY_DIR)/hold_recovery_check.log 2>&1 \
+	  || (rm -f $(HOLD_RECOVERY_DIR)/inputs.md5 $@; tail -20 $(HOLD_RECOVERY_DIR)/hold_recovery_check.log; false)
+	@grep -E '^hold_recovery_check: ' $(HOLD_RECOVERY_DIR)/hold_recovery_check.log
+
+$(HOLD_RECOVERY_DIR)/fbc.def $(HOLD_RECOVERY_DIR)/fbc.spef $(HOLD_RECOVERY_DIR)/fbc.v: $(HOLD_RECOVERY_DIR)/fbc.odb
+
+$(HOLD_RECOVERY_DIR)/fbc.gds: $(HOLD_RECOVERY_DIR)/fbc.odb scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def=$(HOLD_RECOVERY_DIR)/fbc.def \
+	  -rd lyt=$(GDS_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" \
+	  -rd empty='^fake' -rd out=$(HOLD_RECOVERY_DIR)/fbc.part.gds > $(HOLD_RECOVERY_DIR)/merge_gds.log 2>&1 \
+	  || (tail -20 $(HOLD_RECOVERY_DIR)/merge_gds.log; false)
+	mv $(HOLD_RECOVERY_DIR)/fbc.part.gds $@
+	@tail -1 $(HOLD_RECOVERY_DIR)/merge_gds.log
