@@ -23,3 +23,12 @@ idle-power-vt-swap:
 vt-swap-targets:
 	python3 scripts/vt_swap_targets.py --release-power $(IDLE_POWER_DIR) --power $(IDLE_POWER_DIR)_vt_swap \
 	  --release-clocks build/fbc/finish/clock_report.txt --clocks build/fbc/vt_swap/clock_report.txt
+
+# The targets of the hold-buffer recovery against release 1.1's build: the
+# axi_awready ends, power, IR drop per rail and the clock report
+.PHONY: hold-recovery-targets
+hold-recovery-targets:
+	python3 scripts/hold_recovery_targets.py --release-power $(IDLE_POWER_DIR)_vt_swap \
+	  --power $(IDLE_POWER_DIR)_hold_recovery --release-clocks build/fbc/vt_swap/clock_report.txt \
+	  --clocks build/fbc/hold_recovery/clock_report.txt --release-signoff build/signoff/fbc_vt_swap \
+	  --signoff build/signoff/fbc_hold_recovery --stage build/fbc/hold_recovery
