@@ -16,6 +16,20 @@ set recovery_hold_floor 10
 # driver that takes the load back can lose some.
 set recovery_setup_floor 10
 
+# Each removal is judged with its joined net estimated from the placement, so
+# an end that it moves must stand an allowance above its floor, or gain that
+# much where it started under the floor. On the first recovered layout
+# sign-off's extraction read seven ends other than macro pins 0.02 to 0.3 ps
+# under the estimate's 10 ps, and with the allowance only for ends that lost
+# slack, two ends that had started just above 10 ps ended 0.1 ps under it.
+set recovery_estimate_allowance 1
+
+# A buffer that drives a macro input stays. The macros' hold time grows with the
+# slew at the pin, and a joined net to a macro is long, so its estimate misread
+# both: on the first recovered layout sign-off read the line buffer's wd_in[61]
+# at -17.3 ps of hold at FF, where the estimate had kept it above 10 ps.
+set recovery_keep_macro_drivers 1
+
 # A driver that takes the load back keeps within the library's slew and
 # capacitance limits, and within the fanout that the placement repairs allow.
 set recovery_max_fanout $max_fanout

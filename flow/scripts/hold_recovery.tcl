@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 save_snapshot start
-puts "hold_recovery: [llength [get_cells *]] cells before"
+puts "hold_recovery: [placed_cell_count] placed standard cells before"
 report_floors before $recovery_setup_floor $recovery_hold_floor
 
 # The ends reached from axi_awready, before
@@ -87,7 +87,7 @@ set order [lsort -integer -index 1 [lsort -real -index 2 [lsort -dictionary -ind
 
 set counts [dict create]
 foreach origin $recovery_origins {
-  foreach key {candidates removed shift setup hold limits fanout} {
+  foreach key {candidates removed shift macro setup hold limits fanout} {
     dict set counts "$origin $key" 0
   }
 }
@@ -110,6 +110,11 @@ foreach item $order {
     puts $kept_log "$name $origin shift [dict get $shift_kept $name]"
     continue
   }
+  if {$recovery_keep_macro_drivers && [drives_macro $name]} {
+    dict incr counts "$origin macro"
+    puts $kept_log "$name $origin macro [lmap load [buffer_loads $name] {get_full_name $load}]"
+    continue
+  }
   set pins [removal_watch_pins $name]
   set driver [removal_driver $name]
   set fanout_before [llength [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction==input"]]
@@ -117,7 +122,8 @@ foreach item $order {
   begin_trial
   remove_buffers [get_cells $name]
   set reason {}
-  set miss [floor_miss $pins $before [pin_slacks $pins] $recovery_setup_floor $recovery_hold_floor]
+  set miss [floor_miss $pins $before [pin_slacks $pins] $recovery_setup_floor $recovery_hold_floor \
+    $recovery_estimate_allowance]
   if {[llength $miss]} {
     lassign $miss pin delay slack floor
     set reason [list [expr {$delay eq "max" ? "setup" : "hold"}] {*}[worst_end_through $pin $delay] $floor]
@@ -149,7 +155,7 @@ foreach item $order {
 close $kept_log
 foreach origin $recovery_origins {
   set row {}
-  foreach key {candidates removed shift setup hold limits fanout} {
+  foreach key {candidates removed shift macro setup hold limits fanout} {
     lappend row "$key [dict get $counts "$origin $key"]"
   }
   puts "hold_recovery: $origin [join $row {, }]"
@@ -237,6 +243,12 @@ foreach name $removed {
   puts $handle "$name [lindex [dict get $candidates $name] 0]"
 }
 close $handle
+set handle [open $output_dir/counts.txt w]
+puts $handle "cells_removed [llength $removed]"
+puts $handle "cells_added $fill_count"
+puts $handle "nets_rerouted [llength $touched]"
+puts $handle "fill_prefix $recovery_fill_prefix"
+close $handle
 
 # The database and DEF are written before the extraction, which drops the
 # router's patches.
@@ -250,7 +262,7 @@ write_verilog $output_dir/$design_name.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $output_dir/$design_name.spef
 read_spef $output_dir/$design_name.spef
-puts "hold_recovery: [llength [get_cells *]] cells after"
+puts "hold_recovery: [placed_cell_count] placed standard cells after"
 report_floors after $recovery_setup_floor $recovery_hold_floor
 report_awready after
 report_checks -from [get_ports axi_awready] -corner ss -path_delay max -fields {cap slew} -digits 1

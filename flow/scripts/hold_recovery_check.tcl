@@ -17,8 +17,9 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
 # ENDS AT THE FLOORS
-# No shift-mode end started under a floor, so each must stand at the floors
-# after the recovery.
+# Sign-off's extraction of the result. Every end must stand at the floors: the
+# only ends of release 1.1 under one were those of axi_awready, which the
+# recovery lifts.
 report_floors $::env(HOLD_RECOVERY_MODE) $recovery_setup_floor $recovery_hold_floor
 set under 0
 foreach {corner delay floor} [list ss max $recovery_setup_floor ff min $recovery_hold_floor] {
@@ -31,4 +32,5 @@ foreach {corner delay floor} [list ss max $recovery_setup_floor ff min $recovery
 if {$under > 0} {
   error "hold_recovery_check: $under $::env(HOLD_RECOVERY_MODE)-mode ends under their floor"
 }
+report_power -corner ss
 puts "hold_recovery_check: every $::env(HOLD_RECOVERY_MODE)-mode end at its floor or above"

@@ -61,6 +61,32 @@ proc hold_candidates {origins tree_names} {
   return $candidates
 }
 
+proc drives_macro {name} {
+  foreach load [buffer_loads $name] {
+    set cell [get_cells -quiet -of_objects $load]
+    if {[llength $cell] == 0} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Standard cells without taps and fillers
+proc placed_cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {^(TAPCELL|FILLER)} [$master getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc buffer_loads {name} {
   set net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction==output"]]
   return [concat [get_pins -quiet -of_objects $net -filter "direction==input"] \
@@ -108,17 +134,18 @@ proc pin_slacks {pins} {
   return $slacks
 }
 
-# A pin above its floor must stay there, and one already under it must not
-# lose anything. Returns the first pin that fails, with the kind of check.
-proc floor_miss {pins before after setup_floor hold_floor} {
+# A pin that a removal moves must end at its floor plus the estimate's
+# allowance, or gain at least that allowance where it started under it. A pin
+# that moves by less than a hundredth of a picosecond is not counted as moved.
+# Returns the first pin that fails, with the kind of check.
+proc floor_miss {pins before after setup_floor hold_floor allowance} {
   foreach pin $pins old $before new $after {
-    lassign $old old_setup old_hold
-    lassign $new new_setup new_hold
-    if {$new_setup < min($setup_floor, $old_setup)} {
-      return [list $pin max $new_setup [expr {min($setup_floor, $old_setup)}]]
-    }
-    if {$new_hold < min($hold_floor, $old_hold)} {
-      return [list $pin min $new_hold [expr {min($hold_floor, $old_hold)}]]
+    foreach delay {max min} floor [list $setup_floor $hold_floor] old_slack $old new_slack $new {
+      if {$new_slack >= $floor + $allowance || abs($new_slack - $old_slack) < 0.01 \
+          || $new_slack >= $old_slack + $allowance} {
+        continue
+      }
+      return [list $pin $delay $new_slack [expr {min($floor + $allowance, $old_slack + $allowance)}]]
     }
   }
   return {}

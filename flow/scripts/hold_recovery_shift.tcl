@@ -21,7 +21,8 @@ set_propagated_clock [all_clocks]
 report_floors before $recovery_setup_floor $recovery_hold_floor
 
 # CANDIDATES ON SHIFT-MODE PATHS
-# Only candidates with a shift-mode path near a floor are tried. Each is taken
+# Only candidates with a shift-mode path near a floor are tried, and those that
+# drive a macro stay, as in the function-mode session. Each is taken
 # out where every pin that it can move stays above its floors, with the earlier
 # removals in place, so that the function-mode session removes a subset of
 # these.
@@ -36,6 +37,9 @@ set tried 0
 set needed {}
 foreach item $order {
   set name [lindex $item 0]
+  if {$recovery_keep_macro_drivers && [drives_macro $name]} {
+    continue
+  }
   set pins [removal_watch_pins $name]
   set before [pin_slacks $pins]
   set near 0
@@ -52,7 +56,8 @@ foreach item $order {
   incr tried
   begin_trial
   remove_buffers [get_cells $name]
-  set miss [floor_miss $pins $before [pin_slacks $pins] $recovery_setup_floor $recovery_hold_floor]
+  set miss [floor_miss $pins $before [pin_slacks $pins] $recovery_setup_floor $recovery_hold_floor \
+    $recovery_estimate_allowance]
   if {[llength $miss] == 0} {
     end_trial -keep
     continue
