@@ -32,3 +32,10 @@ hold-recovery-targets:
 	  --power $(IDLE_POWER_DIR)_hold_recovery --release-clocks build/fbc/vt_swap/clock_report.txt \
 	  --clocks build/fbc/hold_recovery/clock_report.txt --release-signoff build/signoff/fbc_vt_swap \
 	  --signoff build/signoff/fbc_hold_recovery --stage build/fbc/hold_recovery
+
+# The stage part of the recovery's sign-off configuration, compared with the
+# committed file (HOLD_RECOVERY_CONFIG_FLAGS=--write rewrites it)
+.PHONY: hold-recovery-config
+hold-recovery-config:
+	python3 scripts/hold_recovery_config.py --stage build/fbc/hold_recovery \
+	  --config signoff/fbc_hold_recovery_stage.toml $(HOLD_RECOVERY_CONFIG_FLAGS)
