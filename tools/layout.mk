@@ -317,11 +317,13 @@ picture-vt: $(FINISH_DIR)/fbc.def $(VT_SWAP_DIR)/fbc.def
 # A stage on release 1.1's database that takes out the hold buffers of the route
 # stage's repair and of the hold ECO where sign-off's extraction of release 1.1
 # shows them unneeded, routes the joined nets again and fills the freed sites.
-# A session in shift mode first finds the buffers that shift mode needs, and
-# one after the stage reads the shift-mode ends of the result.
+# A session in shift mode first finds the buffers that shift mode needs. The
+# result is then extracted by sign-off and every end of both modes read again.
 HOLD_RECOVERY_DIR := $(LAYOUT_BUILD)/hold_recovery
+HOLD_RECOVERY_CONFIG ?= signoff/fbc_hold_recovery.toml
+HOLD_RECOVERY_SIGNOFF_SPEF := $(HOLD_RECOVERY_DIR)/signoff/parasitics/SS.spef
 HOLD_RECOVERY_SCRIPTS := flow/scripts/hold_recovery.tcl flow/scripts/hold_recovery_lib.tcl \
-  flow/scripts/hold_recovery_shift.tcl flow/scripts/hold_recovery_check.tcl
+  flow/scripts/hold_recovery_shift.tcl
 HOLD_RECOVERY_INPUTS := $(VT_SWAP_DIR)/fbc.odb $(VT_SWAP_SIGNOFF_SPEF) $(CTS_DIR)/fbc.def \
   $(LAYOUT_SDC) $(SHIFT_SDC) $(LAYOUT_DESIGN)/setup.tcl $(LAYOUT_DESIGN)/hold_recovery.tcl \
   $(HOLD_RECOVERY_SCRIPTS) $(LAYOUT_LIBRARY)
@@ -331,8 +333,8 @@ define hold_recovery_env
 	HOLD_RECOVERY_SHIFT_KEPT=$(abspath $(HOLD_RECOVERY_DIR))/shift_kept.txt
 endef
 
-.PHONY: hold-recovery
-hold-recovery: $(HOLD_RECOVERY_DIR)/fbc.gds
+.PHONY: hold-recovery clock-report-hold-recovery
+hold-recovery: $(HOLD_RECOVERY_DIR)/checked.txt
 
 $(HOLD_RECOVERY_DIR)/inputs.md5: $(HOLD_RECOVERY_INPUTS) layout-always
 	$(call input_sums,$(HOLD_RECOVERY_INPUTS))
@@ -346,12 +348,6 @@ $(HOLD_RECOVERY_DIR)/fbc.odb: $(HOLD_RECOVERY_DIR)/inputs.md5
 	@grep -E '^hold_recovery_shift: [0-9]' $(HOLD_RECOVERY_DIR)/hold_recovery_shift.log
 	$(hold_recovery_env) HOLD_RECOVERY_SPEF=$(abspath $(VT_SWAP_SIGNOFF_SPEF)) \
 	  $(call run_laypnr,$(VT_SWAP_DIR)/fbc.odb,hold_recovery,$(ROUTE_THREADS))
-	$(hold_recovery_env) LAYOUT_INPUT=$(abspath $@) LAYOUT_SDC=$(abspath $(SHIFT_SDC)) HOLD_RECOVERY_MODE=shift \
-	HOLD_RECOVERY_SPEF=$(abspath $(HOLD_RECOVERY_DIR))/fbc.spef \
-	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/hold_recovery_check.tcl \
-	  > $(HOLD_RECOVERY_DIR)/hold_recovery_check.log 2>&1 \
-	  || (rm -f $(HOLD_RECOVERY_DIR)/inputs.md5 $@; tail -20 $(HOLD_RECOVERY_DIR)/hold_recovery_check.log; false)
-	@grep -E '^hold_recovery_check: ' $(HOLD_RECOVERY_DIR)/hold_recovery_check.log
 
 $(HOLD_RECOVERY_DIR)/fbc.def $(HOLD_RECOVERY_DIR)/fbc.spef $(HOLD_RECOVERY_DIR)/fbc.v: $(HOLD_RECOVERY_DIR)/fbc.odb
 
@@ -362,3 +358,27 @@ $(HOLD_RECOVERY_DIR)/fbc.gds: $(HOLD_RECOVERY_DIR)/fbc.odb scripts/merge_gds.py
 	  || (tail -20 $(HOLD_RECOVERY_DIR)/merge_gds.log; false)
 	mv $(HOLD_RECOVERY_DIR)/fbc.part.gds $@
 	@tail -1 $(HOLD_RECOVERY_DIR)/merge_gds.log
+
+# Sign-off's extraction of the result, for the stage's own check and the
+# hand-off views
+$(HOLD_RECOVERY_SIGNOFF_SPEF): $(HOLD_RECOVERY_DIR)/fbc.gds
+	signoff run $(HOLD_RECOVERY_CONFIG) --only parasitics --out $(HOLD_RECOVERY_DIR)/signoff \
+	  > $(HOLD_RECOVERY_DIR)/signoff.log 2>&1 || (tail -20 $(HOLD_RECOVERY_DIR)/signoff.log; false)
+	@grep -E '^(PASS|FAIL|N/A) +parasitics' $(HOLD_RECOVERY_DIR)/signoff.log
+	test -s $@
+
+define hold_recovery_check
+	$(hold_recovery_env) LAYOUT_INPUT=$(abspath $(HOLD_RECOVERY_DIR)/fbc.odb) LAYOUT_SDC=$(abspath $(2)) \
+	HOLD_RECOVERY_MODE=$(1) HOLD_RECOVERY_SPEF=$(abspath $(HOLD_RECOVERY_SIGNOFF_SPEF)) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/hold_recovery_check.tcl \
+	  > $(HOLD_RECOVERY_DIR)/check_$(1).log 2>&1 || status=1; \
+	  grep -E '^(hold_recovery_check|$(1) ) ' $(HOLD_RECOVERY_DIR)/check_$(1).log
+endef
+
+$(HOLD_RECOVERY_DIR)/checked.txt: $(HOLD_RECOVERY_SIGNOFF_SPEF) flow/scripts/hold_recovery_check.tcl
+	rm -f $@
+	status=0; \
+	  $(call hold_recovery_check,func,$(LAYOUT_SDC)); \
+	  $(call hold_recovery_check,shift,$(SHIFT_SDC)); \
+	  exit $$status
+	grep -h 'hold_recovery_check: every' $(HOLD_RECOVERY_DIR)/check_func.log $(HOLD_RECOVERY_DIR)/check_shift.log > $@
