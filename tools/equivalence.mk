@@ -91,7 +91,17 @@ $(EQ_VT_SWAP_DIR)/passed: $(VT_SWAP_NETLIST) $(SYNTH_NETLIST)
 	$(call layout_netlist_equivalence,$(VT_SWAP_NETLIST),$(EQ_VT_SWAP_DIR))
 	touch $@
 
-.PHONY: equivalence equivalence-placed equivalence-vt-swap
+# NETLIST OF THE HOLD-BUFFER RECOVERY
+# The recovery writes its netlist beside its database, fill and taps included.
+HOLD_RECOVERY_NETLIST := $(LAYOUT_BUILD)/hold_recovery/fbc.v
+EQ_HOLD_RECOVERY_DIR := $(LAYOUT_BUILD)/equivalence-hold-recovery
+
+$(EQ_HOLD_RECOVERY_DIR)/passed: $(HOLD_RECOVERY_NETLIST) $(SYNTH_NETLIST)
+	$(call layout_netlist_equivalence,$(HOLD_RECOVERY_NETLIST),$(EQ_HOLD_RECOVERY_DIR))
+	touch $@
+
+.PHONY: equivalence equivalence-placed equivalence-vt-swap equivalence-hold-recovery
 equivalence: $(EQ_DIR)/passed
 equivalence-placed: $(EQ_PLACED_DIR)/passed
 equivalence-vt-swap: $(EQ_VT_SWAP_DIR)/passed
+equivalence-hold-recovery: $(EQ_HOLD_RECOVERY_DIR)/passed

@@ -43,12 +43,12 @@ FINISH_INPUTS := $(FINISH_SOURCE)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.t
 
 # A stage runs again only when the content of its inputs or the tool's version
 # changes: each stage depends on a list of checksums that is rewritten only when
-# a line differs.
+# a line differs. The list is written to a file of its own and renamed into
+# place, so that the sub-makes of make signoff can check one stage at once.
 define input_sums
 	@mkdir -p $(@D)
-	@{ md5sum $(1); $(LAYPNR) -version; } > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@new=$@.$$$$.new; { md5sum $(1); $(LAYPNR) -version; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 define run_laypnr
@@ -178,21 +178,125 @@ awready-hold:
 # runs on the placed netlist, since the finish stage writes none. The hand-off
 # views come last.
 #
-# Release 1.1 is the threshold-voltage swap on release 1.0's database, so make
-# signoff judges release 1.0 first and then the swap, each with its own
-# configuration and checks.
-signoff:
-	status=0; \
-	  $(MAKE) signoff-start || status=1; \
-	  $(MAKE) signoff-vt-swap || status=1; \
-	  exit $$status
+# Release 1.1 is the threshold-voltage swap on release 1.0's database, and
+# release 1.2 the hold-buffer recovery on release 1.1's, each with its own
+# configuration and checks. The four-state reset check and the crossing proof
+# run on the RTL, which no ECO changes, so they are release 1.0's alone.
+#
+# A whole run takes most of the cores and much of the memory, so each waits
+# for the lock; runs with --only write folders of their own and go beside it.
+# The sub-makes on a whole run's line are named through SIGNOFF_MAKE, not
+# $(MAKE), so that make -n prints the run instead of starting it.
+SIGNOFF_LOCK := build/signoff.lock
+WHOLE_SIGNOFF = flock $(SIGNOFF_LOCK) signoff run
+SIGNOFF_MAKE = $(MAKE) -j1 --no-print-directory
 
 signoff-start: $(FINISH_DIR)/fbc.gds $(SYNTH_NETLIST) $(PLACE_DIR)/fbc.odb
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	  $(MAKE) -k clock-report idle-power layout-check scan-shift reset-x-check crossing-proof \
-	    crossing-proof-check equivalence equivalence-placed handoff \
-	    SCAN_NETLIST=$(PLACE_DIR)/fbc.v || status=1; \
+	$(WHOLE_SIGNOFF) $(SIGNOFF_CONFIG); status=$$?; \
+	  $(SIGNOFF_MAKE) -k signoff-checks-rtl signoff-checks-start || status=1; \
 	  exit $$status
+
+signoff-checks-rtl:
+	$(MAKE) -k reset-x-check crossing-proof crossing-proof-check
+
+signoff-checks-start:
+	$(MAKE) -k clock-report idle-power layout-check scan-shift equivalence equivalence-placed handoff \
+	  SCAN_NETLIST=$(PLACE_DIR)/fbc.v
+
+# ALL RELEASES
+# make signoff builds and judges releases 1.0, 1.1 and 1.2 in parts that go side
+# by side where one needs nothing of another:
+#
+#   layout     1.0 build | 1.1 start, 1.1 build | 1.1 extraction, 1.2 build | 1.2 extraction
+#   sign-off             |      1.0 whole run   |       1.1 whole run       |      1.2 whole run
+#   checks     RTL       | 1.0 checks           | 1.1 checks, hand-off      | 1.2 checks, hand-off, targets
+#
+# The parts of a line run one after the other, and a part waits for those that
+# write its inputs. So one layout stage runs at a time with its pinned threads,
+# one whole run holds the lock, and each shared file or folder is built by one
+# part before the others read it. The swap's start and the extractions are
+# sign-off's parasitics runs of releases 1.0, 1.1 and 1.2, and a whole run
+# waits for the one in its column: a parasitics run holds six timing sessions
+# of about 2.3 GB at once, as the whole run's own parasitics check does, and
+# the two beside the checks' power runs would come near the machine's 47 GB.
+# The checks run with SIGNOFF_CHECK_THREADS.
+#
+# A part runs only when the part that builds its inputs passed. Each part
+# writes its log and status to build/make_signoff (tools/signoff_part.sh), and
+# make signoff ends with their table and fails when a part failed or did not
+# run.
+SIGNOFF_PARTS_DIR := build/make_signoff
+SIGNOFF_PARTS := 1.0-build rtl-checks 1.0-signoff 1.0-checks 1.1-start 1.1-build 1.1-signoff \
+  1.1-checks 1.1-extraction 1.1-handoff 1.2-build 1.2-extraction 1.2-signoff 1.2-checks 1.2-handoff \
+  1.2-targets
+SIGNOFF_CHECK_THREADS ?= 4
+SIGNOFF_PART = sh tools/signoff_part.sh run $(SIGNOFF_PARTS_DIR) $(@:signoff-part-%=%)
+SIGNOFF_CHECKS = $(SIGNOFF_MAKE) -k THREADS=$(SIGNOFF_CHECK_THREADS)
+
+.PHONY: signoff-checks-rtl signoff-checks-start signoff-parts $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+
+signoff:
+	rm -rf $(SIGNOFF_PARTS_DIR)
+	mkdir -p $(SIGNOFF_PARTS_DIR)
+	date +%s > $(SIGNOFF_PARTS_DIR)/start
+	-$(MAKE) --no-print-directory -j$(words $(SIGNOFF_PARTS)) signoff-parts
+	@sh tools/signoff_part.sh table $(SIGNOFF_PARTS_DIR) $(SIGNOFF_PARTS)
+
+signoff-parts: $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+
+# Layout, each part on the one before
+signoff-part-1.0-build:
+	@$(SIGNOFF_PART) - $(SIGNOFF_MAKE) $(FINISH_DIR)/fbc.gds $(SYNTH_NETLIST) $(PLACE_DIR)/fbc.odb
+
+signoff-part-1.1-start: signoff-part-1.0-build
+	@$(SIGNOFF_PART) 1.0-build $(SIGNOFF_MAKE) $(VT_SWAP_START)/parasitics/SS.spef
+
+signoff-part-1.1-build: signoff-part-1.1-start
+	@$(SIGNOFF_PART) 1.1-start $(SIGNOFF_MAKE) vt-swap
+
+signoff-part-1.1-extraction: signoff-part-1.1-build
+	@$(SIGNOFF_PART) 1.1-build $(SIGNOFF_MAKE) $(VT_SWAP_SIGNOFF_SPEF)
+
+signoff-part-1.2-build: signoff-part-1.1-extraction
+	@$(SIGNOFF_PART) 1.1-extraction $(SIGNOFF_MAKE) hold-recovery
+
+signoff-part-1.2-extraction: signoff-part-1.2-build
+	@$(SIGNOFF_PART) 1.2-build $(SIGNOFF_MAKE) $(HOLD_RECOVERY_SIGNOFF_SPEF)
+
+# Whole runs, each after its layout, the extraction before it and the release
+# before
+signoff-part-1.0-signoff: signoff-part-1.0-build signoff-part-1.1-start
+	@$(SIGNOFF_PART) 1.0-build $(WHOLE_SIGNOFF) $(SIGNOFF_CONFIG)
+
+signoff-part-1.1-signoff: signoff-part-1.1-build signoff-part-1.1-extraction signoff-part-1.0-signoff
+	@$(SIGNOFF_PART) 1.1-build $(WHOLE_SIGNOFF) $(VT_SWAP_CONFIG)
+
+signoff-part-1.2-signoff: signoff-part-1.2-build signoff-part-1.2-extraction signoff-part-1.1-signoff
+	@$(SIGNOFF_PART) 1.2-build $(WHOLE_SIGNOFF) $(HOLD_RECOVERY_CONFIG)
+
+# Checks, each after its layout and the checks before. The swap's targets read
+# release 1.0's idle power and clock report, the hand-off views sign-off's
+# extraction, and the recovery's targets both whole runs.
+signoff-part-rtl-checks:
+	@$(SIGNOFF_PART) - $(SIGNOFF_CHECKS) signoff-checks-rtl
+
+signoff-part-1.0-checks: signoff-part-1.0-build signoff-part-rtl-checks
+	@$(SIGNOFF_PART) 1.0-build $(SIGNOFF_CHECKS) signoff-checks-start
+
+signoff-part-1.1-checks: signoff-part-1.1-build signoff-part-1.0-checks
+	@$(SIGNOFF_PART) 1.1-build $(SIGNOFF_CHECKS) signoff-checks-vt-swap vt-swap-targets
+
+signoff-part-1.1-handoff: signoff-part-1.1-extraction signoff-part-1.1-checks
+	@$(SIGNOFF_PART) 1.1-extraction $(SIGNOFF_MAKE) signoff-handoff-vt-swap
+
+signoff-part-1.2-checks: signoff-part-1.2-build signoff-part-1.1-handoff
+	@$(SIGNOFF_PART) 1.2-build $(SIGNOFF_CHECKS) signoff-checks-hold-recovery
+
+signoff-part-1.2-handoff: signoff-part-1.2-extraction signoff-part-1.2-checks
+	@$(SIGNOFF_PART) 1.2-extraction $(SIGNOFF_MAKE) signoff-handoff-hold-recovery
+
+signoff-part-1.2-targets: signoff-part-1.2-checks signoff-part-1.2-signoff
+	@$(SIGNOFF_PART) 1.2-build $(SIGNOFF_MAKE) hold-recovery-targets
 
 layout-check: $(PLACE_DIR)/fbc.def
 	$(PYTHON) scripts/check_layout.py --def $(PLACE_DIR)/fbc.def --flow $(LAYOUT_DESIGN)
@@ -276,21 +380,27 @@ clock-report-vt-swap: $(VT_SWAP_DIR)/fbc.odb $(VT_SWAP_DIR)/fbc.spef
 # The swap's whole sign-off, then the project's checks on the same database:
 # its clock report, idle power and targets against release 1.0, the layout
 # check, scan shift and equivalence of its netlist, and its hand-off views.
-# The reset and crossing checks run on the RTL, which the swap does not change.
+# The reset and crossing checks run on the RTL, which the swap does not change,
+# with release 1.0's checks.
 # The hand-off views are timed on sign-off's extraction of the swapped layout,
 # as the swap was judged on its extraction of the start. The flow's own
 # extraction reads some paths into the decoder's header table up to 24 ps
 # slower, which left release 1.1's view of clk_core at SS a minimum period of
 # 1013 ps.
+.PHONY: signoff-checks-vt-swap signoff-handoff-vt-swap
 signoff-vt-swap: $(VT_SWAP_DIR)/fbc.gds $(SYNTH_NETLIST)
-	signoff run $(VT_SWAP_CONFIG); status=$$?; \
-	  $(MAKE) -k clock-report-vt-swap idle-power-vt-swap layout-check-vt-swap scan-shift \
-	    reset-x-check crossing-proof crossing-proof-check equivalence-vt-swap \
-	    SCAN_NETLIST=$(VT_SWAP_DIR)/fbc.v SCAN_DIR=build/scan/shift_vt_swap || status=1; \
-	  $(MAKE) vt-swap-targets || status=1; \
-	  $(MAKE) handoff HANDOFF_SOURCE=$(VT_SWAP_DIR) HANDOFF_SPEF=$(VT_SWAP_SIGNOFF_SPEF) \
-	    HANDOFF_DIR=$(LAYOUT_BUILD)/handoff_vt_swap || status=1; \
+	$(WHOLE_SIGNOFF) $(VT_SWAP_CONFIG); status=$$?; \
+	  $(SIGNOFF_MAKE) -k signoff-checks-vt-swap vt-swap-targets || status=1; \
+	  $(SIGNOFF_MAKE) signoff-handoff-vt-swap || status=1; \
 	  exit $$status
+
+signoff-checks-vt-swap:
+	$(MAKE) -k clock-report-vt-swap idle-power-vt-swap layout-check-vt-swap scan-shift equivalence-vt-swap \
+	  SCAN_NETLIST=$(VT_SWAP_DIR)/fbc.v SCAN_DIR=build/scan/shift_vt_swap
+
+signoff-handoff-vt-swap:
+	$(MAKE) handoff HANDOFF_SOURCE=$(VT_SWAP_DIR) HANDOFF_SPEF=$(VT_SWAP_SIGNOFF_SPEF) \
+	  HANDOFF_DIR=$(LAYOUT_BUILD)/handoff_vt_swap
 
 VT_SWAP_SIGNOFF_SPEF := $(VT_SWAP_DIR)/signoff/parasitics/SS.spef
 
@@ -362,3 +472,46 @@ $(HOLD_RECOVERY_DIR)/fbc.gds: $(HOLD_RECOVERY_DIR)/fbc.odb scripts/merge_gds.py
 	  || (tail -20 $(HOLD_RECOVERY_DIR)/merge_gds.log; false)
 	mv $(HOLD_RECOVERY_DIR)/fbc.part.gds $@
 	@tail -1 $(HOLD_RECOVERY_DIR)/merge_gds.log
+
+HOLD_RECOVERY_CONFIG ?= signoff/fbc_hold_recovery.toml
+.PHONY: clock-report-hold-recovery layout-check-hold-recovery signoff-hold-recovery \
+  signoff-checks-hold-recovery signoff-handoff-hold-recovery
+
+# The clock report of the recovered database, on the flow's extraction of it
+clock-report-hold-recovery: $(HOLD_RECOVERY_DIR)/fbc.odb $(HOLD_RECOVERY_DIR)/fbc.spef
+	CLOCK_REPORT_DESIGN=$(abspath $(HOLD_RECOVERY_DIR)/fbc.odb) CLOCK_REPORT_SPEF=$(abspath $(HOLD_RECOVERY_DIR)/fbc.spef) \
+	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) \
+	CLOCK_REPORT_OUTPUT=$(abspath $(HOLD_RECOVERY_DIR)/clock_report.txt) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/clock_report.tcl \
+	  > $(HOLD_RECOVERY_DIR)/clock_report.log 2>&1 || (tail -20 $(HOLD_RECOVERY_DIR)/clock_report.log; false)
+	@cat $(HOLD_RECOVERY_DIR)/clock_report.txt
+
+# The recovery's whole sign-off, then the project's checks on the same
+# database: its clock report, idle power, the layout check, scan shift and
+# equivalence of its netlist, its targets against release 1.1 and its hand-off
+# views, timed on sign-off's extraction of the recovered layout as release
+# 1.1's are. The reset and crossing checks run with release 1.0's.
+signoff-hold-recovery: $(HOLD_RECOVERY_DIR)/fbc.gds
+	$(WHOLE_SIGNOFF) $(HOLD_RECOVERY_CONFIG); status=$$?; \
+	  $(SIGNOFF_MAKE) -k signoff-checks-hold-recovery hold-recovery-targets || status=1; \
+	  $(SIGNOFF_MAKE) signoff-handoff-hold-recovery || status=1; \
+	  exit $$status
+
+signoff-checks-hold-recovery:
+	$(MAKE) -k clock-report-hold-recovery idle-power-hold-recovery layout-check-hold-recovery scan-shift \
+	  equivalence-hold-recovery SCAN_NETLIST=$(HOLD_RECOVERY_DIR)/fbc.v SCAN_DIR=build/scan/shift_hold_recovery
+
+signoff-handoff-hold-recovery:
+	$(MAKE) handoff HANDOFF_SOURCE=$(HOLD_RECOVERY_DIR) HANDOFF_SPEF=$(HOLD_RECOVERY_SIGNOFF_SPEF) \
+	  HANDOFF_DIR=$(LAYOUT_BUILD)/handoff_hold_recovery
+
+HOLD_RECOVERY_SIGNOFF_SPEF := $(HOLD_RECOVERY_DIR)/signoff/parasitics/SS.spef
+
+$(HOLD_RECOVERY_SIGNOFF_SPEF): $(HOLD_RECOVERY_DIR)/fbc.gds
+	signoff run $(HOLD_RECOVERY_CONFIG) --only parasitics --out $(HOLD_RECOVERY_DIR)/signoff \
+	  > $(HOLD_RECOVERY_DIR)/signoff.log 2>&1 || (tail -20 $(HOLD_RECOVERY_DIR)/signoff.log; false)
+	@grep -E '^(PASS|FAIL|N/A) +parasitics' $(HOLD_RECOVERY_DIR)/signoff.log
+	test -s $@
+
+layout-check-hold-recovery: $(HOLD_RECOVERY_DIR)/fbc.def
+	$(PYTHON) scripts/check_layout.py --def $(HOLD_RECOVERY_DIR)/fbc.def --flow $(LAYOUT_DESIGN)

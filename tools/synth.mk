@@ -26,11 +26,12 @@ $(LIB_DIR)/%.lib: $(PLATFORM_LIB)/%.lib
 	cp $< $@
 
 # The stamp changes only when an input's content, LANES or the tool changes, so that dates alone
-# never cause a new run.
+# never cause a new run. It is written to a file of its own and renamed into place, so that the
+# sub-makes of make signoff can check it at once.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS); echo "LANES=$(LANES)"; gatesyn --version; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(SYNTH_INPUTS); echo "LANES=$(LANES)"; gatesyn --version; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_LIBS)
 	rm -rf $(SYNTH_DIR)/stages $@
