@@ -20,6 +20,12 @@ idle-power-vt-swap:
 	python3 scripts/idle_power_ratio.py --config signoff/fbc_vt_swap.toml --dir $(IDLE_POWER_DIR)_vt_swap \
 	  --jobs $(IDLE_POWER_JOBS) --parallel $(IDLE_POWER_PARALLEL) $(IDLE_POWER_FLAGS)
 
+# The same runs on the hold-buffer recovery
+.PHONY: idle-power-hold-recovery
+idle-power-hold-recovery:
+	python3 scripts/idle_power_ratio.py --config signoff/fbc_hold_recovery.toml --dir $(IDLE_POWER_DIR)_hold_recovery \
+	  --jobs $(IDLE_POWER_JOBS) --parallel $(IDLE_POWER_PARALLEL) $(IDLE_POWER_FLAGS)
+
 vt-swap-targets:
 	python3 scripts/vt_swap_targets.py --release-power $(IDLE_POWER_DIR) --power $(IDLE_POWER_DIR)_vt_swap \
 	  --release-clocks build/fbc/finish/clock_report.txt --clocks build/fbc/vt_swap/clock_report.txt
