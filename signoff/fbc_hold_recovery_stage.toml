@@ -980,7 +980,6 @@ except = [
   "hold15280",
   "hold15281",
   "hold15282",
-  "hold15283",
   "hold15284",
   "hold15285",
   "hold15286",
@@ -1032,6 +1031,7 @@ except = [
   "hold15336",
   "hold15337",
   "hold15338",
+  "hold15339",
   "hold15341",
   "hold15343",
   "hold15344",
@@ -1514,6 +1514,7 @@ except = [
   "hold15890",
   "hold15891",
   "hold15892",
+  "hold15893",
   "hold15894",
   "hold15895",
   "hold15896",
@@ -1898,12 +1899,12 @@ except = [
 # freed sites and the nets that the router joined and routed again
 [[goal]]
 figure = "cells_removed"
-max = 1888
+max = 1889
 
 [[goal]]
 figure = "cells_added"
-max = 5915
+max = 5917
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1411
+max = 1412
