@@ -307,14 +307,16 @@ picture-routed: $(FINISH_DIR)/fbc.gds
 	  > $(FINISH_DIR)/picture.log 2>&1 || (tail -5 $(FINISH_DIR)/picture.log; false)
 
 # The routed DEF with its clock regions, the clk_core trunk and the clock gates,
-# drawn into the finish folder and copied to the documents
-picture-regions: $(FINISH_DIR)/fbc.def
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/region_picture.py --def $(FINISH_DIR)/fbc.def \
-	  --out $(FINISH_DIR)/fbc_routed_regions.png > $(FINISH_DIR)/picture_regions.log 2>&1 \
-	  || (tail -5 $(FINISH_DIR)/picture_regions.log; false)
-	@grep -E '^(regions|cells|picture):' $(FINISH_DIR)/picture_regions.log
+# drawn into the stage's folder and copied to the documents. REGIONS_SOURCE
+# names a later stage's folder.
+REGIONS_SOURCE ?= $(FINISH_DIR)
+picture-regions: $(REGIONS_SOURCE)/fbc.def
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/region_picture.py --def $(REGIONS_SOURCE)/fbc.def \
+	  --out $(REGIONS_SOURCE)/fbc_routed_regions.png > $(REGIONS_SOURCE)/picture_regions.log 2>&1 \
+	  || (tail -5 $(REGIONS_SOURCE)/picture_regions.log; false)
+	@grep -E '^(regions|cells|picture):' $(REGIONS_SOURCE)/picture_regions.log
 	@mkdir -p $(dir $(REGIONS_PICTURE))
-	cp $(FINISH_DIR)/fbc_routed_regions.png $(REGIONS_PICTURE)
+	cp $(REGIONS_SOURCE)/fbc_routed_regions.png $(REGIONS_PICTURE)
 
 picture: $(PLACE_DIR)/fbc.def
 	@mkdir -p $(dir $(LAYOUT_PICTURE))
