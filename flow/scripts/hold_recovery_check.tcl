@@ -40,6 +40,10 @@ foreach corner {ss tt} {
 }
 incr missed [llength [ends_under tt max 0]]
 incr missed [llength [ends_under ff max 0]]
+if {$::env(HOLD_RECOVERY_MODE) eq "func"} {
+  report_checks -from [get_ports axi_awready] -corner ss -path_delay max -fields {cap slew} -digits 1
+  report_checks -from [get_ports axi_awready] -corner ff -path_delay min -fields {cap slew} -digits 1
+}
 report_power -corner ss
 if {$missed > 0} {
   error "hold_recovery_check: $missed $::env(HOLD_RECOVERY_MODE)-mode ends miss their check"
