@@ -41,3 +41,6 @@ vt_swap_checks,2026-12-20,e03e46c,signoff frozen slack clocks,16,9.2,0,12.2,,,57
 signoff_vt_swap,2026-12-20,a733370,signoff,16,9.2,0,12.2,888,0,57324,8085.6,"whole run of signoff/fbc_vt_swap.toml with --record on the layout of vt_swap_r4, 28.3 min: SIGNOFF PASS, 29 checks; frozen 26 of 26; setup +9.2/+148.0/+222.1 ps and function hold +34.5/+23.8/+12.2 ps at SS/TT/FF, shift hold the same; clock latency 279.4 ps, skew 77.9 ps, port skew 34.3 ps; IR drop 1.62%; 45.13 mW; mutants 29 of 30 (survivor 12), 20 of 20; coverage 99.7% of lines, 99.1% of branches; its extraction equals the one of release 1.0's finish layout but for the driver cells named in the SPEF"
 make_signoff_release_1_1,2026-12-20,0f6e9f7,signoff,16,9.2,0,12.2,888,0,57324,8085.6,"make signoff in a clean clone, 160.3 min, exit 0: release 1.0 rebuilt (finish DEF MD5 2f5ac403, as release 1.0) with SIGNOFF PASS (28 checks, record 29 of 29) and all its project checks and views; the swap rebuilt to the same DEF (SHA-256 1b608606), SIGNOFF PASS fbc_vt_swap with 30 checks (lock, frozen 26 of 26, goals 41 of 41, record 29 of 29), clock report, idle power 10.8%/12.7% at TT/SS, layout check 41 of 41, scan shift, reset check, crossing proof, equivalence, targets against release 1.0, hand-off views on sign-off's extraction with read-back"
 release_1_1,2026-12-20,0f6e9f7,signoff,16,9.2,0,12.2,888,0,57324,8085.6,"signoff run signoff/fbc_vt_swap.toml --release on the same build, 36.4 min alongside the end of make signoff, exit 0: SIGNOFF PASS, 30 checks, nothing pending; 135 of 136 figures equal to the make signoff run (the bench's wall time differs)"
+hold_recovery_r1,2026-12-21,2ae1fde,hold recovery,16,10.1,0,-17.3,,0,55275,7921.7,"removal of the route stage's and hold ECO's hold buffers on sign-off's extraction of release 1.1, floors 10 ps on the placement estimate of the joined nets: 2,049 of 2,480 removed (route 2,011, ECO 38), 1,470 nets routed again; signoff --only parasitics,slack,frozen: frozen 14 of 14, hold at FF -17.3 ps at the line buffer's wd_in[61] with 7 ends under 0, all line-buffer write data behind removed buffers; setup at SS +10.1 ps; axi_awready ends above +130 ps in the session"
+hold_recovery_r2,2026-12-21,6314f89,hold recovery,16,9.97,0,9.9,,0,55436,7933.0,"as r1 with buffers that drive a macro kept (210) and a 1 ps allowance for ends that lose slack: 1,888 removed (route 1,852, ECO 36), 1,411 nets routed again; the stage's check on sign-off's extraction: hold at FF +9.9 ps at pix_tready, setup at SS +9.97 ps at u_line_buffer.full_count[1] (layout session's figures)"
+hold_recovery_r3,2026-12-21,6314f89,hold recovery,16,10.1,0,10.0,,0,55435,7933.0,"as r2 with the allowance asked of every end that a removal moves: 1,889 removed (route 1,853, ECO 36), kept 278 for hold, 8 for setup, 94 for shift mode, 210 at macro inputs, 1 for a slew limit; 1,412 nets routed again, 5,917 fillers; signoff --only parasitics,slack: 45 of 45, setup at SS +10.1 ps, hold at FF +10.0 ps; the layout of release 1.2 (DEF SHA-256 ad59c0a6)"

@@ -26,6 +26,33 @@ fbc,setup_slack_ns,0.008897
 fbc,synth_cells,46605
 fbc,timed_endpoints,39356
 fbc,wire_length_um,532388
+fbc_hold_recovery,bench_busy_end_ns,9654.4
+fbc_hold_recovery,bench_busy_start_ns,5074.4
+fbc_hold_recovery,bench_decode_2to1_gpixel_s,4
+fbc_hold_recovery,bench_decode_flat_gpixel_s,4
+fbc_hold_recovery,bench_decode_gpixel_s,4
+fbc_hold_recovery,bench_decode_latency_cycles,11
+fbc_hold_recovery,bench_encode_2to1_gpixel_s,3.98
+fbc_hold_recovery,bench_encode_flat_gpixel_s,3.98
+fbc_hold_recovery,bench_encode_gpixel_s,3.667
+fbc_hold_recovery,bench_encode_random_gpixel_s,3.98
+fbc_hold_recovery,bench_encode_raw_gpixel_s,3.558
+fbc_hold_recovery,bench_idle_end_ns,19387.2
+fbc_hold_recovery,bench_idle_start_ns,16689.4
+fbc_hold_recovery,bench_pixel_wake_cycles,5
+fbc_hold_recovery,cell_area_um2,7932.96
+fbc_hold_recovery,core_area_um2,26537.9
+fbc_hold_recovery,die_area_um2,28001.1
+fbc_hold_recovery,excepted_endpoints,3822
+fbc_hold_recovery,exceptions,26
+fbc_hold_recovery,hold_slack_ns,0.010021
+fbc_hold_recovery,max_delays_ns,12.6835
+fbc_hold_recovery,period_ns,1
+fbc_hold_recovery,power_mw,45.0438
+fbc_hold_recovery,setup_slack_ns,0.010105
+fbc_hold_recovery,synth_cells,55435
+fbc_hold_recovery,timed_endpoints,39356
+fbc_hold_recovery,wire_length_um,530848
 fbc_vt_swap,bench_busy_end_ns,9654.4
 fbc_vt_swap,bench_busy_start_ns,5074.4
 fbc_vt_swap,bench_decode_2to1_gpixel_s,4

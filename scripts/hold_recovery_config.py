@@ -8,6 +8,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 NAME = re.compile(r"^(hold\d+|eco_hold_\d+) (route|eco)$")
 COUNTS = ("cells_removed", "cells_added", "nets_rerouted")
+NET = re.compile(r"^- (\S+)")
 
 
 class Failure(Exception):
@@ -45,6 +46,45 @@ def read_stage(folder):
     return removed, counts
 
 
+# Nets of a DEF with the text of their routing, one entry per net
+def def_nets(path):
+    if not os.path.isfile(path):
+        raise Failure(f"no DEF {path}")
+    nets = {}
+    name = None
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            text = line.strip()
+            match = NET.match(text)
+            if match:
+                name = match.group(1)
+                nets[name] = []
+            elif name is not None:
+                nets[name].append(text)
+    if not nets:
+        raise Failure(f"no nets in {path}")
+    return nets
+
+
+# The stage routes the joined nets again, and the router may move wires of
+# other nets to make way. Every net whose wires differ from the start's, or
+# that went with a removed buffer, counts as routed again.
+def changed_nets(start, final):
+    before = def_nets(start)
+    after = def_nets(final)
+    changed = sum(1 for name, text in before.items() if after.get(name) != text)
+    changed += sum(1 for name in after if name not in before)
+    return changed
+
+
 def render(removed, counts):
     lines = [
         "# Written by scripts/hold_recovery_config.py from the hold-buffer recovery",
@@ -58,8 +98,10 @@ def render(removed, counts):
     lines += [
         "]",
         "",
-        "# At most what the stage reported: the removed buffers, the fillers in the",
-        "# freed sites and the nets that the router joined and routed again",
+        "# At most what the stage changed: the removed buffers, the fillers in the",
+        "# freed sites, and the nets whose wires differ from the start's DEF (the",
+        "# joined nets, the nets that went with the removed buffers and those whose",
+        "# wires the router moved to make way)",
     ]
     for key in COUNTS:
         lines += ["[[goal]]", f'figure = "{key}"', f"max = {counts[key]}", ""]
@@ -73,13 +115,16 @@ def natural(name):
 def main():
     parser = argparse.ArgumentParser(description="Stage part of the hold-buffer recovery's sign-off configuration")
     parser.add_argument("--stage", default="build/fbc/hold_recovery")
+    parser.add_argument("--start", default="build/fbc/vt_swap/fbc.def")
     parser.add_argument("--config", default="signoff/fbc_hold_recovery_stage.toml")
     parser.add_argument("--write", action="store_true", help="write the file instead of comparing")
     arguments = parser.parse_args()
     os.chdir(ROOT)
 
     try:
-        text = render(*read_stage(arguments.stage))
+        removed, counts = read_stage(arguments.stage)
+        counts["nets_rerouted"] = str(changed_nets(arguments.start, os.path.join(arguments.stage, "fbc.def")))
+        text = render(removed, counts)
     except Failure as failure:
         print(f"HOLD RECOVERY CONFIG FAIL {failure}")
         return 1

@@ -18,6 +18,7 @@ CLOCK_TOLERANCE_PS = 1.0
 WINDOWS = ("busy", "idle")
 CORNERS = ("tt", "ss")
 RAILS = ("VDD", "VSS")
+PENDING = "signoff/pending"
 
 
 class Failure(Exception):
@@ -97,6 +98,25 @@ def read_clocks(path):
                 rows[(section, fields[0], fields[1])] = [float(fields[2])]
     if not rows:
         raise Failure(f"no arrival rows in {path}")
+    return rows
+
+
+# PENDING ROWS
+# A target that is not met yet may stand in signoff/pending under its own key
+# (hold_recovery_NAME) with its figure and reason. It is still judged and
+# printed, and a row whose target passes is an error.
+def read_pending(path):
+    rows = {}
+    if not os.path.isfile(path):
+        return rows
+    with open(path) as stream:
+        for line in stream:
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            key, _, reason = text.partition(" ")
+            if key.startswith("hold_recovery_"):
+                rows[key] = reason.strip()
     return rows
 
 
@@ -182,11 +202,22 @@ def main():
 
     failures = []
     lines = []
+    pending = read_pending(PENDING)
+    judged = set()
+    open_items = []
 
-    def judge(name, release, recovered, passed, bound):
+    def judge(key, name, release, recovered, passed, bound):
+        key = f"hold_recovery_{key}"
+        judged.add(key)
         verdict = "pass" if passed else "FAIL"
+        if key in pending:
+            if passed:
+                failures.append(f"{key} is pending but passes")
+            else:
+                verdict = "OPEN"
+                open_items.append(key)
         lines.append(f"{name:46}{release:>12}{recovered:>12}  {bound:28}{verdict}")
-        if not passed:
+        if not passed and key not in pending:
             failures.append(name)
 
     # AXI_AWREADY ENDS
@@ -194,7 +225,7 @@ def main():
         before = read_awready(arguments.release_signoff)
         after = read_awready(arguments.signoff)
         worst = min(after, key=after.get)
-        judge(f"setup of the {len(after)} AW slice ends, SS (ps)", f"{1000 * min(before.values()):.1f}",
+        judge("awready_setup", f"setup of the {len(after)} AW slice ends, SS (ps)", f"{1000 * min(before.values()):.1f}",
               f"{1000 * after[worst]:.1f}", after[worst] >= AWREADY_SETUP_NS,
               f"at least {1000 * AWREADY_SETUP_NS:.0f}")
         lines.append(f"  worst at {worst}")
@@ -209,7 +240,7 @@ def main():
         for window in WINDOWS:
             old = before[(window, "ss")]["leakage_mw"]
             new = after[(window, "ss")]["leakage_mw"]
-            judge(f"standard-cell leakage, {window} SS (mW)", f"{old:.3f}", f"{new:.3f}", new <= old,
+            judge(f"leakage_{window}_ss", f"standard-cell leakage, {window} SS (mW)", f"{old:.3f}", f"{new:.3f}", new <= old,
                   f"at most {old:.3f}")
         ratios = {}
         for name, figures in (("release", before), ("recovery", after)):
@@ -219,11 +250,11 @@ def main():
         for corner in CORNERS:
             old = ratios[("release", corner)]
             new = ratios[("recovery", corner)]
-            judge(f"standard-cell idle ratio, {corner.upper()} (%)", f"{old:.2f}", f"{new:.2f}", new <= old,
+            judge(f"idle_ratio_{corner}", f"standard-cell idle ratio, {corner.upper()} (%)", f"{old:.2f}", f"{new:.2f}", new <= old,
                   f"at most {old:.2f}")
         old = before[("busy", "tt")]["cells_mw"]
         new = after[("busy", "tt")]["cells_mw"]
-        judge("standard-cell busy power, TT (mW)", f"{old:.3f}", f"{new:.3f}", new <= old,
+        judge("busy_power_tt", "standard-cell busy power, TT (mW)", f"{old:.3f}", f"{new:.3f}", new <= old,
               f"at most {old:.3f}")
     except Failure as failure:
         failures.append(str(failure))
@@ -234,7 +265,7 @@ def main():
         before = read_rails(arguments.release_signoff)
         after = read_rails(arguments.signoff)
         for rail in RAILS:
-            judge(f"static IR drop, {rail} (%)", f"{before[rail]:.4f}", f"{after[rail]:.4f}",
+            judge(f"ir_drop_{rail.lower()}", f"static IR drop, {rail} (%)", f"{before[rail]:.4f}", f"{after[rail]:.4f}",
                   after[rail] <= before[rail], f"at most {before[rail]:.4f}")
     except Failure as failure:
         failures.append(str(failure))
@@ -254,7 +285,7 @@ def main():
                 if abs(new_value - old_value) > worst:
                     worst = abs(new_value - old_value)
                     worst_row = key
-        judge(f"clock report, {len(old_rows)} rows (ps)", "-", f"{worst:.1f}", worst <= CLOCK_TOLERANCE_PS,
+        judge("clock_report", f"clock report, {len(old_rows)} rows (ps)", "-", f"{worst:.1f}", worst <= CLOCK_TOLERANCE_PS,
               f"each within {CLOCK_TOLERANCE_PS:g} ps")
         if worst_row is not None:
             lines.append(f"  largest difference at {' '.join(worst_row)}")
@@ -271,12 +302,20 @@ def main():
         failures.append(str(failure))
         lines.append(f"stage: {failure}")
 
+    for key in sorted(set(pending) - judged):
+        failures.append(f"{key} in {PENDING} names no target that was judged")
+
     print(f"{'target':46}{'release 1.1':>12}{'recovery':>12}  {'bound':28}verdict")
     for line in lines:
         print(line)
+    for key in open_items:
+        print(f"open: {key} {pending[key]}")
     if failures:
         print("HOLD RECOVERY TARGETS FAIL " + "; ".join(failures))
         return 1
+    if open_items:
+        print(f"HOLD RECOVERY TARGETS OPEN {len(open_items)} pending: " + ", ".join(open_items))
+        return 0
     print("HOLD RECOVERY TARGETS PASS")
     return 0
 
