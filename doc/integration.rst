@@ -2,19 +2,86 @@ Thetford-FBC integration notes
 ==============================
 
 The chip takes ``fbc`` as a hard block, twice, one instance per display pipe. Each instance is
-the same routed layout of 57,324 placed standard cells (taps and fillers aside) and seven SRAM
+the same routed layout of 55,435 placed standard cells (taps and fillers aside) and seven SRAM
 and register-file macros in ASAP7, with signals on M1 to M7 and the supply on M8 and M9. The
 block has three asynchronous clocks (``clk_core``, ``clk_disp``, ``clk_fab``), a reset pin for
 each, 16 scan chains shifted by one scan clock on all three clock pins, and the four interfaces
 of *Thetford-FBC interface*.
 
-The block is handed over as release 1.1, which is release 1.0's layout with 8,689 cells moved to
-a higher threshold voltage to halve the leakage (section Release 1.1). Unless a section says
-otherwise, its figures were measured on release 1.0's layout, the one that the finish stage
+The block is handed over as release 1.2, which is release 1.1's layout with 1,889 unneeded hold
+buffers taken out (section Release 1.2). Release 1.1 is release 1.0's layout with 8,689 cells
+moved to a higher threshold voltage to halve the leakage (section Release 1.1). Unless a section
+says otherwise, its figures were measured on release 1.0's layout, the one that the finish stage
 builds at commit d522d2e, from the layout scripts of commit 897cc87 and the RTL of commit
-a55b769. They hold for release 1.1 where section Release 1.1 does not list a change. Where a
+a55b769. They hold for releases 1.1 and 1.2 where their sections do not list a change. Where a
 figure comes from a file of the hand-off set, the file is named. Figures that rest on the
 macros' typical-only timing views or on their fixed power figures are marked as estimates.
+
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's netlist connections but for hold buffers, and its placement,
+pins, outline and clock tree. It takes out 1,889 hold buffers that sign-off's extraction shows
+unneeded, 1,853 of the route stage's repair and 36 of the hold ECO, routes the 1,412 joined nets
+again and fills the freed sites (run record *Release 1.2: hold-buffer recovery*). Sign-off's
+frozen check compared its DEF with release 1.1's and found only those cells removed, none moved
+or resized, and 3,307 nets with other wires, all of them joined, gone with a removed buffer or
+moved aside by the router. For the chip this means:
+
+- The abstract, the supply pins, the pin shapes and every shape on M8, M9 and the vias to them
+  are release 1.1's. The GDS differs on M1 to M7 and in the cells of the freed sites.
+- The clock insertion, skew and gate arrivals of every clock stay within 0.1 ps of release
+  1.1's at every corner, since no clock cell or clock net changed.
+- The input ports lose most of the hold margin that the route stage had padded in, and gain
+  setup. ``axi_awready`` has +136.8 ps of setup at SS, against +8.0 ps, and +15.8 ps of hold at
+  FF, against +73.4 ps (port slacks of the hand-off constraints, read by the layout tool on
+  sign-off's extraction). The table gives the ports whose setup or hold slack moved by more
+  than 1 ps in function mode. The outputs and the display port keep their arcs within 1 ps but
+  for ``scan_out`` and one ``disp_data`` bit, and the hold of the clock pins' own paths moves by a
+  few picoseconds.
+- Every hold end of the block reads 10 ps or more at FF in sign-off, in both modes, as in
+  release 1.1, but with less to spare: the worst end reads +10.0 ps. The chip must use release
+  1.2's timing views and constraints, whose input hold arcs at FF are up to 58 ps tighter.
+- Standard-cell power at TT falls by 0.17 mW in the busy window, leakage at SS by 1%, and the
+  static IR drop stays at 1.62% on VDD and 1.35% on VSS.
+- The hand-off views are timed on sign-off's extraction of the recovered layout, as release
+  1.1's are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Moved (of all)
+     - Worst setup at SS, 1.1 to 1.2 (ps)
+     - Worst hold at FF, 1.1 to 1.2 (ps)
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``
+     - 130 of 130
+     - +17.0 to +70.9
+     - +34.1 to +9.3
+   * - ``axi_rdata``, ``axi_rid``, ``axi_rresp``, ``axi_rlast``, ``axi_rvalid``
+     - 98 of 136
+     - +10.2 to +13.7
+     - +48.2 to +9.8
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_bresp``
+     - 6 of 6
+     - +8.0 to +74.7
+     - +54.3 to +15.6
+   * - ``ahb_hwdata``, ``ahb_haddr``, ``rst_fab_n``
+     - 19 of 45
+     - more than 1.7 ns
+     - +15.2 to +11.4
+   * - ``scan_in`` (function mode), ``scan_out``
+     - 23 of 32
+     - +73.7 to +104.0 (``scan_in``)
+     - +25.3 to +11.8 (``scan_in``)
+
+The figures of this table are the port slacks that ``make handoff`` computes from the project
+constraints on the routed database (``work/slack_project_*.txt`` of both hand-off folders). The
+layout tool's timer picks another reference register for the port budgets than sign-off, and
+reads ``pix_tvalid``'s hold at FF at 9.3 ps where sign-off reads every hold end at 10.0 ps or
+more. The hand-off views of release 1.2 were written by the ``make signoff`` run of
+its release (run record *Release 1.2*).
 
 
 Release 1.1
@@ -476,14 +543,16 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/fbc/handoff`` from the finish stage's database.
-The set handed over is the one of release 1.1, which ``make signoff`` writes from the swapped
-database into ``build/fbc/handoff_vt_swap`` (``make handoff HANDOFF_SOURCE=build/fbc/vt_swap
-HANDOFF_SPEF=build/fbc/vt_swap/signoff/parasitics/SS.spef HANDOFF_DIR=build/fbc/handoff_vt_swap``)
-and reads back (run record *Release 1.1*). Each file below is made by the same step for both
-releases. Release 1.1's timing views, constraints, clock insertion and port slacks are timed on
-sign-off's extraction of the swapped layout, which is also its ``fbc.spef``, and release 1.0's
-on the flow's extraction. The figures of this section are release 1.1's where the table at its
-end says so.
+The set handed over is the one of release 1.2, which ``make signoff`` writes from the recovered
+database into ``build/fbc/handoff_hold_recovery`` (``make signoff-handoff-hold-recovery``, that
+is ``make handoff HANDOFF_SOURCE=build/fbc/hold_recovery
+HANDOFF_SPEF=build/fbc/hold_recovery/signoff/parasitics/SS.spef
+HANDOFF_DIR=build/fbc/handoff_hold_recovery``) and reads back (run record *Release 1.2*), as it
+writes release 1.1's from the swapped database into ``build/fbc/handoff_vt_swap``. Each file below
+is made by the same step for every release. The timing views, constraints, clock insertion and
+port slacks of releases 1.1 and 1.2 are timed on sign-off's extraction of their layouts, which is
+also their ``fbc.spef``, and release 1.0's on the flow's extraction. The figures of this section
+are release 1.1's where the table at its end says so; section Release 1.2 gives what moved.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +563,8 @@ end says so.
      - Leaves out
    * - ``fbc.gds``
      - routed layout with the standard cells' layouts merged in
-     - the swap stage's GDS merge (release 1.0: the finish stage's), copied by the hand-off run
+     - the GDS merge of the recovery stage (release 1.1: the swap stage's, release 1.0: the
+       finish stage's), copied by the hand-off run
      - the macros' layouts (the kit has none, so they are empty cells) and metal fill
    * - ``fbc.lef``
      - abstract with the signal pins, the M8 and M9 straps as supply pins, and every layer in use
