@@ -44,3 +44,4 @@ release_1_1,2026-12-20,0f6e9f7,signoff,16,9.2,0,12.2,888,0,57324,8085.6,"signoff
 hold_recovery_r1,2026-12-21,2ae1fde,hold recovery,16,10.1,0,-17.3,,0,55275,7921.7,"removal of the route stage's and hold ECO's hold buffers on sign-off's extraction of release 1.1, floors 10 ps on the placement estimate of the joined nets: 2,049 of 2,480 removed (route 2,011, ECO 38), 1,470 nets routed again; signoff --only parasitics,slack,frozen: frozen 14 of 14, hold at FF -17.3 ps at the line buffer's wd_in[61] with 7 ends under 0, all line-buffer write data behind removed buffers; setup at SS +10.1 ps; axi_awready ends above +130 ps in the session"
 hold_recovery_r2,2026-12-21,6314f89,hold recovery,16,9.97,0,9.9,,0,55436,7933.0,"as r1 with buffers that drive a macro kept (210) and a 1 ps allowance for ends that lose slack: 1,888 removed (route 1,852, ECO 36), 1,411 nets routed again; the stage's check on sign-off's extraction: hold at FF +9.9 ps at pix_tready, setup at SS +9.97 ps at u_line_buffer.full_count[1] (layout session's figures)"
 hold_recovery_r3,2026-12-21,6314f89,hold recovery,16,10.1,0,10.0,,0,55435,7933.0,"as r2 with the allowance asked of every end that a removal moves: 1,889 removed (route 1,853, ECO 36), kept 278 for hold, 8 for setup, 94 for shift mode, 210 at macro inputs, 1 for a slew limit; 1,412 nets routed again, 5,917 fillers; signoff --only parasitics,slack: 45 of 45, setup at SS +10.1 ps, hold at FF +10.0 ps; the layout of release 1.2 (DEF SHA-256 ad59c0a6)"
+signoff_hold_recovery,2026-12-21,15ba981,signoff,16,10.1,0,10.0,,0,55435,7933.0,"whole run of signoff/fbc_hold_recovery.toml with --record on the layout of hold_recovery_r3: SIGNOFF FAIL on one goal, nets_rerouted 3,307 over the stage's count of 1,412 joined nets (the count now takes every net whose wires differ, 3,307, in f9240f1); 28 checks passed, frozen 14 of 14 (1,889 removed, 0 moved or resized); setup +10.1/+149.1/+222.6 ps and function hold +20.3/+16.3/+10.0 ps at SS/TT/FF, shift hold +19.7/+16.7/+10.7 ps; clock latency 279.4 ps, skew 77.8 ps, port skew 34.2 ps; IR drop 1.62%; 45.04 mW; record not compared (first run, 27 figures written); idle power 10.85% at TT, 12.79% at SS; targets against release 1.1 met but the idle ratios (pending); clock report, layout check, scan shift, equivalence and hand-off views with read-back pass"

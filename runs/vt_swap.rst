@@ -147,6 +147,17 @@ Placed cells without taps and fill, from the stage's log of ``vt_swap_r4``.
      - 7,494 / 6,094 / 43,736, 13.1%
      - 1,919 / 7,070 / 48,335, 3.3%
 
+The cells by threshold voltage, release 1.0 beside release 1.1, drawn by
+``scripts/vt_picture.py`` (``make picture-vt``) from the finish stage's DEF and the swap's:
+
+.. image:: ../doc/images/fbc_vt_release_1_0.png
+   :width: 49%
+   :alt: Release 1.0 by threshold voltage: 7,494 SLVT cells, most of them in the decoder region
+
+.. image:: ../doc/images/fbc_vt_release_1_1.png
+   :width: 49%
+   :alt: Release 1.1 by threshold voltage: 1,919 SLVT cells left, most of them in the decoder region
+
 Ends at the floors
 ------------------
 
