@@ -45,3 +45,5 @@ hold_recovery_r1,2026-12-21,2ae1fde,hold recovery,16,10.1,0,-17.3,,0,55275,7921.
 hold_recovery_r2,2026-12-21,6314f89,hold recovery,16,9.97,0,9.9,,0,55436,7933.0,"as r1 with buffers that drive a macro kept (210) and a 1 ps allowance for ends that lose slack: 1,888 removed (route 1,852, ECO 36), 1,411 nets routed again; the stage's check on sign-off's extraction: hold at FF +9.9 ps at pix_tready, setup at SS +9.97 ps at u_line_buffer.full_count[1] (layout session's figures)"
 hold_recovery_r3,2026-12-21,6314f89,hold recovery,16,10.1,0,10.0,,0,55435,7933.0,"as r2 with the allowance asked of every end that a removal moves: 1,889 removed (route 1,853, ECO 36), kept 278 for hold, 8 for setup, 94 for shift mode, 210 at macro inputs, 1 for a slew limit; 1,412 nets routed again, 5,917 fillers; signoff --only parasitics,slack: 45 of 45, setup at SS +10.1 ps, hold at FF +10.0 ps; the layout of release 1.2 (DEF SHA-256 ad59c0a6)"
 signoff_hold_recovery,2026-12-21,15ba981,signoff,16,10.1,0,10.0,,0,55435,7933.0,"whole run of signoff/fbc_hold_recovery.toml with --record on the layout of hold_recovery_r3: SIGNOFF FAIL on one goal, nets_rerouted 3,307 over the stage's count of 1,412 joined nets (the count now takes every net whose wires differ, 3,307, in f9240f1); 28 checks passed, frozen 14 of 14 (1,889 removed, 0 moved or resized); setup +10.1/+149.1/+222.6 ps and function hold +20.3/+16.3/+10.0 ps at SS/TT/FF, shift hold +19.7/+16.7/+10.7 ps; clock latency 279.4 ps, skew 77.8 ps, port skew 34.2 ps; IR drop 1.62%; 45.04 mW; record not compared (first run, 27 figures written); idle power 10.85% at TT, 12.79% at SS; targets against release 1.1 met but the idle ratios (pending); clock report, layout check, scan shift, equivalence and hand-off views with read-back pass"
+make_signoff_release_1_2,2026-12-21,f9240f1,signoff,16,10.1,0,10.0,,0,55435,7933.0,"make signoff in a clean clone, 124 min, every part passed: release 1.0 rebuilt (finish DEF MD5 2f5ac403) with SIGNOFF PASS (29 checks, record 29 of 29) and its checks and views; release 1.1 rebuilt (DEF SHA-256 1b608606), SIGNOFF PASS fbc_vt_swap with 30 checks, checks, targets and views; the recovery rebuilt to the same DEF (SHA-256 ad59c0a6) with the same 1,889 removals, SIGNOFF PASS fbc_hold_recovery with 30 checks (lock, frozen 14 of 14, goals 51 of 51, record 29 of 29), stage check, clock report, idle power 10.8%/12.8% at TT/SS, layout check 41 of 41, scan shift, equivalence, configuration check, targets OPEN on the two pending idle ratios, hand-off views with read-back"
+release_1_2,2026-12-21,f9240f1,signoff,16,10.1,0,10.0,,0,55435,7933.0,"signoff run signoff/fbc_hold_recovery.toml --release on the same build, 24.6 min, exit 0: SIGNOFF PASS, 30 checks, nothing pending; 135 of 136 figures equal to the make signoff run (the simulator's wall time differs)"
