@@ -137,8 +137,8 @@ moved and no net routed again. For the chip this means:
      - 142.2 to 178.7, 159.5
      - 159.2
 
-  The clock report on sign-off's extraction reads ``clk_core`` at 322.7 ps of insertion and
-  73.1 ps of skew at SS, within the targets of 350 and 80 ps.
+The clock report on sign-off's extraction reads ``clk_core`` at 322.7 ps of insertion and 73.1
+ps of skew at SS, within the targets of 350 and 80 ps.
 
 
 Outline and placement
