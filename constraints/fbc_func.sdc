@@ -1,7 +1,12 @@
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_disp -period 1683.5 [get_ports clk_disp]
-create_clock -name clk_fab -period 5000 [get_ports clk_fab]
+# The clk_core period comes from the configuration: 1000 ps for the 1.0 GHz grade, 909 ps for
+# the 1.1 GHz grade. The other clocks are the same in both.
+set core_period $::env(CORE_PERIOD_PS)
+set disp_period 1683.5
+set fab_period 5000
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_disp -period $disp_period [get_ports clk_disp]
+create_clock -name clk_fab -period $fab_period [get_ports clk_fab]
 
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 50 [get_clocks clk_disp]
@@ -64,11 +69,19 @@ set_input_delay {*}$fab -min 0 $ahb_inputs
 set_output_delay {*}$fab -max 2000 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
 set_output_delay {*}$fab -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
 
+# CROSSING BOUNDS
+# Each path between unrelated clocks is bounded by one period of the faster of its two clocks.
+# Bits of a Gray pointer can step on consecutive edges of the launching clock, and the shortest
+# path still holds the launching flop's clock-to-output, so two steps never reach a synchronizer
+# together. A level or toggle is then seen within one receiving cycle plus the synchronizer.
+set core_bound [expr {min($core_period, $disp_period, $fab_period)}]
+set disp_fab_bound [expr {min($disp_period, $fab_period)}]
+
 # ASYNCHRONOUS RESETS
 # rst_core_n and rst_disp_n are asserted and released at any time and reach only the asynchronous
 # clears of their reset synchronizers. A bound of one core period keeps each wire short, and hold
 # does not apply.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_disp_n}]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_disp_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_disp_n}]
 
 # CROSSINGS FROM CLK_FAB TO CLK_CORE
@@ -78,13 +91,13 @@ set fab_to_core [get_cells {
     u_control.u_start_receiver.u_synchronizer.stage1*
     u_control.u_fab_reset_core.u_synchronizer.stage1*
 }]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to $fab_to_core
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_fab] -to $fab_to_core
 set_false_path -hold -from [get_clocks clk_fab] -to $fab_to_core
 
 # The launch registers hold each descriptor from before its start toggle until the job ends, and
 # the core takes it two cycles after the synchronized toggle. Bounded by the core period.
 set launch [get_cells {u_control.u_register_file.encode_launch* u_control.u_register_file.decode_launch*}]
-set_max_delay 1000 -ignore_clock_latency -from $launch -to [get_clocks clk_core]
+set_max_delay $core_bound -ignore_clock_latency -from $launch -to [get_clocks clk_core]
 set_false_path -hold -from $launch -to [get_clocks clk_core]
 
 # CROSSINGS FROM CLK_CORE TO CLK_FAB
@@ -96,17 +109,17 @@ set core_to_fab [get_cells {
     u_control.u_start_count_fab.stage1*
     u_control.u_core_reset_fab.u_synchronizer.stage1*
 }]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_fab
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_fab
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_fab
 
 # The word count is held from before the encode done toggle until the next encode job ends, and the
 # fab side takes it with the synchronized toggle. Bounded by the core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_control.core_last_words*] -to [get_clocks clk_fab]
+set_max_delay $core_bound -ignore_clock_latency -from [get_cells u_control.core_last_words*] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_cells u_control.core_last_words*] -to [get_clocks clk_fab]
 
 # CROSSINGS FROM CLK_DISP TO CLK_FAB
 # The display reset level for STATUS enters a synchronizer, bounded by the display period.
-set_max_delay 1683.5 -ignore_clock_latency -from [get_clocks clk_disp] -to [get_cells u_control.u_display_reset_fab.stage1*]
+set_max_delay $disp_fab_bound -ignore_clock_latency -from [get_clocks clk_disp] -to [get_cells u_control.u_display_reset_fab.stage1*]
 set_false_path -hold -from [get_clocks clk_disp] -to [get_cells u_control.u_display_reset_fab.stage1*]
 
 # CROSSINGS BETWEEN CLK_CORE AND CLK_DISP
@@ -116,7 +129,7 @@ set core_to_disp [get_cells {
     u_display_fifo.u_write_pointer_sync.stage1*
     u_display_fifo.u_core_reset_level.stage1*
 }]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_disp
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_disp
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_disp
 
 # The same bound on the way back to the write side
@@ -124,13 +137,13 @@ set disp_to_core [get_cells {
     u_display_fifo.u_read_pointer_sync.stage1*
     u_display_fifo.u_disp_reset_level.stage1*
 }]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_disp] -to $disp_to_core
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_disp] -to $disp_to_core
 set_false_path -hold -from [get_clocks clk_disp] -to $disp_to_core
 
 # SCAN PORTS AND SCAN PATHS
 # scan_en is 0 in this mode, so scan_in is never selected and scan_out carries no
-# functional data. Both are timed against clk_core with half a period, like the other
-# clk_core ports, so that every endpoint stays constrained.
+# functional data. Both are timed against clk_core with 500 ps, like the other clk_core
+# ports, so that every endpoint stays constrained.
 set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
@@ -138,7 +151,7 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Two chains end on clk_fab and clk_disp flops, unrelated to clk_core. Those paths to
 # scan_out are bounded like a crossing.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_fab clk_disp}] -to [get_ports scan_out*]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks {clk_fab clk_disp}] -to [get_ports scan_out*]
 set_false_path -hold -from [get_clocks {clk_fab clk_disp}] -to [get_ports scan_out*]
 
 # The lockup latches come with the chains and drive only scan inputs. Their setup check
@@ -147,6 +160,6 @@ set_false_path -hold -from [get_clocks {clk_fab clk_disp}] -to [get_ports scan_o
 # chains are stitched there is nothing to cover.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups] > 0} {
-  set_max_delay 1000 -ignore_clock_latency -from $lockups
+  set_max_delay $core_bound -ignore_clock_latency -from $lockups
   set_false_path -hold -from $lockups
 }

@@ -27,6 +27,7 @@ reason = "an ECO on the routed layout of release 1.1 that removes unneeded hold 
 [[mode]]
 name = "func"
 sdc = ["constraints/fbc_func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"

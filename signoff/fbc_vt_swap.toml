@@ -23,6 +23,7 @@ reason = "a threshold-voltage swap on the routed layout of release 1.0, which mo
 [[mode]]
 name = "func"
 sdc = ["constraints/fbc_func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"

@@ -75,6 +75,12 @@ foreach line $lines {
       $clock_name $corner $reference_name $offset $mean]
     continue
   }
+  # A value that the configuration sets, such as the clk_core period, is written out as
+  # the number that this session read.
+  if {[regexp {^\s*set\s+(\w+)\s+\$::env\((\w+)\)\s*$} $line -> name variable]} {
+    lappend output "set $name $::env($variable)"
+    continue
+  }
   dict for {name words} $references {
     regsub -all "\\{\\*\\}\\\$$name\\M" $line [string map {\\ \\\\ & \\&} $words] line
   }
@@ -88,7 +94,7 @@ set failures 0
 set number 0
 foreach line $output {
   incr number
-  if {[regexp {^\s*source\M} $line] || [regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff} $line]} {
+  if {[regexp {^\s*source\M} $line] || [regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff|::env} $line]} {
     puts "handoff sdc: FAIL, line $number still needs the budget procedures: $line"
     incr failures
   }
