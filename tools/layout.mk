@@ -47,7 +47,7 @@ FINISH_INPUTS := $(FINISH_SOURCE)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.t
 # place, so that the sub-makes of make signoff can check one stage at once.
 define input_sums
 	@mkdir -p $(@D)
-	@new=$@.$$$$.new; { md5sum $(1); $(LAYPNR) -version; } > $$new; \
+	@new=$@.$$$$.new; { md5sum $(1); echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)"; $(LAYPNR) -version; } > $$new; \
 	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
@@ -94,6 +94,17 @@ $(ROUTE_DIR)/inputs.md5: $(ROUTE_INPUTS) layout-always
 
 $(ROUTE_DIR)/fbc.odb: $(ROUTE_DIR)/inputs.md5
 	$(call run_laypnr,$(CTS_DIR)/fbc.odb,route,$(ROUTE_THREADS))
+
+# GLOBAL ROUTES ONLY
+# A trial build stops after the route stage's repair on global routes, whose
+# database the route stage writes to global/.
+$(ROUTE_DIR)/global/fbc.odb: $(ROUTE_DIR)/inputs.md5
+	@mkdir -p $(@D)
+	ROUTE_GLOBAL_ONLY=1 LAYOUT_INPUT=$(abspath $(CTS_DIR)/fbc.odb) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+	LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) LAYOUT_OUTPUT=$(abspath $(ROUTE_DIR)) \
+	  $(LAYPNR) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/route.tcl \
+	  > $(ROUTE_DIR)/route_global.log 2>&1 || (tail -20 $(ROUTE_DIR)/route_global.log; false)
+	@grep -E '^route: ' $(ROUTE_DIR)/route_global.log
 
 # ECO
 $(ECO_DIR)/inputs.md5: $(ECO_INPUTS) layout-always
@@ -528,3 +539,30 @@ signoff-handoff-hold-recovery:
 
 layout-check-hold-recovery: $(HOLD_RECOVERY_DIR)/fbc.def
 	$(PYTHON) scripts/check_layout.py --def $(HOLD_RECOVERY_DIR)/fbc.def --flow $(LAYOUT_DESIGN)
+
+# TRIAL AT THE 1.1 GHZ GRADE
+# The current RTL and flow with clk_core at 909 ps, in a build of its own,
+# through the route stage's repair on global routes. The report session times
+# the placed database on placement estimates and the global-route database on
+# its global routes, and lists every failing end.
+GRADE_BUILD ?= build/fbc_1100
+GRADE_MAKE = $(MAKE) CORE_PERIOD_PS=909 SYNTH_DIR=$(GRADE_BUILD)/synth LAYOUT_BUILD=$(GRADE_BUILD)
+TRIAL_DIR := $(LAYOUT_BUILD)/trial
+
+define trial_report
+	@mkdir -p $(TRIAL_DIR)/$(1)
+	TRIAL_ESTIMATE=$(1) LAYOUT_INPUT=$(abspath $(2)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+	LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) LAYOUT_OUTPUT=$(abspath $(TRIAL_DIR)/$(1)) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/trial_report.tcl \
+	  > $(TRIAL_DIR)/$(1)/report.log 2>&1 || (tail -20 $(TRIAL_DIR)/$(1)/report.log; false)
+	@grep -E '^trial report: ' $(TRIAL_DIR)/$(1)/report.log
+endef
+
+.PHONY: grade-trial trial-report
+grade-trial:
+	$(GRADE_MAKE) trial-report
+
+trial-report: $(PLACE_DIR)/fbc.odb $(ROUTE_DIR)/global/fbc.odb flow/scripts/trial_report.tcl
+	$(call trial_report,placement,$(PLACE_DIR)/fbc.odb)
+	$(call trial_report,global,$(ROUTE_DIR)/global/fbc.odb)
+	$(PYTHON) scripts/trial_summary.py --build $(LAYOUT_BUILD) --out $(TRIAL_DIR)/summary.txt

@@ -1,4 +1,4 @@
-SYNTH_DIR := build/fbc/synth
+SYNTH_DIR ?= build/fbc/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/fbc.v
 LIB_DIR := build/fbc/lib
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -30,7 +30,7 @@ $(LIB_DIR)/%.lib: $(PLATFORM_LIB)/%.lib
 # sub-makes of make signoff can check it at once.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@new=$@.$$$$.new; { sha256sum $(SYNTH_INPUTS); echo "LANES=$(LANES)"; gatesyn --version; } > $$new; \
+	@new=$@.$$$$.new; { sha256sum $(SYNTH_INPUTS); echo "LANES=$(LANES) CORE_PERIOD_PS=$(CORE_PERIOD_PS)"; gatesyn --version; } > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_LIBS)
