@@ -7,8 +7,10 @@ into a line buffer that feeds the display. Both directions code each 4x4 pixel b
 colour component with a seed, fifteen second-order residuals and a Golomb-Rice code, after the
 scheme of Kim et al., "A Lossless Color Image Compression Architecture Using a Parallel
 Golomb-Rice Hardware CODEC" (IEEE Transactions on Circuits and Systems for Video Technology,
-November 2011). The block is one flat level, ``fbc``, in ASAP7 at 1.0 GHz on ``clk_core``
-(SS, 0.63 V, 100 C).
+November 2011). The block is one flat level, ``fbc``, in ASAP7 (SS, 0.63 V, 100 C). It comes in
+two speed grades of the same silicon, with ``clk_core`` at 1.0 GHz (1.000 ns) or 1.1 GHz
+(0.909 ns). The other clocks are the same in both, and a figure that depends on the ``clk_core``
+period is given for both grades.
 
 What is seen at the ports and registers is given in *Thetford-FBC interface*. The bit-exact
 reference model is ``model/fbc_model.py``.
@@ -379,9 +381,19 @@ each 128-bit word into two 64-bit FIFO entries (pixels 0 and 1 first). A strip i
 edge that issues its last read. A macro is enabled only in a cycle that accesses it.
 
 The display FIFO holds 128 entries of two pixels. It shows full from 124 entries, which leaves
-room for the words already read. An entry written at clk_core reaches ``disp_valid`` about five
-clk_disp edges later. Each Gray pointer crosses through one stage more than the peer's reset
-level. The level is therefore always seen before a pointer that the peer reset has cleared.
+room for the words already read. The level and the words in flight are counted in clk_core
+cycles of the write side alone, so the level is the same in both grades.
+
+An entry written at clk_core reaches ``disp_valid`` five or six clk_disp edges later, at most
+10.1 ns, in both grades. The write pointer reaches its synchronizer within one crossing bound
+(section Crossings), which is shorter than a clk_disp period, so its first stage takes it at the
+first or second clk_disp edge. Two synchronizer stages, the pointer register, the storage read
+and the output register follow.
+
+Each Gray pointer crosses through one stage more than the peer's reset level. Both paths are
+bounded by one clk_core period, which is no longer than a period of the receiving clock, so the
+level is taken at most one receiving edge after a pointer that the peer reset has cleared. The
+level is therefore always seen first.
 
 Throughput
 ~~~~~~~~~~
@@ -390,30 +402,41 @@ Throughput
    :header-rows: 1
 
    * - Path
+     - Per cycle
      - Rate at 1.0 GHz
+     - Rate at 1.1 GHz
    * - Encoder or decoder at 16 samples per cycle
-     - 4 pixels per cycle, 4.0 Gpixel/s
+     - 4 pixels
+     - 4.0 Gpixel/s
+     - 4.4 Gpixel/s
    * - Encoder at ``LANES`` = 8
+     - 2 pixels
      - 2.0 Gpixel/s
+     - 2.2 Gpixel/s
    * - AXI4 writes, raw content
-     - 4 data words and half a header beat per block, so 4 / 4.5 x 4.0 = 3.56 Gpixel/s
+     - 16 pixels in 4 data words and half a header beat, 16 / 4.5 pixels
+     - 3.556 Gpixel/s
+     - 3.911 Gpixel/s
    * - Display port, 64 bits at 594 MHz
+     - 2 pixels a clk_disp cycle
+     - 1.19 Gpixel/s
      - 1.19 Gpixel/s
 
-The coders outrun the display by a factor of about 3.4, so each coder region is stopped for
-most of a frame. Sustained encode runs must reach 3.9 Gpixel/s on flat and 2:1 content and
-3.5 Gpixel/s on random content, and decode must reach 3.9 Gpixel/s within a strip while header
-bursts arrive. Raw content is bound by the write port: a raw block takes 4 data beats and half
-a header beat, 4.5 cycles of the 128-bit W channel for 16 pixels, so at most 16 / 4.5 =
-3.556 Gpixel/s with headers included, and the testbench asks raw content for 99% of that,
-3.520 Gpixel/s, which also meets the 3.5 asked of random content.
+The coders outrun the display by a factor of about 3.4 at 1.0 GHz and 3.7 at 1.1 GHz, so each
+coder region is stopped for most of a frame. Sustained encode runs must reach 3.9 Gpixel/s on
+flat and 2:1 content and 3.5 Gpixel/s on random content, and decode must reach 3.9 Gpixel/s
+within a strip while header bursts arrive. These bounds are rates and apply to both grades. Raw
+content is bound by the write port, because a raw block takes 4.5 cycles of the 128-bit W
+channel with its share of the header bursts. The testbench asks raw content for 3.520 Gpixel/s,
+99% of the port's rate at 1.0 GHz, which also meets the 3.5 asked of random content. At 1.1 GHz
+the same bound is 90% of the port's rate.
 
-The top-level testbench measures these rates at ``LANES`` = 16 with the figures below. An
-encode figure is one job of eight back-to-back strips of 128 blocks at full speed, from the
-clk_core edge that accepts its first pixel beat to the edge that accepts its last one, plus a
-cycle. The window holds eight strip periods with the header bursts of the strips before, and the
-packer's buffers hold a few dozen of the job's 4,096 beats, so a write port that falls behind
-holds the pixel port back. A decode figure sums the strips of one job, each from its first
+The top-level testbench measures these rates at ``LANES`` = 16 with the figures below, taken at
+1.0 GHz. An encode figure is one job of eight back-to-back strips of 128 blocks at full speed,
+from the clk_core edge that accepts its first pixel beat to the edge that accepts its last one,
+plus a cycle. The window holds eight strip periods with the header bursts of the strips before,
+and the packer's buffers hold a few dozen of the job's 4,096 beats, so a write port that falls
+behind holds the pixel port back. A decode figure sums the strips of one job, each from its first
 completed block (both line-buffer writes) to its last. Every read burst is served after a random
 1 to 8 cycles and a header burst goes out in one run, so the next strip's headers, asked for at
 the strip's last data beat, arrive at a random point of its last blocks or just after them.
