@@ -539,7 +539,7 @@ Clocks and regions
      - Setup / hold uncertainty
      - Contents
    * - ``clk_core``
-     - 1.000 ns
+     - 1.000 ns (1.0 GHz) or 0.909 ns (1.1 GHz)
      - 30 / 10 ps
      - always-on, encoder and decoder regions
    * - ``clk_disp``
@@ -555,7 +555,9 @@ Clocks and regions
      - 150 / 10 ps
      - shift mode only, driven on the three clock pins
 
-The functional clocks are asynchronous to each other. The crossings are the start toggles
+The functional clocks are asynchronous to each other. A clk_fab period spans 5 clk_core periods
+at 1.0 GHz and 5.5 at 1.1 GHz, so 5 or 6 clk_core edges fall between two clk_fab edges. A
+clk_disp period spans 1.68 and 1.85 clk_core periods. The crossings are the start toggles
 (clk_fab to clk_core, one per direction, with the descriptor as held data), the done toggles
 (clk_core to clk_fab), the reset levels, and the display FIFO Gray pointers.
 
@@ -579,6 +581,47 @@ The functional clocks are asynchronous to each other. The crossings are the star
 
 The line-buffer macros stay on the ungated clock because the readout runs while the decoder
 is stopped. The decoder may therefore stop only with its line-buffer write enables low.
+
+Crossings
+~~~~~~~~~
+
+Every path between two unrelated clocks ends at the first stage of a two-flop synchronizer, or
+at a register that takes held data after a synchronized toggle (the descriptor launch registers
+into clk_core, the encode word count into clk_fab). The functional constraints bound each such
+path by one period of the faster of its two clocks and leave out its hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Bound
+     - At 1.0 GHz
+     - At 1.1 GHz
+   * - clk_core to and from clk_fab and clk_disp, ``rst_core_n`` and ``rst_disp_n`` to their
+       reset synchronizers, the scan paths from clk_fab and clk_disp to ``scan_out``, the lockup
+       latches
+     - one clk_core period
+     - 1000 ps
+     - 909 ps
+   * - clk_disp to clk_fab (display reset level for STATUS)
+     - one clk_disp period
+     - 1683.5 ps
+     - 1683.5 ps
+
+The display FIFO sets this rule. A 128-bit line-buffer word is written as two entries on
+consecutive clk_core edges, so two bits of the write pointer's Gray code can change one
+clk_core period apart. The skew between the paths of two bits is at most the bound less the
+shortest path, and the shortest path still holds the launching flop's clock to output. With the
+bound at one clk_core period the skew is less than the time between the two changes, so the
+second change always arrives after the first and the two never reach a first stage together.
+A bound of 1000 ps at 0.909 ns would break this. Bit 0 on a 980 ps path launched at t and bit 1
+on a 60 ps path launched at t + 909 ps arrive at t + 980 ps and t + 969 ps. A clk_disp edge at
+t + 975 ps then samples the Gray code of 3 instead of 1 or 2, and the read side fetches an entry
+before it is written.
+
+A level or toggle is taken at the first or second receiving edge after it leaves, because the
+bound is never longer than a receiving period. The cycle counts of the crossings below rest on
+this and hold in both grades.
 
 Local clock gates
 ~~~~~~~~~~~~~~~~~
@@ -611,9 +654,9 @@ changes a register's value. Its test enable is ``scan_en``.
 Without these gates the always-on region drew 17.2% of the full-load standard-cell power with
 both coders stopped, against the limit of 15% (run record *Idle power ratio*). The pixel port
 gate's enable comes from the ``pix_tvalid`` pin, 400 ps after the mean clock arrival at the
-port registers. The gate's clock pin is reached about 200 ps ahead of them, and the cell needs
-about 75 ps of enable setup at SS, so this enable has the least slack of the local gates. The
-clock report gives each local gate's enable slack. In shift mode every gate passes the scan
+port registers. The gate's clock pin is reached about 240 ps ahead of them, and the cell needs
+about 75 ps of enable setup at SS, so this enable has the least slack of the local gates
+(section Port paths). The clock report gives each local gate's enable slack. In shift mode every gate passes the scan
 clock.
 
 The R port register is not gated. The placer spreads it along the north edge towards the
@@ -666,10 +709,38 @@ The timing below counts from the clk_core edge t0 that registers a wake cause.
      - job start taken by the units
 
 When the region is already running, the start pulse is issued at t0+1. A START reaches the core
-as a start event 4 to 5 clk_core cycles after the clk_fab edge that sends its toggle. A pixel
-beat that waits while the encoder is stopped is sampled at edge e, shows as a wake request at
-e+1 (t0) and gets ``pix_tready`` at e+5. The bound for ``pix_tready`` in *Thetford-FBC
-interface*, section Pixel input, leaves three cycles in hand.
+as a start event 4 to 5 clk_core cycles after the clk_fab edge that sends its toggle. The toggle
+is taken at the first or second clk_core edge after that edge (section Crossings) and passes two
+synchronizer and two delay stages. A pixel beat that waits while the encoder is stopped is
+sampled at edge e, shows as a wake request at e+1 (t0) and gets ``pix_tready`` at e+5. The
+bound for ``pix_tready`` in *Thetford-FBC interface*, section Pixel input, is 8 cycles, which
+leaves three cycles in hand.
+
+Every wake latency is a count of clk_core cycles and is the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wake
+     - clk_core cycles
+     - At 1.0 GHz
+     - At 1.1 GHz
+   * - START toggle's clk_fab edge to start event
+     - 4 to 5
+     - 4.0 to 5.0 ns
+     - 3.6 to 4.5 ns
+   * - start event registered (t0) to start pulse issued, region stopped
+     - 4
+     - 4.0 ns
+     - 3.6 ns
+   * - start event registered (t0) to start pulse issued, region running
+     - 1
+     - 1.0 ns
+     - 0.9 ns
+   * - waiting pixel beat first sampled to ``pix_tready``
+     - 5, at most 8
+     - 5.0 ns, at most 8.0 ns
+     - 4.5 ns, at most 7.3 ns
 
 The enable flops reset to 1. Both gates are open from the first clk_core edge of a core reset
 to at least four cycles after its release, and a stopped region still sees the edges of its
