@@ -763,7 +763,8 @@ Crossings under reset
 
 Each domain's synchronized reset goes as a level into the other two through two-flop
 synchronizers. In the control, the fab side and the core side each hold a seen reset level for
-four of their own cycles after it clears. A toggle receiver synchronizes the toggle in two flops, delays it by
+four of their own cycles after it clears (20 ns on the fab side, 4.0 ns at 1.0 GHz and 3.6 ns at
+1.1 GHz on the core side). A toggle receiver synchronizes the toggle in two flops, delays it by
 two more flops, and then compares it with its seen copy. The seen copy follows the delayed
 toggle every cycle, and changes are dropped while the receiver is in reset, for four cycles
 after its own reset ends, or while it sees the peer's reset level. A peer reset changes the
@@ -776,12 +777,55 @@ while the receiver is still in reset, the receiver's held copy of the peer level
 its own reset, and a toggle change made by the peer reset can still be in the delay flops at the
 release. The crossing proof needs two cycles for this. When a job from before ``rst_fab_n`` ends
 just before the fab side's release and a START is sent at the first chance, the old job's done
-change can reach the compare in the fifth or sixth cycle after the release. Four cycles drop it,
-and three do not, so it would be counted as the new job's done.
+change can reach the compare in the fifth or sixth clk_fab cycle after the edge that releases
+``rst_fab_n``. Four cycles drop it, and three do not, so it would be counted as the new job's
+done. The START goes at the first chance only if the job level had cleared before the first
+edge after that release, because the job level's hold counter loads at the receiver's first edge
+out of reset. The done toggle changes one clk_core cycle after the job level (1.0 or 0.909 ns),
+which is far less than a clk_fab period, so its first stage takes it at the second edge after
+the release at the latest. The fifth or sixth cycle, and the four cycles that drop it, hold in both grades.
+
+The hold of a seen peer reset level is counted in the receiver's own cycles, as the crossing
+proof models it. On the fab side it also sets when a pending START leaves after a core reset:
+four clk_fab cycles after the level clears, long after the start receiver of the core is out of
+its own reset and its hold of four cycles (six clk_core cycles from the pin's release, 6.0 ns at
+1.0 GHz and 5.5 ns at 1.1 GHz).
 
 The AXI error and tlast error pulses also cross to clk_fab as toggles. Pulses less than 16
-clk_core cycles apart are merged into one change, which is enough for the sticky status bits
-they set.
+clk_core cycles apart (16.0 ns at 1.0 GHz, 14.5 ns at 1.1 GHz) are merged into one change, which
+is enough for the sticky status bits they set. The fab receiver needs changes at least two
+clk_fab cycles (10 ns) apart, as the crossing proof assumes, so the spacing keeps 6.0 ns in hand
+at 1.0 GHz and 4.5 ns at 1.1 GHz.
+
+The fab receiver drops every change that its first stage takes up to the second clk_fab edge
+after the edge that releases ``rst_fab_n`` (10 ns), since such a change reaches the compare by
+the last of the four held cycles. An AXI4 error response changes the error toggle two clk_core
+cycles after it is accepted at the pins, and the change takes up to one crossing bound to the
+first stage. An error accepted up to 10 ns less two clk_core periods after the release edge can
+therefore go unreported, and one accepted about a further bound earlier is not reported. A
+tlast mismatch changes its toggle one clk_core cycle after the beat is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event accepted after the release edge of ``rst_fab_n``
+     - Not reported up to about
+     - May go unreported up to
+   * - AXI4 error, 1.0 GHz
+     - 7.0 ns
+     - 8.0 ns
+   * - AXI4 error, 1.1 GHz
+     - 7.3 ns
+     - 8.2 ns
+   * - tlast mismatch, 1.0 GHz
+     - 8.0 ns
+     - 9.0 ns
+   * - tlast mismatch, 1.1 GHz
+     - 8.2 ns
+     - 9.1 ns
+
+Every such event comes after the fab reset has cleared IRQ_STATUS and belongs to no interval that
+software can read.
 
 Job starts
 ~~~~~~~~~~
@@ -794,21 +838,27 @@ core may still be taking a descriptor.
 A START is held pending while the fab side sees the core reset level, or while the core still
 runs an older job of that direction, which can happen only after ``rst_fab_n`` alone. The core's
 job level is held six clk_fab cycles after it clears, which lets the old job's done event
-arrive before the waiting start is sent. A START written while its direction is busy or pending is
-ignored and sets IRQ_STATUS bit 4. A done event counts only while its direction is busy, and a
+arrive before the waiting start is sent. The done toggle changes one clk_core cycle after the
+job level, so its change reaches the compare two or three clk_fab cycles after the level clears,
+four with a late first stage, in both grades. A START written while its direction is busy or
+pending is ignored and sets IRQ_STATUS bit 4. A done event counts only while its direction is busy, and a
 busy direction that sees the core reset level is reported aborted.
 
-Three races are known.
+Three races are known. The first two are set by the fab side's synchronizer and delay stages,
+and the core adds less than one clk_core cycle to them, so they are the same in both grades.
 
 - A job whose done event arrives within about 2 to 4 clk_fab cycles of a core reset is reported
   aborted.
 - A START sent in the 2 to 3 clk_fab cycles before the fab side sees a core reset is reported
   aborted, although the core may still run it. Its done event is then ignored, and the next
   START of that direction waits until that job ends.
-- A START followed by ``rst_fab_n`` within about 3 ns of its toggle leaving the fab side may
-  or may not reach the core. The fab reset clears the toggle, and the core drops the change if
-  it sees the fab reset level first. Either way the outcome is decided within 10 ns of the
-  reset, well inside its minimum length, and software reads it after the reset from STATUS.
+- A START followed by ``rst_fab_n`` within about two clk_core cycles and one crossing bound of
+  its toggle leaving the fab side (3.0 ns at 1.0 GHz, 2.7 ns at 1.1 GHz) may or may not reach
+  the core. The fab reset clears the toggle, and the core drops the change if its first stage
+  takes the fab reset level no more than two edges after the toggle, because the toggle passes
+  two more stages before the compare. Either way the outcome is decided within six clk_core
+  cycles and one bound of the reset, less than 10 ns in both grades and well inside the reset's
+  minimum length, and software reads it after the reset from STATUS.
 
 For each direction the core keeps a two-bit Gray count of the start events it has taken. Only
 ``rst_core_n`` clears it. It crosses to clk_fab through a two-flop synchronizer and reads as
@@ -833,12 +883,79 @@ window.
 
 The crossing proof (``make crossing-proof``) shows that neither receiver reports an event caused
 by a reset of one domain alone or by overlapping resets, with either first stage taking a
-change one edge late. Its check target shows that the receiver without the hold after its own
-release reports a false event when ``rst_fab_n`` is released less than four clk_fab cycles after
-a core reset shorter than five clk_fab cycles (a false AXI error would set IRQ_STATUS bit 5), and
-that a hold of one cycle is not enough. Because a simulator never takes a change late,
-``test=reset_core`` repeats the overlapping case with core resets of 13 and 10 ns, below their
-minimum.
+change one edge late, and that every real change away from the resets is reported. It runs the
+RTL toggle receiver, level receiver and synchronizer of one bit in the receiving clock's cycles,
+and lets the sending edges, the resets and the late first stages fall freely within the limits
+below. A limit of the proof covers a grade when the grade's figure lies inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Limit
+     - Proof
+     - 1.0 GHz
+     - 1.1 GHz
+   * - start (receiver clk_core)
+     - clk_core cycles from one clk_fab edge to the next
+     - 4 to 6, in any order
+     - 5
+     - 5 or 6
+   * - start
+     - ``rst_fab_n`` low, clk_core cycles, at least
+     - 40
+     - 40
+     - 44
+   * - start
+     - ``rst_core_n`` low, clk_core cycles, at least
+     - 15
+     - 15
+     - 16
+   * - done (receiver clk_fab)
+     - changes of the core's toggle per clk_fab cycle, at most
+     - 1
+     - 1
+     - 1
+   * - done
+     - ``rst_core_n`` low, clk_fab cycles, at least
+     - 3
+     - 3
+     - 3
+   * - done
+     - ``rst_fab_n`` low, clk_fab cycles, at least
+     - 8
+     - 8
+     - 8
+   * - done
+     - clk_fab cycles between real changes, at least
+     - 2
+     - 3
+     - 2
+
+The reset lengths are the minimums of section Minimum reset lengths in whole cycles of the
+receiving clock. At 1.1 GHz, 40 ns holds 44 clk_core cycles and 15 ns holds 16. The core's
+toggles change at most once per clk_fab cycle, because the done toggles follow jobs and the
+error toggles are spaced by 16 clk_core cycles (14.5 ns at the faster grade). The proof
+therefore covers both grades as it stands. Both targets pass. The proof closes by k-induction
+for the start and done tasks and reaches both cover points, and the check target's three
+faulty receivers fail while the undelayed receiver with exact synchronizers passes.
+
+The check target shows that the receiver without the hold after its own release reports a false
+event when ``rst_fab_n`` is released less than four clk_fab cycles after a core reset shorter
+than five clk_fab cycles (a false AXI error would set IRQ_STATUS bit 5), and that a hold of one
+cycle is not enough. Because a simulator never takes a change late, ``test=reset_core`` repeats
+the overlapping case with core resets of 13 and 10 ns, below their minimum.
+
+The proof leaves out the following, which rest on the testbench or on the argument given here.
+
+- The path delays. The proof takes a change at the first or second receiving edge, which the
+  crossing bounds of section Crossings make true, and the bounds are checked by timing alone.
+- The fab side's job level, pending START and busy logic, and so the old done after the fab
+  release of the fifth or sixth cycle (``test=reset_fab``).
+- The pulse sender's spacing of the error toggles, which the proof assumes.
+- The display FIFO's Gray pointers and their reset levels.
+- Receivers wider than one bit. Their bits share the reset level and the hold, and each bit is
+  the proven receiver.
 
 What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -860,7 +977,7 @@ What each reset alone does
      - ``disp_valid`` drops at the first clk_disp edge of the reset. The read-side pointers and
        the spare register are cleared.
      - The core side holds its pointers at 0 and shows the FIFO full within 2 to 3 clk_core
-       edges. The FIFO contents, the output and spare registers, and up to 4 entries already
+       edges in both grades, since the level's path is bounded by one clk_core period. The FIFO contents, the output and spare registers, and up to 4 entries already
        read from the line buffer are discarded. After the reset the readout continues with the
        next unread line-buffer word. Jobs continue.
    * - ``rst_fab_n``
@@ -873,25 +990,39 @@ What each reset alone does
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each reset has one minimum low time. It covers eight cycles of the domain's own clock and the
-time that every domain acting on the level needs to catch it.
+Each reset has one minimum low time in nanoseconds, the same in both grades. It covers eight
+cycles of the domain's own clock and the time that every domain acting on the level needs to
+catch it.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum low time
+     - clk_core cycles at 1.0 GHz
+     - clk_core cycles at 1.1 GHz
      - Reason
    * - ``rst_core_n``
      - 15 ns
+     - 15
+     - 16.5
      - The fab side must see the level, which takes 3 clk_fab cycles. This also covers 8
        clk_disp cycles (13.5 ns), which the display side needs to clear its pointers.
    * - ``rst_disp_n``
      - 13.5 ns
+     - 13.5
+     - 14.9
      - 8 clk_disp cycles. The faster clk_core catches the level within this time.
    * - ``rst_fab_n``
      - 40 ns, released synchronously to clk_fab
+     - 40
+     - 44
      - 8 clk_fab cycles. The faster clk_core catches the level within this time.
+
+The core reset's minimum is set by the fab side, not by clk_core. The core itself needs 8 of its
+own cycles, and the crossing proof assumes 15 whole clk_core cycles for the start receiver's own
+reset. At 0.909 ns the 15 ns hold 16 whole cycles, so both still hold, and a shorter minimum in
+nanoseconds is not allowed because the fab side would miss the level.
 
 
 Floorplan and clock trunk
