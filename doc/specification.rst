@@ -1206,22 +1206,138 @@ cell delays shown, which are estimates.
    :header-rows: 1
 
    * - Term
-     - ps
-   * - next edge at the gate: 1,000 + 150
+     - ps at 1.0 GHz
+     - ps at 1.1 GHz
+   * - next edge at the gate: period + 150
      - 1,150
+     - 1,059
    * - launch at leaf latency
+     - -300
      - -300
    * - setup uncertainty
      - -30
+     - -30
    * - OCV, 5% of 300 late and 150 early
+     - -23
      - -23
    * - enable flop clock to output (estimate)
      - -50
+     - -50
    * - gate enable setup (estimate)
+     - -40
      - -40
    * - left for the wire from flop to gate
      - 707
+     - 616
 
 The flop is placed beside its gate, so the wire needs a few tens of picoseconds and the path
-keeps more than 600 ps of slack. The open and close logic sits ahead of the enable flop and
-has a full cycle.
+keeps more than 500 ps of slack in either grade. The open and close logic sits ahead of the
+enable flop and has a full cycle. Release 1.2's clock report gives +344.7 ps of enable slack at
+the encoder gate and +439.2 ps at the decoder gate at 1.0 GHz. The clock arrivals do not
+depend on the period, so the same layout keeps +253.7 and +348.2 ps at 1.1 GHz.
+
+Port paths
+~~~~~~~~~~
+
+The port delays are fixed in absolute time and count from the mean clock arrival at the port
+registers, so the share of a clk_core port path inside the block shrinks by 91 ps at 1.1 GHz. A
+port register lies within the skew (80 ps) of the mean arrival, and its own clock path takes 5%
+OCV of about 300 ps. What is left holds the input or output buffering, the wire to the pin and
+the register's setup or clock to output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Port delay
+     - Inside the block, 1.0 / 1.1 GHz
+     - Less uncertainty 30, skew 80 and OCV 15, 1.0 / 1.1 GHz
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast`` into the port register
+     - 400 in
+     - 600 / 509
+     - 475 / 384
+   * - ``pix_tready`` out
+     - 450 out
+     - 550 / 459
+     - 425 / 334
+   * - AXI4 inputs into the port registers and slices
+     - 500 in
+     - 500 / 409
+     - 375 / 284
+   * - AXI4 outputs
+     - 550 out
+     - 450 / 359
+     - 325 / 234
+   * - ``scan_in`` and ``scan_out`` in function mode
+     - 500 in and out
+     - 500 / 409
+     - 375 / 284
+
+The pixel port gate's enable (section Local clock gates) has less. Its clock pin is reached
+about 240 ps ahead of the port registers and needs about 75 ps of enable setup, which leaves
+1,000 - 400 - 30 - 240 - 75 = 255 ps at 1.0 GHz and 164 ps at 1.1 GHz for the wire from the pin.
+
+A layout built for 1.0 GHz keeps each port slack less 91 ps at 1.1 GHz, and so does every path
+inside clk_core. Release 1.2's worst setup slacks at SS therefore become the figures below, and
+the 1.1 GHz grade needs a layout of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths (release 1.2, SS, function mode)
+     - Slack at 1.0 GHz (ps)
+     - Same layout at 1.1 GHz (ps)
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``
+     - +70.9
+     - -20.1
+   * - ``axi_rdata``, ``axi_rid``, ``axi_rresp``, ``axi_rlast``, ``axi_rvalid``
+     - +13.7
+     - -77.3
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_bresp``
+     - +74.7
+     - -16.3
+   * - ``scan_in``
+     - +104.0
+     - +13.0
+   * - worst setup end of the block, a clk_core path
+     - +10.1
+     - -80.9
+
+Bit-offset loops
+~~~~~~~~~~~~~~~~
+
+The packer's strip offset (17 bits) and the decoder plan's tail position (7 bits) each close in
+one cycle: the register, an adder with the segment length, the strip-start and strip-end
+selects, and the register's setup. Launch and capture are the same register, so only the local
+tree below its tap or gate adds OCV to the clock paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps at 1.0 GHz
+     - ps at 1.1 GHz
+   * - one cycle
+     - 1,000
+     - 909
+   * - setup uncertainty
+     - -30
+     - -30
+   * - OCV, 5% of the 100 ps local tree late and early
+     - -10
+     - -10
+   * - register clock to output (estimate)
+     - -50
+     - -50
+   * - register setup (estimate)
+     - -40
+     - -40
+   * - left for the adder and the selects, derated
+     - 870
+     - 779
+   * - the same at the library's SS delay, without the 5% late derate
+     - 829
+     - 742
+
+A 17-bit adder and two selects take a fraction of this, so the loops do not set the clock in
+either grade. The unary decode does (run record Placement timing).
