@@ -22,7 +22,7 @@ Clocks and resets
      - Description
    * - ``clk_core``
      - in
-     - 1.0 GHz, pixel port, AXI4 master and both coders
+     - 1.0 GHz, or 1.1 GHz in the faster speed grade, pixel port, AXI4 master and both coders
    * - ``clk_disp``
      - in
      - 594 MHz, display port
@@ -83,7 +83,8 @@ the block's row k.
   until the next job starts and is then taken as that job's first beat. The source must keep
   it offered, as the AXI4-Stream protocol requires.
 - A beat that waits while the encoder region is stopped opens it. ``pix_tready`` then rises at
-  most 8 clk_core cycles after the edge that first samples ``pix_tvalid`` high.
+  most 8 clk_core cycles after the edge that first samples ``pix_tvalid`` high (8.0 ns at
+  1.0 GHz, 7.3 ns at 1.1 GHz).
 - ``pix_tlast`` is checked, not used for framing. A beat with ``pix_tlast`` high other than
   the job's last, or a last beat without it, sets IRQ_STATUS bit 6. The job still counts its
   4WS beats.
@@ -505,7 +506,8 @@ Requests that meet
        done event is not reported.
    * - Core reset within about 2 to 4 ``clk_fab`` cycles of a job's done event
      - The job is reported aborted, not done.
-   * - START followed by ``rst_fab_n`` within about 3 ns of the write's last edge
+   * - START followed by ``rst_fab_n`` within about 3 ns of the write's last edge (2.7 ns at
+       1.1 GHz)
      - The job either runs or is lost. The first STATUS read after the reset shows which: the
        direction's start count has advanced if the core took it, and is unchanged otherwise.
        A taken job runs while its job bit (6 or 7) is set and gives no done event.
@@ -515,7 +517,10 @@ Requests that meet
      - The job is reported aborted (IRQ_STATUS bit 2 or 3), as a busy job would be.
    * - AXI4 error or tlast mismatch in the cycles around the release of ``rst_fab_n``
      - An event that reaches the fab side in its reset, or in the four ``clk_fab`` cycles after
-       its release, is not reported (up to about 8 ns after the pin's release edge).
+       its release, is not reported. After the ``clk_fab`` edge that releases ``rst_fab_n``
+       this takes in an AXI4 error accepted up to about 8.0 ns later (8.2 ns at 1.1 GHz) and a
+       tlast mismatch up to about 9.0 ns later (9.1 ns), as derived in *Thetford-FBC
+       specification*, section Crossings under reset.
    * - START sent in the 2 to 3 ``clk_fab`` cycles before the fab side sees a core reset
      - The job is reported aborted, although the core may still run it. Its done event is
        ignored, and the next START of that direction is held pending until the job ends.
@@ -533,7 +538,8 @@ Requests that meet
        ENC_LAST_WORDS)
      - The read returns the new value. Events come from clk_core, so whether one lands in the
        same cycle as a read is free.
-   * - AXI4 error responses or tlast mismatches less than 16 ``clk_core`` cycles apart
+   * - AXI4 error responses or tlast mismatches less than 16 ``clk_core`` cycles apart (16.0 ns
+       at 1.0 GHz, 14.5 ns at 1.1 GHz)
      - They set their sticky IRQ_STATUS bit once.
    * - A display entry is offered when ``rst_core_n`` is asserted
      - The entry is held until ``disp_ready`` takes it, unless ``rst_disp_n`` is asserted.
