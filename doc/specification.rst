@@ -556,10 +556,10 @@ Clocks and regions
      - shift mode only, driven on the three clock pins
 
 The functional clocks are asynchronous to each other. A clk_fab period spans 5 clk_core periods
-at 1.0 GHz and 5.5 at 1.1 GHz, so 5 or 6 clk_core edges fall between two clk_fab edges. A
-clk_disp period spans 1.68 and 1.85 clk_core periods. The crossings are the start toggles
-(clk_fab to clk_core, one per direction, with the descriptor as held data), the done toggles
-(clk_core to clk_fab), the reset levels, and the display FIFO Gray pointers.
+at 1.0 GHz and 5.5 at 1.1 GHz, so it holds 5 clk_core edges in the first grade and 5 or 6 in
+the second. A clk_disp period spans 1.68 and 1.85 clk_core periods. The crossings are the start
+toggles (clk_fab to clk_core, one per direction, with the descriptor as held data), the done
+toggles (clk_core to clk_fab), the reset levels, and the display FIFO Gray pointers.
 
 ``clk_core`` has three regions:
 
@@ -653,11 +653,11 @@ changes a register's value. Its test enable is ``scan_en``.
 
 Without these gates the always-on region drew 17.2% of the full-load standard-cell power with
 both coders stopped, against the limit of 15% (run record *Idle power ratio*). The pixel port
-gate's enable comes from the ``pix_tvalid`` pin, 400 ps after the mean clock arrival at the
-port registers. The gate's clock pin is reached about 240 ps ahead of them, and the cell needs
-about 75 ps of enable setup at SS, so this enable has the least slack of the local gates
-(section Port paths). The clock report gives each local gate's enable slack. In shift mode every gate passes the scan
-clock.
+gate's enable comes from the ``pix_tvalid`` pin, 400 ps after the mean clock arrival at the port
+registers. The gate's clock pin is reached about 240 ps ahead of them, and the cell needs about
+75 ps of enable setup at SS, so this enable has the least slack of the local gates (section Port
+paths). The clock report gives each local gate's enable slack. In shift mode every gate passes
+the scan clock.
 
 The R port register is not gated. The placer spreads it along the north edge towards the
 decoder, and a gate there headed a branch 120 ps later than the rest of the region.
@@ -779,11 +779,12 @@ release. The crossing proof needs two cycles for this. When a job from before ``
 just before the fab side's release and a START is sent at the first chance, the old job's done
 change can reach the compare in the fifth or sixth clk_fab cycle after the edge that releases
 ``rst_fab_n``. Four cycles drop it, and three do not, so it would be counted as the new job's
-done. The START goes at the first chance only if the job level had cleared before the first
-edge after that release, because the job level's hold counter loads at the receiver's first edge
-out of reset. The done toggle changes one clk_core cycle after the job level (1.0 or 0.909 ns),
+done. The START goes at the first chance only if the job level had cleared before the first edge
+after that release, because the job level's hold counter loads at the receiver's first edge out
+of reset. The done toggle changes one clk_core cycle after the job level (1.0 or 0.909 ns),
 which is far less than a clk_fab period, so its first stage takes it at the second edge after
-the release at the latest. The fifth or sixth cycle, and the four cycles that drop it, hold in both grades.
+the release at the latest. The fifth or sixth cycle, and the four cycles that drop it, hold in
+both grades.
 
 The hold of a seen peer reset level is counted in the receiver's own cycles, as the crossing
 proof models it. On the fab side it also sets when a pending START leaves after a core reset:
@@ -833,16 +834,18 @@ Job starts
 The descriptor crosses as held data. The fab side copies the descriptor registers into launch
 registers when START is written, sends the toggle, and holds the launch registers until the job
 ends. The launch registers have no reset, because a fab reset must not change them while the
-core may still be taking a descriptor.
+core may still be taking a descriptor. They reach the core within one crossing bound of the
+toggle's edge, and the core loads them one cycle after the start event, four or more clk_core
+cycles later in both grades.
 
 A START is held pending while the fab side sees the core reset level, or while the core still
 runs an older job of that direction, which can happen only after ``rst_fab_n`` alone. The core's
-job level is held six clk_fab cycles after it clears, which lets the old job's done event
-arrive before the waiting start is sent. The done toggle changes one clk_core cycle after the
-job level, so its change reaches the compare two or three clk_fab cycles after the level clears,
+job level is held six clk_fab cycles after it clears, which lets the old job's done event arrive
+before the waiting start is sent. The done toggle changes one clk_core cycle after the job
+level, so its change reaches the compare two or three clk_fab cycles after the level clears,
 four with a late first stage, in both grades. A START written while its direction is busy or
-pending is ignored and sets IRQ_STATUS bit 4. A done event counts only while its direction is busy, and a
-busy direction that sees the core reset level is reported aborted.
+pending is ignored and sets IRQ_STATUS bit 4. A done event counts only while its direction is
+busy, and a busy direction that sees the core reset level is reported aborted.
 
 Three races are known. The first two are set by the fab side's synchronizer and delay stages,
 and the core adds less than one clk_core cycle to them, so they are the same in both grades.
@@ -977,8 +980,9 @@ What each reset alone does
      - ``disp_valid`` drops at the first clk_disp edge of the reset. The read-side pointers and
        the spare register are cleared.
      - The core side holds its pointers at 0 and shows the FIFO full within 2 to 3 clk_core
-       edges in both grades, since the level's path is bounded by one clk_core period. The FIFO contents, the output and spare registers, and up to 4 entries already
-       read from the line buffer are discarded. After the reset the readout continues with the
+       edges in both grades, since the level's path is bounded by one clk_core period. The
+       FIFO contents, the output and spare registers, and up to 4 entries already read from
+       the line buffer are discarded. After the reset the readout continues with the
        next unread line-buffer word. Jobs continue.
    * - ``rst_fab_n``
      - Registers, IRQ_STATUS and ``irq`` clear.
