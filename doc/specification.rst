@@ -7,8 +7,10 @@ into a line buffer that feeds the display. Both directions code each 4x4 pixel b
 colour component with a seed, fifteen second-order residuals and a Golomb-Rice code, after the
 scheme of Kim et al., "A Lossless Color Image Compression Architecture Using a Parallel
 Golomb-Rice Hardware CODEC" (IEEE Transactions on Circuits and Systems for Video Technology,
-November 2011). The block is one flat level, ``fbc``, in ASAP7 at 1.0 GHz on ``clk_core``
-(SS, 0.63 V, 100 C).
+November 2011). The block is one flat level, ``fbc``, in ASAP7 (SS, 0.63 V, 100 C). It comes in
+two speed grades of the same silicon, with ``clk_core`` at 1.0 GHz (1.000 ns) or 1.1 GHz
+(0.909 ns). The other clocks are the same in both, and a figure that depends on the ``clk_core``
+period is given for both grades.
 
 What is seen at the ports and registers is given in *Thetford-FBC interface*. The bit-exact
 reference model is ``model/fbc_model.py``.
@@ -379,9 +381,19 @@ each 128-bit word into two 64-bit FIFO entries (pixels 0 and 1 first). A strip i
 edge that issues its last read. A macro is enabled only in a cycle that accesses it.
 
 The display FIFO holds 128 entries of two pixels. It shows full from 124 entries, which leaves
-room for the words already read. An entry written at clk_core reaches ``disp_valid`` about five
-clk_disp edges later. Each Gray pointer crosses through one stage more than the peer's reset
-level. The level is therefore always seen before a pointer that the peer reset has cleared.
+room for the words already read. The level and the words in flight are counted in clk_core
+cycles of the write side alone, so the level is the same in both grades.
+
+An entry written at clk_core reaches ``disp_valid`` five or six clk_disp edges later, at most
+10.1 ns, in both grades. The write pointer reaches its synchronizer within one crossing bound
+(section Crossings), which is shorter than a clk_disp period, so its first stage takes it at the
+first or second clk_disp edge. Two synchronizer stages, the pointer register, the storage read
+and the output register follow.
+
+Each Gray pointer crosses through one stage more than the peer's reset level. Both paths are
+bounded by one clk_core period, which is no longer than a period of the receiving clock, so the
+level is taken at most one receiving edge after a pointer that the peer reset has cleared. The
+level is therefore always seen first.
 
 Throughput
 ~~~~~~~~~~
@@ -390,30 +402,41 @@ Throughput
    :header-rows: 1
 
    * - Path
+     - Per cycle
      - Rate at 1.0 GHz
+     - Rate at 1.1 GHz
    * - Encoder or decoder at 16 samples per cycle
-     - 4 pixels per cycle, 4.0 Gpixel/s
+     - 4 pixels
+     - 4.0 Gpixel/s
+     - 4.4 Gpixel/s
    * - Encoder at ``LANES`` = 8
+     - 2 pixels
      - 2.0 Gpixel/s
+     - 2.2 Gpixel/s
    * - AXI4 writes, raw content
-     - 4 data words and half a header beat per block, so 4 / 4.5 x 4.0 = 3.56 Gpixel/s
+     - 16 pixels in 4 data words and half a header beat, 16 / 4.5 pixels
+     - 3.556 Gpixel/s
+     - 3.911 Gpixel/s
    * - Display port, 64 bits at 594 MHz
+     - 2 pixels a clk_disp cycle
+     - 1.19 Gpixel/s
      - 1.19 Gpixel/s
 
-The coders outrun the display by a factor of about 3.4, so each coder region is stopped for
-most of a frame. Sustained encode runs must reach 3.9 Gpixel/s on flat and 2:1 content and
-3.5 Gpixel/s on random content, and decode must reach 3.9 Gpixel/s within a strip while header
-bursts arrive. Raw content is bound by the write port: a raw block takes 4 data beats and half
-a header beat, 4.5 cycles of the 128-bit W channel for 16 pixels, so at most 16 / 4.5 =
-3.556 Gpixel/s with headers included, and the testbench asks raw content for 99% of that,
-3.520 Gpixel/s, which also meets the 3.5 asked of random content.
+The coders outrun the display by a factor of about 3.4 at 1.0 GHz and 3.7 at 1.1 GHz, so each
+coder region is stopped for most of a frame. Sustained encode runs must reach 3.9 Gpixel/s on
+flat and 2:1 content and 3.5 Gpixel/s on random content, and decode must reach 3.9 Gpixel/s
+within a strip while header bursts arrive. These bounds are rates and apply to both grades. Raw
+content is bound by the write port, because a raw block takes 4.5 cycles of the 128-bit W
+channel with its share of the header bursts. The testbench asks raw content for 3.520 Gpixel/s,
+99% of the port's rate at 1.0 GHz, which also meets the 3.5 asked of random content. At 1.1 GHz
+the same bound is 90% of the port's rate.
 
-The top-level testbench measures these rates at ``LANES`` = 16 with the figures below. An
-encode figure is one job of eight back-to-back strips of 128 blocks at full speed, from the
-clk_core edge that accepts its first pixel beat to the edge that accepts its last one, plus a
-cycle. The window holds eight strip periods with the header bursts of the strips before, and the
-packer's buffers hold a few dozen of the job's 4,096 beats, so a write port that falls behind
-holds the pixel port back. A decode figure sums the strips of one job, each from its first
+The top-level testbench measures these rates at ``LANES`` = 16 with the figures below, taken at
+1.0 GHz. An encode figure is one job of eight back-to-back strips of 128 blocks at full speed,
+from the clk_core edge that accepts its first pixel beat to the edge that accepts its last one,
+plus a cycle. The window holds eight strip periods with the header bursts of the strips before,
+and the packer's buffers hold a few dozen of the job's 4,096 beats, so a write port that falls
+behind holds the pixel port back. A decode figure sums the strips of one job, each from its first
 completed block (both line-buffer writes) to its last. Every read burst is served after a random
 1 to 8 cycles and a header burst goes out in one run, so the next strip's headers, asked for at
 the strip's last data beat, arrive at a random point of its last blocks or just after them.
@@ -516,7 +539,7 @@ Clocks and regions
      - Setup / hold uncertainty
      - Contents
    * - ``clk_core``
-     - 1.000 ns
+     - 1.000 ns (1.0 GHz) or 0.909 ns (1.1 GHz)
      - 30 / 10 ps
      - always-on, encoder and decoder regions
    * - ``clk_disp``
@@ -532,9 +555,11 @@ Clocks and regions
      - 150 / 10 ps
      - shift mode only, driven on the three clock pins
 
-The functional clocks are asynchronous to each other. The crossings are the start toggles
-(clk_fab to clk_core, one per direction, with the descriptor as held data), the done toggles
-(clk_core to clk_fab), the reset levels, and the display FIFO Gray pointers.
+The functional clocks are asynchronous to each other. A clk_fab period spans 5 clk_core periods
+at 1.0 GHz and 5.5 at 1.1 GHz, so it holds 5 clk_core edges in the first grade and 5 or 6 in
+the second. A clk_disp period spans 1.68 and 1.85 clk_core periods. The crossings are the start
+toggles (clk_fab to clk_core, one per direction, with the descriptor as held data), the done
+toggles (clk_core to clk_fab), the reset levels, and the display FIFO Gray pointers.
 
 ``clk_core`` has three regions:
 
@@ -556,6 +581,47 @@ The functional clocks are asynchronous to each other. The crossings are the star
 
 The line-buffer macros stay on the ungated clock because the readout runs while the decoder
 is stopped. The decoder may therefore stop only with its line-buffer write enables low.
+
+Crossings
+~~~~~~~~~
+
+Every path between two unrelated clocks ends at the first stage of a two-flop synchronizer, or
+at a register that takes held data after a synchronized toggle (the descriptor launch registers
+into clk_core, the encode word count into clk_fab). The functional constraints bound each such
+path by one period of the faster of its two clocks and leave out its hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Bound
+     - At 1.0 GHz
+     - At 1.1 GHz
+   * - clk_core to and from clk_fab and clk_disp, ``rst_core_n`` and ``rst_disp_n`` to their
+       reset synchronizers, the scan paths from clk_fab and clk_disp to ``scan_out``, the lockup
+       latches
+     - one clk_core period
+     - 1000 ps
+     - 909 ps
+   * - clk_disp to clk_fab (display reset level for STATUS)
+     - one clk_disp period
+     - 1683.5 ps
+     - 1683.5 ps
+
+The display FIFO sets this rule. A 128-bit line-buffer word is written as two entries on
+consecutive clk_core edges, so two bits of the write pointer's Gray code can change one
+clk_core period apart. The skew between the paths of two bits is at most the bound less the
+shortest path, and the shortest path still holds the launching flop's clock to output. With the
+bound at one clk_core period the skew is less than the time between the two changes, so the
+second change always arrives after the first and the two never reach a first stage together.
+A bound of 1000 ps at 0.909 ns would break this. Bit 0 on a 980 ps path launched at t and bit 1
+on a 60 ps path launched at t + 909 ps arrive at t + 980 ps and t + 969 ps. A clk_disp edge at
+t + 975 ps then samples the Gray code of 3 instead of 1 or 2, and the read side fetches an entry
+before it is written.
+
+A level or toggle is taken at the first or second receiving edge after it leaves, because the
+bound is never longer than a receiving period. The cycle counts of the crossings below rest on
+this and hold in both grades.
 
 Local clock gates
 ~~~~~~~~~~~~~~~~~
@@ -587,11 +653,11 @@ changes a register's value. Its test enable is ``scan_en``.
 
 Without these gates the always-on region drew 17.2% of the full-load standard-cell power with
 both coders stopped, against the limit of 15% (run record *Idle power ratio*). The pixel port
-gate's enable comes from the ``pix_tvalid`` pin, 400 ps after the mean clock arrival at the
-port registers. The gate's clock pin is reached about 200 ps ahead of them, and the cell needs
-about 75 ps of enable setup at SS, so this enable has the least slack of the local gates. The
-clock report gives each local gate's enable slack. In shift mode every gate passes the scan
-clock.
+gate's enable comes from the ``pix_tvalid`` pin, 400 ps after the mean clock arrival at the port
+registers. The gate's clock pin is reached about 240 ps ahead of them, and the cell needs about
+75 ps of enable setup at SS, so this enable has the least slack of the local gates (section Port
+paths). The clock report gives each local gate's enable slack. In shift mode every gate passes
+the scan clock.
 
 The R port register is not gated. The placer spreads it along the north edge towards the
 decoder, and a gate there headed a branch 120 ps later than the rest of the region.
@@ -643,10 +709,38 @@ The timing below counts from the clk_core edge t0 that registers a wake cause.
      - job start taken by the units
 
 When the region is already running, the start pulse is issued at t0+1. A START reaches the core
-as a start event 4 to 5 clk_core cycles after the clk_fab edge that sends its toggle. A pixel
-beat that waits while the encoder is stopped is sampled at edge e, shows as a wake request at
-e+1 (t0) and gets ``pix_tready`` at e+5. The bound for ``pix_tready`` in *Thetford-FBC
-interface*, section Pixel input, leaves three cycles in hand.
+as a start event 4 to 5 clk_core cycles after the clk_fab edge that sends its toggle. The toggle
+is taken at the first or second clk_core edge after that edge (section Crossings) and passes two
+synchronizer and two delay stages. A pixel beat that waits while the encoder is stopped is
+sampled at edge e, shows as a wake request at e+1 (t0) and gets ``pix_tready`` at e+5. The
+bound for ``pix_tready`` in *Thetford-FBC interface*, section Pixel input, is 8 cycles, which
+leaves three cycles in hand.
+
+Every wake latency is a count of clk_core cycles and is the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wake
+     - clk_core cycles
+     - At 1.0 GHz
+     - At 1.1 GHz
+   * - START toggle's clk_fab edge to start event
+     - 4 to 5
+     - 4.0 to 5.0 ns
+     - 3.6 to 4.5 ns
+   * - start event registered (t0) to start pulse issued, region stopped
+     - 4
+     - 4.0 ns
+     - 3.6 ns
+   * - start event registered (t0) to start pulse issued, region running
+     - 1
+     - 1.0 ns
+     - 0.9 ns
+   * - waiting pixel beat first sampled to ``pix_tready``
+     - 5, at most 8
+     - 5.0 ns, at most 8.0 ns
+     - 4.5 ns, at most 7.3 ns
 
 The enable flops reset to 1. Both gates are open from the first clk_core edge of a core reset
 to at least four cycles after its release, and a stopped region still sees the edges of its
@@ -669,7 +763,8 @@ Crossings under reset
 
 Each domain's synchronized reset goes as a level into the other two through two-flop
 synchronizers. In the control, the fab side and the core side each hold a seen reset level for
-four of their own cycles after it clears. A toggle receiver synchronizes the toggle in two flops, delays it by
+four of their own cycles after it clears (20 ns on the fab side, 4.0 ns at 1.0 GHz and 3.6 ns at
+1.1 GHz on the core side). A toggle receiver synchronizes the toggle in two flops, delays it by
 two more flops, and then compares it with its seen copy. The seen copy follows the delayed
 toggle every cycle, and changes are dropped while the receiver is in reset, for four cycles
 after its own reset ends, or while it sees the peer's reset level. A peer reset changes the
@@ -682,12 +777,56 @@ while the receiver is still in reset, the receiver's held copy of the peer level
 its own reset, and a toggle change made by the peer reset can still be in the delay flops at the
 release. The crossing proof needs two cycles for this. When a job from before ``rst_fab_n`` ends
 just before the fab side's release and a START is sent at the first chance, the old job's done
-change can reach the compare in the fifth or sixth cycle after the release. Four cycles drop it,
-and three do not, so it would be counted as the new job's done.
+change can reach the compare in the fifth or sixth clk_fab cycle after the edge that releases
+``rst_fab_n``. Four cycles drop it, and three do not, so it would be counted as the new job's
+done. The START goes at the first chance only if the job level had cleared before the first edge
+after that release, because the job level's hold counter loads at the receiver's first edge out
+of reset. The done toggle changes one clk_core cycle after the job level (1.0 or 0.909 ns),
+which is far less than a clk_fab period, so its first stage takes it at the second edge after
+the release at the latest. The fifth or sixth cycle, and the four cycles that drop it, hold in
+both grades.
+
+The hold of a seen peer reset level is counted in the receiver's own cycles, as the crossing
+proof models it. On the fab side it also sets when a pending START leaves after a core reset:
+four clk_fab cycles after the level clears, long after the start receiver of the core is out of
+its own reset and its hold of four cycles (six clk_core cycles from the pin's release, 6.0 ns at
+1.0 GHz and 5.5 ns at 1.1 GHz).
 
 The AXI error and tlast error pulses also cross to clk_fab as toggles. Pulses less than 16
-clk_core cycles apart are merged into one change, which is enough for the sticky status bits
-they set.
+clk_core cycles apart (16.0 ns at 1.0 GHz, 14.5 ns at 1.1 GHz) are merged into one change, which
+is enough for the sticky status bits they set. The fab receiver needs changes at least two
+clk_fab cycles (10 ns) apart, as the crossing proof assumes, so the spacing keeps 6.0 ns in hand
+at 1.0 GHz and 4.5 ns at 1.1 GHz.
+
+The fab receiver drops every change that its first stage takes up to the second clk_fab edge
+after the edge that releases ``rst_fab_n`` (10 ns), since such a change reaches the compare by
+the last of the four held cycles. An AXI4 error response changes the error toggle two clk_core
+cycles after it is accepted at the pins, and the change takes up to one crossing bound to the
+first stage. An error accepted up to 10 ns less two clk_core periods after the release edge can
+therefore go unreported, and one accepted about a further bound earlier is not reported. A
+tlast mismatch changes its toggle one clk_core cycle after the beat is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event accepted after the release edge of ``rst_fab_n``
+     - Not reported up to about
+     - May go unreported up to
+   * - AXI4 error, 1.0 GHz
+     - 7.0 ns
+     - 8.0 ns
+   * - AXI4 error, 1.1 GHz
+     - 7.3 ns
+     - 8.2 ns
+   * - tlast mismatch, 1.0 GHz
+     - 8.0 ns
+     - 9.0 ns
+   * - tlast mismatch, 1.1 GHz
+     - 8.2 ns
+     - 9.1 ns
+
+Every such event comes after the fab reset has cleared IRQ_STATUS and belongs to no interval that
+software can read.
 
 Job starts
 ~~~~~~~~~~
@@ -695,26 +834,34 @@ Job starts
 The descriptor crosses as held data. The fab side copies the descriptor registers into launch
 registers when START is written, sends the toggle, and holds the launch registers until the job
 ends. The launch registers have no reset, because a fab reset must not change them while the
-core may still be taking a descriptor.
+core may still be taking a descriptor. They reach the core within one crossing bound of the
+toggle's edge, and the core loads them one cycle after the start event, four or more clk_core
+cycles later in both grades.
 
 A START is held pending while the fab side sees the core reset level, or while the core still
 runs an older job of that direction, which can happen only after ``rst_fab_n`` alone. The core's
-job level is held six clk_fab cycles after it clears, which lets the old job's done event
-arrive before the waiting start is sent. A START written while its direction is busy or pending is
-ignored and sets IRQ_STATUS bit 4. A done event counts only while its direction is busy, and a
-busy direction that sees the core reset level is reported aborted.
+job level is held six clk_fab cycles after it clears, which lets the old job's done event arrive
+before the waiting start is sent. The done toggle changes one clk_core cycle after the job
+level, so its change reaches the compare two or three clk_fab cycles after the level clears,
+four with a late first stage, in both grades. A START written while its direction is busy or
+pending is ignored and sets IRQ_STATUS bit 4. A done event counts only while its direction is
+busy, and a busy direction that sees the core reset level is reported aborted.
 
-Three races are known.
+Three races are known. The first two are set by the fab side's synchronizer and delay stages,
+and the core adds less than one clk_core cycle to them, so they are the same in both grades.
 
 - A job whose done event arrives within about 2 to 4 clk_fab cycles of a core reset is reported
   aborted.
 - A START sent in the 2 to 3 clk_fab cycles before the fab side sees a core reset is reported
   aborted, although the core may still run it. Its done event is then ignored, and the next
   START of that direction waits until that job ends.
-- A START followed by ``rst_fab_n`` within about 3 ns of its toggle leaving the fab side may
-  or may not reach the core. The fab reset clears the toggle, and the core drops the change if
-  it sees the fab reset level first. Either way the outcome is decided within 10 ns of the
-  reset, well inside its minimum length, and software reads it after the reset from STATUS.
+- A START followed by ``rst_fab_n`` within about two clk_core cycles and one crossing bound of
+  its toggle leaving the fab side (3.0 ns at 1.0 GHz, 2.7 ns at 1.1 GHz) may or may not reach
+  the core. The fab reset clears the toggle, and the core drops the change if its first stage
+  takes the fab reset level no more than two edges after the toggle, because the toggle passes
+  two more stages before the compare. Either way the outcome is decided within six clk_core
+  cycles and one bound of the reset, less than 10 ns in both grades and well inside the reset's
+  minimum length, and software reads it after the reset from STATUS.
 
 For each direction the core keeps a two-bit Gray count of the start events it has taken. Only
 ``rst_core_n`` clears it. It crosses to clk_fab through a two-flop synchronizer and reads as
@@ -739,12 +886,79 @@ window.
 
 The crossing proof (``make crossing-proof``) shows that neither receiver reports an event caused
 by a reset of one domain alone or by overlapping resets, with either first stage taking a
-change one edge late. Its check target shows that the receiver without the hold after its own
-release reports a false event when ``rst_fab_n`` is released less than four clk_fab cycles after
-a core reset shorter than five clk_fab cycles (a false AXI error would set IRQ_STATUS bit 5), and
-that a hold of one cycle is not enough. Because a simulator never takes a change late,
-``test=reset_core`` repeats the overlapping case with core resets of 13 and 10 ns, below their
-minimum.
+change one edge late, and that every real change away from the resets is reported. It runs the
+RTL toggle receiver, level receiver and synchronizer of one bit in the receiving clock's cycles,
+and lets the sending edges, the resets and the late first stages fall freely within the limits
+below. A limit of the proof covers a grade when the grade's figure lies inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Limit
+     - Proof
+     - 1.0 GHz
+     - 1.1 GHz
+   * - start (receiver clk_core)
+     - clk_core cycles from one clk_fab edge to the next
+     - 4 to 6, in any order
+     - 5
+     - 5 or 6
+   * - start
+     - ``rst_fab_n`` low, clk_core cycles, at least
+     - 40
+     - 40
+     - 44
+   * - start
+     - ``rst_core_n`` low, clk_core cycles, at least
+     - 15
+     - 15
+     - 16
+   * - done (receiver clk_fab)
+     - changes of the core's toggle per clk_fab cycle, at most
+     - 1
+     - 1
+     - 1
+   * - done
+     - ``rst_core_n`` low, clk_fab cycles, at least
+     - 3
+     - 3
+     - 3
+   * - done
+     - ``rst_fab_n`` low, clk_fab cycles, at least
+     - 8
+     - 8
+     - 8
+   * - done
+     - clk_fab cycles between real changes, at least
+     - 2
+     - 3
+     - 2
+
+The reset lengths are the minimums of section Minimum reset lengths in whole cycles of the
+receiving clock. At 1.1 GHz, 40 ns holds 44 clk_core cycles and 15 ns holds 16. The core's
+toggles change at most once per clk_fab cycle, because the done toggles follow jobs and the
+error toggles are spaced by 16 clk_core cycles (14.5 ns at the faster grade). The proof
+therefore covers both grades as it stands. Both targets pass. The proof closes by k-induction
+for the start and done tasks and reaches both cover points, and the check target's three
+faulty receivers fail while the undelayed receiver with exact synchronizers passes.
+
+The check target shows that the receiver without the hold after its own release reports a false
+event when ``rst_fab_n`` is released less than four clk_fab cycles after a core reset shorter
+than five clk_fab cycles (a false AXI error would set IRQ_STATUS bit 5), and that a hold of one
+cycle is not enough. Because a simulator never takes a change late, ``test=reset_core`` repeats
+the overlapping case with core resets of 13 and 10 ns, below their minimum.
+
+The proof leaves out the following, which rest on the testbench or on the argument given here.
+
+- The path delays. The proof takes a change at the first or second receiving edge, which the
+  crossing bounds of section Crossings make true, and the bounds are checked by timing alone.
+- The fab side's job level, pending START and busy logic, and so the old done after the fab
+  release of the fifth or sixth cycle (``test=reset_fab``).
+- The pulse sender's spacing of the error toggles, which the proof assumes.
+- The display FIFO's Gray pointers and their reset levels.
+- Receivers wider than one bit. Their bits share the reset level and the hold, and each bit is
+  the proven receiver.
 
 What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -766,8 +980,9 @@ What each reset alone does
      - ``disp_valid`` drops at the first clk_disp edge of the reset. The read-side pointers and
        the spare register are cleared.
      - The core side holds its pointers at 0 and shows the FIFO full within 2 to 3 clk_core
-       edges. The FIFO contents, the output and spare registers, and up to 4 entries already
-       read from the line buffer are discarded. After the reset the readout continues with the
+       edges in both grades, since the level's path is bounded by one clk_core period. The
+       FIFO contents, the output and spare registers, and up to 4 entries already read from
+       the line buffer are discarded. After the reset the readout continues with the
        next unread line-buffer word. Jobs continue.
    * - ``rst_fab_n``
      - Registers, IRQ_STATUS and ``irq`` clear.
@@ -779,25 +994,39 @@ What each reset alone does
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each reset has one minimum low time. It covers eight cycles of the domain's own clock and the
-time that every domain acting on the level needs to catch it.
+Each reset has one minimum low time in nanoseconds, the same in both grades. It covers eight
+cycles of the domain's own clock and the time that every domain acting on the level needs to
+catch it.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum low time
+     - clk_core cycles at 1.0 GHz
+     - clk_core cycles at 1.1 GHz
      - Reason
    * - ``rst_core_n``
      - 15 ns
+     - 15
+     - 16.5
      - The fab side must see the level, which takes 3 clk_fab cycles. This also covers 8
        clk_disp cycles (13.5 ns), which the display side needs to clear its pointers.
    * - ``rst_disp_n``
      - 13.5 ns
+     - 13.5
+     - 14.9
      - 8 clk_disp cycles. The faster clk_core catches the level within this time.
    * - ``rst_fab_n``
      - 40 ns, released synchronously to clk_fab
+     - 40
+     - 44
      - 8 clk_fab cycles. The faster clk_core catches the level within this time.
+
+The core reset's minimum is set by the fab side, not by clk_core. The core itself needs 8 of its
+own cycles, and the crossing proof assumes 15 whole clk_core cycles for the start receiver's own
+reset. At 0.909 ns the 15 ns hold 16 whole cycles, so both still hold, and a shorter minimum in
+nanoseconds is not allowed because the fab side would miss the level.
 
 
 Floorplan and clock trunk
@@ -981,22 +1210,138 @@ cell delays shown, which are estimates.
    :header-rows: 1
 
    * - Term
-     - ps
-   * - next edge at the gate: 1,000 + 150
+     - ps at 1.0 GHz
+     - ps at 1.1 GHz
+   * - next edge at the gate: period + 150
      - 1,150
+     - 1,059
    * - launch at leaf latency
+     - -300
      - -300
    * - setup uncertainty
      - -30
+     - -30
    * - OCV, 5% of 300 late and 150 early
+     - -23
      - -23
    * - enable flop clock to output (estimate)
      - -50
+     - -50
    * - gate enable setup (estimate)
+     - -40
      - -40
    * - left for the wire from flop to gate
      - 707
+     - 616
 
 The flop is placed beside its gate, so the wire needs a few tens of picoseconds and the path
-keeps more than 600 ps of slack. The open and close logic sits ahead of the enable flop and
-has a full cycle.
+keeps more than 500 ps of slack in either grade. The open and close logic sits ahead of the
+enable flop and has a full cycle. Release 1.2's clock report gives +344.7 ps of enable slack at
+the encoder gate and +439.2 ps at the decoder gate at 1.0 GHz. The clock arrivals do not
+depend on the period, so the same layout keeps +253.7 and +348.2 ps at 1.1 GHz.
+
+Port paths
+~~~~~~~~~~
+
+The port delays are fixed in absolute time and count from the mean clock arrival at the port
+registers, so the share of a clk_core port path inside the block shrinks by 91 ps at 1.1 GHz. A
+port register lies within the skew (80 ps) of the mean arrival, and its own clock path takes 5%
+OCV of about 300 ps. What is left holds the input or output buffering, the wire to the pin and
+the register's setup or clock to output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Port delay
+     - Inside the block, 1.0 / 1.1 GHz
+     - Less uncertainty 30, skew 80 and OCV 15, 1.0 / 1.1 GHz
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast`` into the port register
+     - 400 in
+     - 600 / 509
+     - 475 / 384
+   * - ``pix_tready`` out
+     - 450 out
+     - 550 / 459
+     - 425 / 334
+   * - AXI4 inputs into the port registers and slices
+     - 500 in
+     - 500 / 409
+     - 375 / 284
+   * - AXI4 outputs
+     - 550 out
+     - 450 / 359
+     - 325 / 234
+   * - ``scan_in`` and ``scan_out`` in function mode
+     - 500 in and out
+     - 500 / 409
+     - 375 / 284
+
+The pixel port gate's enable (section Local clock gates) has less. Its clock pin is reached
+about 240 ps ahead of the port registers and needs about 75 ps of enable setup, which leaves
+1,000 - 400 - 30 - 240 - 75 = 255 ps at 1.0 GHz and 164 ps at 1.1 GHz for the wire from the pin.
+
+A layout built for 1.0 GHz keeps each port slack less 91 ps at 1.1 GHz, and so does every path
+inside clk_core. Release 1.2's worst setup slacks at SS therefore become the figures below, and
+the 1.1 GHz grade needs a layout of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths (release 1.2, SS, function mode)
+     - Slack at 1.0 GHz (ps)
+     - Same layout at 1.1 GHz (ps)
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``
+     - +70.9
+     - -20.1
+   * - ``axi_rdata``, ``axi_rid``, ``axi_rresp``, ``axi_rlast``, ``axi_rvalid``
+     - +13.7
+     - -77.3
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_bresp``
+     - +74.7
+     - -16.3
+   * - ``scan_in``
+     - +104.0
+     - +13.0
+   * - worst setup end of the block, a clk_core path
+     - +10.1
+     - -80.9
+
+Bit-offset loops
+~~~~~~~~~~~~~~~~
+
+The packer's strip offset (17 bits) and the decoder plan's tail position (7 bits) each close in
+one cycle: the register, an adder with the segment length, the strip-start and strip-end
+selects, and the register's setup. Launch and capture are the same register, so only the local
+tree below its tap or gate adds OCV to the clock paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps at 1.0 GHz
+     - ps at 1.1 GHz
+   * - one cycle
+     - 1,000
+     - 909
+   * - setup uncertainty
+     - -30
+     - -30
+   * - OCV, 5% of the 100 ps local tree late and early
+     - -10
+     - -10
+   * - register clock to output (estimate)
+     - -50
+     - -50
+   * - register setup (estimate)
+     - -40
+     - -40
+   * - left for the adder and the selects, derated
+     - 870
+     - 779
+   * - the same at the library's SS delay, without the 5% late derate
+     - 829
+     - 742
+
+A 17-bit adder and two selects take a fraction of this, so the loops do not set the clock in
+either grade. The unary decode does (run record Placement timing).
