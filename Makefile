@@ -34,11 +34,21 @@ model-check:
 	python3 -m model.selftest
 	python3 model/make_vectors.py --check
 
+# SPEED GRADES
+# The 1.1 GHz grade's design file differs from design.json in the clk_core period alone.
+.PHONY: grade-design grade-design-check
+grade-design:
+	python3 scripts/grade_design.py
+
+grade-design-check:
+	python3 scripts/grade_design.py --check
+
 # CONTINUOUS INTEGRATION
-# The bench groups of sign-off, then the flow through placement with its own checks,
-# equivalence of the synthesized and placed netlists, and early sign-off of the placed
-# layout. A FAIL verdict stops the run; OPEN and PARTIAL pass.
+# The bench groups of sign-off at both clk_core periods, then the flow through placement
+# with its own checks, equivalence of the synthesized and placed netlists, and early
+# sign-off of the placed layout. A FAIL verdict stops the run; OPEN and PARTIAL pass.
 .PHONY: ci
-ci: model-check crossing-proof crossing-proof-check
+ci: model-check crossing-proof crossing-proof-check grade-design-check
 	signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/fbc_1100.toml --only lock,design,bench
 	$(MAKE) synth place layout-check equivalence equivalence-placed scan-shift early reset-x-check

@@ -154,6 +154,17 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_max_delay $core_bound -ignore_clock_latency -from [get_clocks {clk_fab clk_disp}] -to [get_ports scan_out*]
 set_false_path -hold -from [get_clocks {clk_fab clk_disp}] -to [get_ports scan_out*]
 
+# A chain may also start on a clk_fab flop. At 1000 ps clk_fab is five clk_core periods, and
+# the timer checks scan_in into that flop against the next clk_fab edge, one core period on,
+# as releases 1.0 to 1.2 were signed off. At 909 ps the two clocks have no common period in
+# reach of the timer, which then times the path against an edge that never comes, so
+# scan_in gets a crossing bound there. The bound changes the placement at 1000 ps, and it
+# applies at both periods once those releases no longer rebuild from these constraints.
+if {fmod($fab_period, $core_period) != 0.0} {
+  set_max_delay $core_bound -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {clk_fab clk_disp}]
+  set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {clk_fab clk_disp}]
+}
+
 # The lockup latches come with the chains and drive only scan inputs. Their setup check
 # has no condition on SE, so the case analysis alone leaves a path between unrelated
 # clocks through them (clk_fab to clk_disp). It is bounded like a crossing. Before the
