@@ -6,7 +6,8 @@ import csv
 import re
 import sys
 
-ESTIMATES = ("placement", "global")
+ESTIMATES = ("placement", "tree", "global")
+MARGIN_PS = 50.0
 SUMMARY = re.compile(r"^(clk_\w+|scan_clk)\s+(-?[\d.]+|-)\s+(-?[\d.]+|-)\s+(\d+|-)\s*$")
 NAMED = re.compile(r"^named: (\S+)\s+(?:none|(-?[\d.]+) ps\s+levels\s+(\d+)\s+data\s+(-?[\d.]+) ps\s+wire\s+(-?[\d.]+) ps\s+(\S+) -> (\S+))")
 
@@ -64,7 +65,7 @@ def grouped(rows, key, limit):
     result = []
     for name, members in groups.items():
         worst = min(m["slack_ps"] for m in members)
-        total = sum(m["slack_ps"] for m in members)
+        total = sum(min(0.0, m["slack_ps"]) for m in members)
         levels = sorted(m["levels"] for m in members)
         share = sum(m["wire_ps"] for m in members) / max(1e-9, sum(m["data_ps"] for m in members))
         result.append((name, len(members), f"{worst:.1f}", f"{total:.1f}", levels[len(levels) // 2],
@@ -76,29 +77,36 @@ def grouped(rows, key, limit):
 def summarize(build, out):
     for estimate in ESTIMATES:
         clocks, named = read_log(f"{build}/trial/{estimate}/report.log")
-        rows = read_ends(f"{build}/trial/{estimate}/failing_ends.tsv")
+        ends = read_ends(f"{build}/trial/{estimate}/ends.tsv")
         out.append(f"== {estimate} ==")
         table("Setup at SS and hold at FF per clock", ["clock", "setup WNS", "setup TNS", "failing", "hold WNS", "hold TNS", "failing"],
               [[clock] + list(v.get("max", ("-",) * 3)) + list(v.get("min", ("-",) * 3)) for clock, v in clocks.items()], out)
         table("Named paths (setup at SS)", ["path", "slack ps", "levels", "data ps", "wire ps", "start", "end"],
               [[name] + [value if value is not None else "-" for value in values] for name, values in named.items()], out)
-        header = ["group", "ends", "worst ps", "TNS ps", "median levels", "wire share"]
-        table("Failing ends by end unit", header, grouped(rows, lambda r: r["end_unit"], 20), out)
-        table("Failing ends by start and end unit", header,
-              grouped(rows, lambda r: f"{r['start_unit']} -> {r['end_unit']}", 20), out)
-        table("Failing ends by start and end register", header,
-              grouped(rows, lambda r: f"{register_group(r['start'])} -> {register_group(r['end'])}", 30), out)
-        bands = collections.Counter()
-        for row in rows:
-            bands[min(row["levels"] // 5 * 5, 40)] += 1
-        table("Failing ends by cell levels", ["levels", "ends"],
-              [[f"{band}-{band + 4}" if band < 40 else "40+", count] for band, count in sorted(bands.items())], out)
-        shares = collections.Counter()
-        for row in rows:
-            share = row["wire_ps"] / row["data_ps"] if row["data_ps"] > 0 else 0.0
-            shares[min(int(share * 10), 9)] += 1
-        table("Failing ends by wire share of the data path", ["wire share", "ends"],
-              [[f"{10 * band}-{10 * band + 10}%", count] for band, count in sorted(shares.items())], out)
+        failing = [row for row in ends if row["slack_ps"] < 0]
+        for label, rows in (("Failing ends", failing), (f"Ends under {MARGIN_PS:.0f} ps", ends)):
+            out.append(f"-- {label}: {len(rows)} --")
+            group_tables(rows, out)
+
+
+def group_tables(rows, out):
+    header = ["group", "ends", "worst ps", "TNS ps", "median levels", "wire share"]
+    table("By end unit", header, grouped(rows, lambda r: r["end_unit"], 20), out)
+    table("By start and end unit", header,
+          grouped(rows, lambda r: f"{r['start_unit']} -> {r['end_unit']}", 20), out)
+    table("By start and end register", header,
+          grouped(rows, lambda r: f"{register_group(r['start'])} -> {register_group(r['end'])}", 30), out)
+    bands = collections.Counter()
+    for row in rows:
+        bands[min(row["levels"] // 5 * 5, 40)] += 1
+    table("By cell levels", ["levels", "ends"],
+          [[f"{band}-{band + 4}" if band < 40 else "40+", count] for band, count in sorted(bands.items())], out)
+    shares = collections.Counter()
+    for row in rows:
+        share = row["wire_ps"] / row["data_ps"] if row["data_ps"] > 0 else 0.0
+        shares[min(int(share * 10), 9)] += 1
+    table("By wire share of the data path", ["wire share", "ends"],
+          [[f"{10 * band}-{10 * band + 10}%", count] for band, count in sorted(shares.items())], out)
 
 
 def main():

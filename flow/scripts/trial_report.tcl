@@ -38,9 +38,10 @@ puts "trial report: parasitics after [elapsed $start]"
 report_clock_slack ss max
 report_clock_slack ff min
 
-# FAILING ENDS
-# One row per failing setup end at SS: start and end register, units, cell
-# levels, data path delay and its wire share.
+# ENDS UNDER THE MARGIN
+# One row per setup end at SS with less than 50 ps of slack: start and end
+# register, units, cell levels, data path delay and its wire share. Ends that
+# have met at this point still show where the margin is thin.
 proc register_name {pin} {
   set name [get_full_name $pin]
   regsub {/[A-Z0-9]+$} $name {} name
@@ -66,13 +67,15 @@ proc path_data_delay {path} {
   return [expr {$last - $first}]
 }
 
-set ends_file $output_dir/failing_ends.tsv
+set margin 50.0
+set ends_file $output_dir/ends.tsv
 set handle [open $ends_file w]
 puts $handle [join {clock slack_ps start end start_unit end_unit levels data_ps wire_ps} \t]
+set written 0
 set failing 0
 foreach clock [all_clocks] {
   set paths [find_timing_paths -path_group [get_name $clock] -corner ss -path_delay max \
-    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
   foreach path $paths {
     set from [get_property $path startpoint]
     set to [get_property $path endpoint]
@@ -81,15 +84,19 @@ foreach clock [all_clocks] {
       [pin_unit [get_full_name $from]] [pin_unit [get_full_name $to]] \
       [path_levels $path] [format %.1f [path_data_delay $path]] \
       [format %.1f [path_wire_delay $path]]] \t]
-    incr failing
+    incr written
+    if {[get_property $path slack] < 0} {
+      incr failing
+    }
   }
 }
 close $handle
-puts "trial report: $failing failing setup ends written to [file tail $ends_file]"
+puts "trial report: $written setup ends under $margin ps, $failing of them failing, written to [file tail $ends_file]"
 
 # NAMED PATHS
-# The bit-offset loops of packer and decoder, both regional gate enables, and
-# the worst path of each port group.
+# The bit-offset loops of packer and decoder (the offset register back to
+# itself, and the worst path into it from anywhere), both regional gate
+# enables, and the worst path of each port group.
 proc report_named {label paths} {
   if {[llength $paths] == 0} {
     puts [format "named: %-28s none" $label]
@@ -111,6 +118,8 @@ report_named pack_offset_loop [find_timing_paths -from $pack_offset -to $pack_of
   -path_delay max -group_path_count 1 -sort_by_slack]
 report_named unpack_offset_loop [find_timing_paths -from $unpack_offset -to $unpack_offset -corner ss \
   -path_delay max -group_path_count 1 -sort_by_slack]
+report_named pack_offset_update [worst_to [get_pins -of_objects $pack_offset -filter "direction == input"]]
+report_named unpack_offset_update [worst_to [get_pins -of_objects $unpack_offset -filter "direction == input"]]
 report_named encoder_gate_enable [worst_to [get_pins u_encoder_clock_gate.u_cell/ENA]]
 report_named decoder_gate_enable [worst_to [get_pins u_decoder_clock_gate.u_cell/ENA]]
 
