@@ -542,16 +542,17 @@ layout-check-hold-recovery: $(HOLD_RECOVERY_DIR)/fbc.def
 
 # TRIAL AT THE 1.1 GHZ GRADE
 # The current RTL and flow with clk_core at 909 ps, in a build of its own,
-# through the route stage's repair on global routes. The report session times
-# the placed database on placement estimates and the global-route database on
-# its global routes, and lists every failing end.
+# through the route stage's repair on global routes. The report sessions time
+# the placed database on placement estimates, and the tree's database (before
+# the route stage's repair) and the repaired global-route database on global
+# routes, and list every end under 50 ps.
 GRADE_BUILD ?= build/fbc_1100
 GRADE_MAKE = $(MAKE) CORE_PERIOD_PS=909 SYNTH_DIR=$(GRADE_BUILD)/synth LAYOUT_BUILD=$(GRADE_BUILD)
 TRIAL_DIR := $(LAYOUT_BUILD)/trial
 
 define trial_report
 	@mkdir -p $(TRIAL_DIR)/$(1)
-	TRIAL_ESTIMATE=$(1) LAYOUT_INPUT=$(abspath $(2)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+	TRIAL_ESTIMATE=$(2) LAYOUT_INPUT=$(abspath $(3)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
 	LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) LAYOUT_OUTPUT=$(abspath $(TRIAL_DIR)/$(1)) \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/trial_report.tcl \
 	  > $(TRIAL_DIR)/$(1)/report.log 2>&1 || (tail -20 $(TRIAL_DIR)/$(1)/report.log; false)
@@ -562,7 +563,8 @@ endef
 grade-trial:
 	$(GRADE_MAKE) trial-report
 
-trial-report: $(PLACE_DIR)/fbc.odb $(ROUTE_DIR)/global/fbc.odb flow/scripts/trial_report.tcl
-	$(call trial_report,placement,$(PLACE_DIR)/fbc.odb)
-	$(call trial_report,global,$(ROUTE_DIR)/global/fbc.odb)
+trial-report: $(PLACE_DIR)/fbc.odb $(CTS_DIR)/fbc.odb $(ROUTE_DIR)/global/fbc.odb flow/scripts/trial_report.tcl
+	$(call trial_report,placement,placement,$(PLACE_DIR)/fbc.odb)
+	$(call trial_report,tree,global,$(CTS_DIR)/fbc.odb)
+	$(call trial_report,global,global,$(ROUTE_DIR)/global/fbc.odb)
 	$(PYTHON) scripts/trial_summary.py --build $(LAYOUT_BUILD) --out $(TRIAL_DIR)/summary.txt
