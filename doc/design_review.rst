@@ -12,7 +12,9 @@ change to the crossings under reset (a hold in each toggle receiver after its ow
 the core's job levels in STATUS), read only the specification, the interface and the change,
 and gave findings R5.1 to R5.5. It also ran its own proofs and a random simulation of the
 control with 150 seeds of overlapping resets, and found no reset order that creates, loses or
-doubles an event on that change.
+doubles an event on that change. A fifth review, of the plan for the 1.1 GHz speed grade
+(clk_core at 0.909 ns), read the released project with the new period and gave findings SG1 to
+SG4. Finding SG5 came from the grade's trial placement.
 
 The runs named below are tests of the top-level testbench (``test=NAME``). All twelve pass at
 commit d522d2e in the whole ``signoff run signoff/fbc.toml --record``, on the RTL and on the
@@ -131,8 +133,8 @@ repository.
        after the level clears. A busy job is reported aborted when the core reset level
        appears.
      - ``test=start_rules`` (START during a core reset), ``test=reset_core``. A START
-       followed within about 3 ns by ``rst_fab_n`` may still be lost, and software reads the
-       outcome from the start counts (R5.1, ``test=reset_fab``).
+       followed within about 3 ns by ``rst_fab_n`` (2.7 ns at 1.1 GHz) may still be lost,
+       and software reads the outcome from the start counts (R5.1, ``test=reset_fab``).
    * - R2.3
      - Pixels that arrive between encode jobs would be accepted with no descriptor behind
        them.
@@ -232,7 +234,7 @@ repository.
    * - R5.4
      - An AXI4 error or tlast mismatch that reaches the fab side in its reset, or in the four
        cycles of hold after its release, is not reported (up to 8 ns after the pin's release
-       edge). Before the change it was reported from 10 ns before the release.
+       edge, 8.2 ns at 1.1 GHz). Before the change it was reported from 10 ns before the release.
      - low
      - No change. The fab reset clears IRQ_STATUS, so an event at its release belongs to no
        interval that software can read. The interface states the window.
@@ -245,3 +247,65 @@ repository.
      - low
      - Both sentences corrected.
      - reading of the register file against the interface
+   * - SG1
+     - The testbench fails at 0.909 ns. ``test=reset_fab`` moves the old job's last write
+       response one clk_core cycle per pass while the fab release edge is a fixed number of
+       clk_fab edges after the START, so at 0.909 ns the last pass ends about 0.5 ns before
+       the release edge and no pass holds the START ("the sweep ends too early").
+       ``test=reset_core`` counts its 15, 13 and 10 ns resets in clk_core cycles, so the case
+       meant to keep to the 15 ns minimum is 13.6 ns.
+     - high
+     - Every time that the specification gives in nanoseconds, and every sweep across a span
+       in nanoseconds, is derived in the testbench from the clock periods. Each sweep checks
+       that it reached its case.
+     - the twelve runs at ``+period_ns`` 1.0 (``signoff/fbc.toml``) and 0.909
+       (``signoff/fbc_1100.toml``), on the RTL and on release 1.2's netlists (run record
+       Testbench at both clk_core periods)
+   * - SG2
+     - The grade's period never reaches the bench. Each run gets ``+period_ns`` from the
+       design file's first clock, so with the period set only in the constraints the grade
+       simulates at 1.0 ns, the workload reads 3.667 Gpixel/s against 3.85, and power and
+       the cell share of IR drop come from 1.0 ns activity.
+     - medium
+     - The grade has its own design file with clk_core at 0.909 ns, named in
+       ``signoff/fbc_1100.toml`` and written from the 1.0 GHz one by
+       ``scripts/grade_design.py`` (``make grade-design-check`` in CI).
+     - ``signoff run signoff/fbc_1100.toml --only lock,design,bench`` in CI, with the
+       workload's figures against the 3.85 Gpixel/s goal
+   * - SG3
+     - The functional constraints bound the crossings with a literal 1000 ps. The display
+       FIFO's write pointer can step on consecutive clk_core edges. At 0.909 ns bit 0 changes
+       at t on a 980 ps path and bit 1 at t + 909 ps on a 60 ps path, arriving at t + 969 ps,
+       so a clk_disp edge at t + 975 ps samples Gray 3 and the read side fetches an entry
+       before it is written. Both paths meet the 1000 ps bound.
+     - medium
+     - The clk_core period is a configuration variable (``CORE_PERIOD_PS``), and every
+       crossing is bounded by one period of the faster of its two clocks: 1000 ps at 1.0 GHz,
+       as in release 1.2, and 909 ps at 1.1 GHz. The skew between two pointer bits is then
+       less than the bound by at least the launching flop's clock-to-output.
+     - the grade's whole sign-off with the derived bounds (release 2.0, to come), and
+       *Thetford-FBC specification*, section Crossings, for both periods. At 1.0 GHz the
+       synthesized netlist and the placed, tree, routed, ECO and finish DEFs of release 1.0
+       are unchanged by the new constraints.
+   * - SG4
+     - Once the grade's build changes the RTL or the flow in place, main can no longer
+       rebuild release 1.1's DEF, the frozen start of the recovery's configuration, so those
+       configurations fail or drop out unannounced.
+     - low
+     - From release 2.0 on, ``make signoff`` rebuilds the current release and its own ECOs,
+       and releases 1.0 to 1.2 rebuild by ``make signoff`` at their release commit f9240f1.
+       Until 2.0 is cut, main keeps rebuilding all three.
+     - ``make signoff`` from a clean clone at the release 2.0 commit (to come), and the
+       README's release list
+   * - SG5
+     - Scan chain 0 starts on a clk_fab register, and in function mode ``scan_in[0]`` is
+       timed into it by its clk_core input delay. At 909 ps clk_core and clk_fab have no
+       common period in the timer's reach, so it timed the path against an edge that never
+       comes (-690 ps), and the trial's repair stalled on that end.
+     - medium
+     - Where clk_fab is not a whole number of core periods, ``scan_in`` gets a crossing bound
+       into clk_fab and clk_disp registers. At 1000 ps the path stays timed as releases 1.0
+       to 1.2 were signed off, because the bound there changed release 1.0's placed DEF. It
+       applies at both periods once those releases no longer rebuild from main.
+     - the trial placement at 0.909 ns (run record Trial placement at 0.909 ns, runs r1 and
+       r5), and the grade's whole sign-off (to come)

@@ -47,3 +47,5 @@ hold_recovery_r3,2026-12-21,6314f89,hold recovery,16,10.1,0,10.0,,0,55435,7933.0
 signoff_hold_recovery,2026-12-21,15ba981,signoff,16,10.1,0,10.0,,0,55435,7933.0,"whole run of signoff/fbc_hold_recovery.toml with --record on the layout of hold_recovery_r3: SIGNOFF FAIL on one goal, nets_rerouted 3,307 over the stage's count of 1,412 joined nets (the count now takes every net whose wires differ, 3,307, in f9240f1); 28 checks passed, frozen 14 of 14 (1,889 removed, 0 moved or resized); setup +10.1/+149.1/+222.6 ps and function hold +20.3/+16.3/+10.0 ps at SS/TT/FF, shift hold +19.7/+16.7/+10.7 ps; clock latency 279.4 ps, skew 77.8 ps, port skew 34.2 ps; IR drop 1.62%; 45.04 mW; record not compared (first run, 27 figures written); idle power 10.85% at TT, 12.79% at SS; targets against release 1.1 met but the idle ratios (pending); clock report, layout check, scan shift, equivalence and hand-off views with read-back pass"
 make_signoff_release_1_2,2026-12-21,f9240f1,signoff,16,10.1,0,10.0,,0,55435,7933.0,"make signoff in a clean clone, 124 min, every part passed: release 1.0 rebuilt (finish DEF MD5 2f5ac403) with SIGNOFF PASS (29 checks, record 29 of 29) and its checks and views; release 1.1 rebuilt (DEF SHA-256 1b608606), SIGNOFF PASS fbc_vt_swap with 30 checks, checks, targets and views; the recovery rebuilt to the same DEF (SHA-256 ad59c0a6) with the same 1,889 removals, SIGNOFF PASS fbc_hold_recovery with 30 checks (lock, frozen 14 of 14, goals 51 of 51, record 29 of 29), stage check, clock report, idle power 10.8%/12.8% at TT/SS, layout check 41 of 41, scan shift, equivalence, configuration check, targets OPEN on the two pending idle ratios, hand-off views with read-back"
 release_1_2,2026-12-21,f9240f1,signoff,16,10.1,0,10.0,,0,55435,7933.0,"signoff run signoff/fbc_hold_recovery.toml --release on the same build, 24.6 min, exit 0: SIGNOFF PASS, 30 checks, nothing pending; 135 of 136 figures equal to the make signoff run (the simulator's wall time differs)"
+grade_trial_r1,2026-12-21,50725cd,global route,16,-707.3,-835.9,-35.7,1963,,57191,8130.6,"1.1 GHz grade trial, clk_core 909 ps, release 1.2's RTL with release 1.0's flow up to the route stage's repair on global routes: scan_in[0] into a clk_fab register timed against no common period (STA-1010, -707.3 ps), the repair stalled on it; clk_core -29.7 ps on 17 ends (decoder header table wd_in, R data into the aligner); SLVT 20.8%; figures on a fresh global route"
+grade_trial_r5,2026-12-21,a3260ed,global route,16,16.4,0,2.8,821,,58743,8226.8,"1.1 GHz grade trial as r1 with scan_in bounded into clk_fab and clk_disp registers at 909 ps: placement +27.9 ps, tree before repair -46.5 ps on 97 ends (all R data into the aligner), after the route stage's repair +16.4 ps on a fresh global route (+11.4 ps in the stage's session, hold at FF -5.1 ps on 5 ends there); 649 ends under 50 ps, port paths and the unary decode the thinnest; bit-offset updates +135.4 ps (packer) and +131.3 ps (decoder), gate enables +252.2/+334.8 ps; SLVT 17.1%; overflow 574 gcell edges (821 tracks); no detailed route or extraction"
