@@ -220,7 +220,8 @@ signoff-checks-start:
 #
 #   layout     1.0 build | 1.1 start, 1.1 build | 1.1 extraction, 1.2 build | 1.2 extraction
 #   sign-off             |      1.0 whole run   |       1.1 whole run       |      1.2 whole run
-#   checks     RTL       | 1.0 checks           | 1.1 checks, hand-off      | 1.2 checks, hand-off, targets
+#   checks     RTL       | 1.0 checks           | 1.1 checks, hand-off      | 1.2 checks, hand-off, targets,
+#                                                                             1.1 GHz bench
 #
 # The parts of a line run one after the other, and a part waits for those that
 # write its inputs. So one layout stage runs at a time with its pinned threads,
@@ -239,7 +240,7 @@ signoff-checks-start:
 SIGNOFF_PARTS_DIR := build/make_signoff
 SIGNOFF_PARTS := 1.0-build rtl-checks 1.0-signoff 1.0-checks 1.1-start 1.1-build 1.1-signoff \
   1.1-checks 1.1-extraction 1.1-handoff 1.2-build 1.2-extraction 1.2-signoff 1.2-checks 1.2-handoff \
-  1.2-targets
+  1.2-targets 1.1GHz-bench
 SIGNOFF_CHECK_THREADS ?= 4
 SIGNOFF_PART = sh tools/signoff_part.sh run $(SIGNOFF_PARTS_DIR) $(@:signoff-part-%=%)
 SIGNOFF_CHECKS = $(SIGNOFF_MAKE) -k THREADS=$(SIGNOFF_CHECK_THREADS)
@@ -308,6 +309,15 @@ signoff-part-1.2-handoff: signoff-part-1.2-extraction signoff-part-1.2-checks
 
 signoff-part-1.2-targets: signoff-part-1.2-checks signoff-part-1.2-signoff
 	@$(SIGNOFF_PART) 1.2-build $(SIGNOFF_MAKE) hold-recovery-targets
+
+# The 1.1 GHz grade has no layout yet: its configuration judges the bench at
+# 0.909 ns on the RTL and on release 1.2's netlists, beside release 1.2's
+# targets.
+GRADE_CONFIG ?= signoff/fbc_1100.toml
+
+signoff-part-1.1GHz-bench: signoff-part-1.2-build signoff-part-1.2-handoff
+	@$(SIGNOFF_PART) 1.2-build signoff run $(GRADE_CONFIG) --only lock,design,bench,gatesim \
+	  --out build/signoff/fbc_1100_bench
 
 layout-check: $(PLACE_DIR)/fbc.def
 	$(PYTHON) scripts/check_layout.py --def $(PLACE_DIR)/fbc.def --flow $(LAYOUT_DESIGN)
