@@ -285,8 +285,10 @@ repository.
        less than the bound by at least the launching flop's clock-to-output.
      - the grade's whole sign-off with the derived bounds (release 2.0, to come), and
        *Thetford-FBC specification*, section Crossings, for both periods. At 1.0 GHz the
-       synthesized netlist and the placed, tree, routed, ECO and finish DEFs of release 1.0
-       are unchanged by the new constraints.
+       new constraints give the same synthesized netlist and release 1.0's placed, tree,
+       routed, ECO and finish DEFs, and the swap and recovery stages, run on them with the
+       earlier build's sign-off extractions, give release 1.1's and 1.2's DEFs byte for byte
+       (SHA-256 ad59c0a6... for 1.2).
    * - SG4
      - Once the grade's build changes the RTL or the flow in place, main can no longer
        rebuild release 1.1's DEF, the frozen start of the recovery's configuration, so those

@@ -17,6 +17,12 @@ a55b769. They hold for releases 1.1 and 1.2 where their sections do not list a c
 figure comes from a file of the hand-off set, the file is named. Figures that rest on the
 macros' typical-only timing views or on their fixed power figures are marked as estimates.
 
+Release 1.2 is signed off at 1.0 GHz on ``clk_core`` only. The faster bin's 1.1 GHz grade
+(``signoff/fbc_1100.toml``) has constraints, a testbench and a bench run at 0.909 ns, but no
+layout, sign-off or hand-off views of its own yet, so the chip must not time release 1.2 at
+0.909 ns. The grade will come as release 2.0, one layout in the same slot with the same LEF,
+pins and supply pins, signed off at both periods.
+
 
 Release 1.2
 -----------
