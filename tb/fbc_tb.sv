@@ -174,6 +174,38 @@ module fbc_tb;
     end
   end
 
+  // RESET LENGTHS
+  // Every reset must stay low for its minimum time. Only the overlapping-reset sweep goes below
+  // the core reset's minimum on purpose, and it says so in core_reset_short.
+
+  localparam real CORE_RESET_MIN_NS = 15.0;
+  localparam real DISP_RESET_MIN_NS = 13.5;
+  localparam real FAB_RESET_MIN_NS = 40.0;
+
+  bit  core_reset_short = 0;
+  real core_reset_from_ns = 0;
+  real disp_reset_from_ns = 0;
+  real fab_reset_from_ns = 0;
+
+  function automatic void check_reset_length(string name, real from_ns, real minimum_ns);
+    if (now_ns() - from_ns < minimum_ns - 0.001)
+      fail($sformatf("%s low for %0.3f ns, its minimum is %0.1f ns", name, now_ns() - from_ns, minimum_ns));
+  endfunction
+
+  always @(negedge rst_core_n) core_reset_from_ns = now_ns();
+  always @(negedge rst_disp_n) disp_reset_from_ns = now_ns();
+  always @(negedge rst_fab_n) fab_reset_from_ns = now_ns();
+
+  always @(posedge rst_core_n)
+    if (!core_reset_short)
+      check_reset_length("rst_core_n", core_reset_from_ns, CORE_RESET_MIN_NS);
+
+  always @(posedge rst_disp_n)
+    check_reset_length("rst_disp_n", disp_reset_from_ns, DISP_RESET_MIN_NS);
+
+  always @(posedge rst_fab_n)
+    check_reset_length("rst_fab_n", fab_reset_from_ns, FAB_RESET_MIN_NS);
+
   // WATCHDOG
 
   string test = "workload";
@@ -213,7 +245,6 @@ module fbc_tb;
   // can already see what the master drives for the next cycle. The edge that ends a START write's
   // data phase is the one on which its start toggle leaves.
 
-  localparam real FAB_RESET_MIN_NS = 40.0;
   localparam int  OLD_DONE_PASSES = 15;
   localparam int  OLD_DONE_LATENCY = 43;          // clk_core cycles, first pass
   localparam int  OLD_DONE_RELEASE_CYCLES = 17;   // clk_fab cycles from the START's data phase
@@ -866,11 +897,14 @@ module fbc_tb;
       bit     before_fab_edge[3] = '{1, 1, 0};
       int     slot = 11;
       use_full_speed();
-      foreach (lengths[i])
+      foreach (lengths[i]) begin
+        core_reset_short = i > 0;
         for (int release_edge = -1; release_edge <= 4; release_edge++) begin
           overlapping_resets(tiny, slot, lengths[i], before_fab_edge[i], release_edge);
           slot++;
         end
+      end
+      core_reset_short = 0;
     endtask
 
     // Leaves the error and done toggles odd with one encode job that gets an error response, asserts
