@@ -206,6 +206,15 @@ module fbc_tb;
   always @(posedge rst_fab_n)
     check_reset_length("rst_fab_n", fab_reset_from_ns, FAB_RESET_MIN_NS);
 
+  // The core's reset level reaches the other domains from the pin's falling edge to the second
+  // clk_core edge after its release, when the reset synchronizer lets go.
+  bit core_level_low = 0;
+  int core_level_edges = 0;
+
+  always @(posedge clk_fab)
+    if (core_level_low)
+      core_level_edges++;
+
   // WATCHDOG
 
   string test = "workload";
@@ -435,6 +444,11 @@ module fbc_tb;
       regs.check(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after power-up");
       regs.wait_status(32'h3f, 0, "STATUS after power-up");
     endtask
+
+    // Whole clk_core cycles that cover low_ns
+    function int core_cycles_covering(real low_ns);
+      return int'($ceil(low_ns / core_period - 0.001));
+    endfunction
 
     // Asserts rst_core_n at a random phase, checks the fab side's view, and releases it on a
     // clk_core edge with a pixel beat offered in the first cycle after it.
@@ -888,19 +902,26 @@ module fbc_tb;
     // fab side's first stage can take that change one clk_fab edge after the level, which this
     // simulator never does, and after a 15 ns core reset the receiver can then see the level on three
     // edges and the change one edge behind it. The sweep builds that picture from core resets below
-    // their minimum instead. Asserted on the last clk_core edge before a clk_fab edge, a 13 ns reset
-    // gives it exactly. A 10 ns reset asserted after the edge shows the level on two edges and the
-    // change on the first. The 15 ns case keeps to the specification.
+    // their minimum instead, sized by the clk_fab edges that see the level. Asserted on the last
+    // clk_core edge before a clk_fab edge, the longest reset whose level lasts at most three clk_fab
+    // periods gives it exactly (13 ns at 1.0 ns, 12.7 ns at 0.909 ns). A reset of two clk_fab periods
+    // asserted after the edge shows the level on two edges and the change on the first. The case at
+    // the specification's 15 ns minimum shows the level on four edges.
     task test_overlapping_resets();
       surface tiny = load_surface("tiny");
-      int     lengths[3] = '{15, 13, 10};
+      int     cycles[3];
       bit     before_fab_edge[3] = '{1, 1, 0};
+      bit     below_minimum[3] = '{0, 1, 1};
+      int     level_edges[3] = '{4, 3, 2};
       int     slot = 11;
+      cycles[0] = core_cycles_covering(CORE_RESET_MIN_NS);
+      cycles[1] = int'($floor(3 * FAB_PERIOD_NS / core_period + 0.001)) - 2;
+      cycles[2] = int'($floor(2 * FAB_PERIOD_NS / core_period + 0.001));
       use_full_speed();
-      foreach (lengths[i]) begin
-        core_reset_short = i > 0;
+      foreach (cycles[i]) begin
+        core_reset_short = below_minimum[i];
         for (int release_edge = -1; release_edge <= 4; release_edge++) begin
-          overlapping_resets(tiny, slot, lengths[i], before_fab_edge[i], release_edge);
+          overlapping_resets(tiny, slot, cycles[i], before_fab_edge[i], release_edge, level_edges[i]);
           slot++;
         end
       end
@@ -911,7 +932,8 @@ module fbc_tb;
     // rst_fab_n, then rst_core_n for core_cycles, and releases rst_fab_n on the clk_fab edge
     // release_edge cycles after the first one that follows the core reset's release. Neither
     // toggle change that the core reset made may be reported.
-    task overlapping_resets(surface image, int slot, int core_cycles, bit before_fab_edge, int release_edge);
+    task overlapping_resets(surface image, int slot, int core_cycles, bit before_fab_edge, int release_edge,
+                            int level_edges);
       real   fab_edge_ns;
       real   core_release_ns;
       real   fab_release_ns;
@@ -937,11 +959,13 @@ module fbc_tb;
       while (before_fab_edge && now_ns() + core_period_ns < fab_edge_ns + FAB_PERIOD_NS)
         @(posedge clk_core);
       rst_core_n <= 0;
+      core_level_edges = 0;
+      core_level_low = 1;
       core_release_ns = now_ns() + core_cycles * core_period_ns;
       fab_release_ns = fab_edge_ns
                        + FAB_PERIOD_NS * ($ceil((core_release_ns - fab_edge_ns) / FAB_PERIOD_NS) + release_edge);
-      what = $sformatf("core reset of %0d ns %s a clk_fab edge, rst_fab_n released %0.2f ns after it",
-                       core_cycles, before_fab_edge ? string'("just before") : string'("just after"),
+      what = $sformatf("core reset of %0.1f ns %s a clk_fab edge, rst_fab_n released %0.2f ns after it",
+                       core_cycles * core_period_ns, before_fab_edge ? string'("just before") : string'("just after"),
                        fab_release_ns - core_release_ns);
       if (fab_release_ns - FAB_PERIOD_NS / 2.0 < now_ns())
         fail({"overlapping resets: release planned too early, ", what});
@@ -951,6 +975,8 @@ module fbc_tb;
         begin
           repeat (core_cycles) @(posedge clk_core);
           rst_core_n <= 1;
+          repeat (2) @(posedge clk_core);
+          core_level_low = 0;
         end
         begin
           #(fab_release_ns - FAB_PERIOD_NS / 2.0 - now_ns());
@@ -960,6 +986,9 @@ module fbc_tb;
           fab_release_next = 0;
         end
       join
+      if (core_level_edges != level_edges)
+        fail($sformatf("overlapping resets: the core reset level spanned %0d clk_fab edges, the case needs %0d (%s)",
+                       core_level_edges, level_edges, what));
 
       regs.wait_status(32'h1f, 0, {"STATUS after the ", what});
       regs.wait_cycles(20);
@@ -974,17 +1003,17 @@ module fbc_tb;
     task test_orphan_core_reset();
       surface tiny = load_surface("tiny");
       use_full_speed();
-      orphan_core_reset(0, tiny, 30, 15);
-      orphan_core_reset(1, tiny, 31, 15);
-      orphan_core_reset(0, tiny, 32, 40);
+      orphan_core_reset(0, tiny, 30, CORE_RESET_MIN_NS);
+      orphan_core_reset(1, tiny, 31, CORE_RESET_MIN_NS);
+      orphan_core_reset(0, tiny, 32, 40.0);
     endtask
 
-    task orphan_core_reset(bit decode, surface image, int slot, int core_cycles);
+    task orphan_core_reset(bit decode, surface image, int slot, real low_ns);
       bit [31:0] job_bit = decode ? 32'h80 : 32'h40;
       bit [31:0] aborted_bit = decode ? 32'h8 : 32'h4;
       bit [31:0] done_bit = decode ? 32'h2 : 32'h1;
-      string     what = $sformatf("%s job left running by rst_fab_n, then a core reset of %0d ns",
-                                  decode ? "decode" : "encode", core_cycles);
+      string     what = $sformatf("%s job left running by rst_fab_n, then a core reset of %0.0f ns",
+                                  decode ? "decode" : "encode", low_ns);
       real       reset_ns;
       real       release_ns;
       bit [31:0] earlier;
@@ -1019,7 +1048,7 @@ module fbc_tb;
         pixel_queue.delete();
         pixel_allowance = 0;
       end
-      repeat (core_cycles) @(posedge clk_core);
+      repeat (core_cycles_covering(low_ns)) @(posedge clk_core);
       rst_core_n <= 1;
       pixel_hold = 0;
       r_latency_min = 20;
