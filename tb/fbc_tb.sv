@@ -254,8 +254,8 @@ module fbc_tb;
   // can already see what the master drives for the next cycle. The edge that ends a START write's
   // data phase is the one on which its start toggle leaves.
 
-  localparam int  OLD_DONE_PASSES = 15;
-  localparam int  OLD_DONE_LATENCY = 43;          // clk_core cycles, first pass
+  localparam real OLD_DONE_FIRST_NS = -8.0;       // old job's last response against the fab release edge
+  localparam real OLD_DONE_LAST_NS = 6.0;
   localparam int  OLD_DONE_RELEASE_CYCLES = 17;   // clk_fab cycles from the START's data phase
 
   real start_data_end_ns = -1;
@@ -1369,21 +1369,23 @@ module fbc_tb;
     endtask
 
     // OLD DONE RIGHT AFTER THE FAB RELEASE
-    // An encode job left running by rst_fab_n waits for its write responses, which come one clk_core
-    // cycle later each pass, so its last response moves from 7.56 ns before the pin's release edge to
-    // 6.44 ns after it. START is the first transfer after the release, so it launches the cleared
-    // descriptor, and it is sent as soon as the old job's level has cleared. At 2.44 ns the START is
-    // still sent at once and the old done change reaches the fab compare in the sixth cycle after
-    // the release edge, where only the receiver's four-cycle hold after its own release drops it.
-    // From 3.44 ns on the START is held pending.
+    // An encode job left running by rst_fab_n waits for its last write response, which each pass
+    // holds back one clk_core cycle more. It is taken at the first clk_core edge from 8 ns before the
+    // pin's release edge, and the passes go on until 6 ns after it: 15 passes from 7.56 ns before to
+    // 6.44 ns after at 1.0 ns, 17 at 0.909 ns. START is the first transfer after the release, so it
+    // launches the cleared descriptor, and it is sent as soon as the old job's level has cleared. At
+    // 1.0 ns the last pass that sends it at once is at 2.44 ns, where the old done change reaches the
+    // fab compare in the sixth cycle after the release edge and only the receiver's four-cycle hold
+    // after its own release drops it. From 3.44 ns on the START is held pending.
     task test_old_done_after_fab_release();
       surface tiny = load_surface("tiny");
+      int     passes = int'($ceil((OLD_DONE_LAST_NS - OLD_DONE_FIRST_NS) / core_period - 0.001)) + 1;
       bit     held;
       bit     sent_seen = 0;
       bit     held_seen = 0;
       use_full_speed();
-      for (int pass = 0; pass < OLD_DONE_PASSES; pass++) begin
-        old_done_after_fab_release(tiny, 30 + pass, OLD_DONE_LATENCY + pass, held);
+      for (int pass = 0; pass < passes; pass++) begin
+        old_done_after_fab_release(tiny, 30 + pass, OLD_DONE_FIRST_NS + pass * core_period, held);
         if (held && !sent_seen)
           fail("old done after the fab release: the first pass already holds the START pending");
         sent_seen |= !held;
@@ -1395,13 +1397,14 @@ module fbc_tb;
         fail("old done after the fab release: no pass held the START pending, the sweep ends too early");
     endtask
 
-    // The release edge is a fixed number of clk_fab cycles after the START's data phase, so only the
-    // response latency moves the old job's end against it. IRQ_STATUS is read back to back until the
-    // new job's last write response, and no read may show the encode done before it.
-    task old_done_after_fab_release(surface image, int slot, int response_cycles, output bit held);
+    // The release edge is a fixed number of clk_fab cycles after the START's data phase, and the old
+    // job's last response is held back to point_ns against it. IRQ_STATUS is read back to back until
+    // the new job's last write response, and no read may show the encode done before it.
+    task old_done_after_fab_release(surface image, int slot, real point_ns, output bit held);
       placement_t cleared = '{40'h0, 40'h0, 256};
       real        reset_ns;
       real        release_ns;
+      real        release_edge_ns;
       real        old_end_ns;
       real        limit;
       int         taken;
@@ -1410,13 +1413,13 @@ module fbc_tb;
       string      what;
 
       // OLD JOB, LEFT RUNNING
-      b_latency_min = response_cycles;
-      b_latency_max = response_cycles;
+      // A response is taken one clk_core edge after the memory offers it.
       prepare_encode(image, place_at(image, slot));
       irq_forbidden = 1;
       start_with_fab_reset(2'b01, 7.6, reset_ns);
-      fab_release_transfer(start_data_end_ns + OLD_DONE_RELEASE_CYCLES * FAB_PERIOD_NS - 1.0, 1, REG_START,
-                           32'h1, value, release_ns);
+      release_edge_ns = start_data_end_ns + OLD_DONE_RELEASE_CYCLES * FAB_PERIOD_NS;
+      b_last_from_ns = release_edge_ns + point_ns - core_period;
+      fab_release_transfer(release_edge_ns - 1.0, 1, REG_START, 32'h1, value, release_ns);
       regs.read(REG_STATUS, status);
       held = status[STATUS_ENC_PENDING];
       regs.write(REG_IRQ_ENABLE, 32'h3);
@@ -1424,12 +1427,14 @@ module fbc_tb;
       wait_encode_written();
       close_encode(0);
       old_end_ns = encode_last_response_ns;
-      b_latency_min = 4;
-      b_latency_max = 4;
+      b_last_from_ns = -1;
       what = $sformatf("encode START first after rst_fab_n, old job's last write response %0.2f ns after the release",
                        old_end_ns - release_ns);
       if (release_ns - reset_ns < FAB_RESET_MIN_NS)
         fail($sformatf("%s: rst_fab_n low for only %0.1f ns", what, release_ns - reset_ns));
+      if (old_end_ns - release_ns < point_ns - 0.01 || old_end_ns - release_ns > point_ns + core_period + 0.01)
+        fail($sformatf("%s: the pass holds it to %0.2f ns, so it should come within a clk_core cycle of that",
+                       what, point_ns));
 
       // NEW JOB ON THE CLEARED DESCRIPTOR
       write_order.delete();
