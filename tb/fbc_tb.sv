@@ -232,8 +232,11 @@ module fbc_tb;
 
   register_port regs = new();
 
+  real fab_rise_ns = 0;
+
   always @(posedge clk_fab) begin
     irq_level = irq;
+    fab_rise_ns = now_ns();
     -> fab_edge;
   end
 
@@ -565,6 +568,36 @@ module fbc_tb;
       result = ahb_results[ticket];
       ahb_results.delete(ticket);
     endtask
+
+    // CLOCK PHASES
+
+    // Time from the last clk_fab edge at or before time_ns
+    function real fab_phase_ns(real time_ns);
+      real offset = time_ns - fab_rise_ns;
+      return offset - FAB_PERIOD_NS * $floor(offset / FAB_PERIOD_NS);
+    endfunction
+
+    // The held-START sweep cuts the clk_fab cycle into one slice for each clk_core cycle it holds, and
+    // grows a read latency by this step a pass. The step is the smallest that, at the nominal
+    // periods, moves the old job's end into a new slice on each of the first passes: 1 at 1.0 ns,
+    // 3 at 0.909 ns, where one cycle a pass would put every other end into the same two slices.
+    function int held_latency_step(int latencies, int slices);
+      real slice_ns = FAB_PERIOD_NS / slices;
+      real phase;
+      bit [7:0] hit;
+      for (int step = 1; step <= 16; step++) begin
+        hit = 0;
+        for (int pass = 0; pass < slices; pass++) begin
+          phase = pass * step * latencies * core_period + slice_ns / 2.0;
+          phase -= FAB_PERIOD_NS * $floor(phase / FAB_PERIOD_NS);
+          hit |= 8'(1 << int'($floor(phase / slice_ns)));
+        end
+        if (hit == 8'((1 << slices) - 1))
+          return step;
+      end
+      fail($sformatf("no read latency step spreads the held-START sweep over %0d slices", slices));
+      return 1;
+    endfunction
 
     // START COUNTS
 
@@ -1129,6 +1162,10 @@ module fbc_tb;
       placement_t later;
       real        old_end_ns;
       real        held_start_ns;
+      int         slices;
+      int         slice;
+      bit [7:0]   slices_seen;
+      int         step;
       int         mark;
       use_random_traffic();
       regs.write(REG_IRQ_ENABLE, 32'h3);
@@ -1188,23 +1225,29 @@ module fbc_tb;
       wait_display_drained();
 
       // START HELD BEHIND AN OLD DECODE JOB
-      // The read latency grows by one cycle a pass and the job has eight latencies in series, so
-      // the old job ends at each of the five clk_core phases of clk_fab in turn. Its done event
-      // must not end the new job. The new job's first read can follow the old job's last write
-      // no sooner than the level's synchronizer (one clk_fab cycle), its six-cycle hold, the
-      // start crossing (four clk_core cycles) and the start of a stopped region (five more).
+      // The old job has eight read latencies in series, so a latency step of one cycle a pass moves
+      // its end eight clk_core cycles against clk_fab. Its done event must not end the new job. The
+      // new job's first read can follow the old job's last write no sooner than the level's
+      // synchronizer (one clk_fab cycle), its six-cycle hold, the start crossing (four clk_core
+      // cycles) and the start of a stopped region (five more).
       held_start_ns = 7 * FAB_PERIOD_NS + 9 * core_period;
-      for (int pass = 0; pass < 5; pass++) begin
+      slices = int'($ceil(FAB_PERIOD_NS / core_period - 0.001));
+      step = held_latency_step(2 * narrow.strips, slices);
+      slices_seen = 0;
+      for (int pass = 0; slices_seen != (1 << slices) - 1; pass++) begin
+        if (pass == 3 * slices)
+          fail($sformatf("START held behind an old decode job: the old job ended in slices %b of %0d in the clk_fab cycle, the sweep ends too early",
+                         slices_seen, slices));
         use_full_speed();
-        r_latency_min = 100 + pass;
-        r_latency_max = 100 + pass;
-        prepare_decode(narrow, place_at(narrow, 8 + 2 * pass));
+        r_latency_min = 100 + step * pass;
+        r_latency_max = 100 + step * pass;
+        prepare_decode(narrow, place_at(narrow, pass < 5 ? 8 + 2 * pass : 40 + 2 * pass));
         start(2'b10);
         while (header_delivered[0] == 0)
           @(posedge clk_core);
         irq_forbidden = 1;
         fab_reset(REG_IRQ_ENABLE, 32'h2);
-        later = place_at(narrow, 9 + 2 * pass);
+        later = place_at(narrow, pass < 5 ? 9 + 2 * pass : 41 + 2 * pass);
         regs.write_descriptor(1, narrow, later);
         regs.write(REG_START, 32'h2);
         regs.check(REG_STATUS, 32'h8, 32'hf, "decode START held while the old job runs");
@@ -1219,6 +1262,10 @@ module fbc_tb;
         if (read_first_ns - old_end_ns < held_start_ns)
           fail($sformatf("held decode START read %0.1f ns after the old job's last write, at least %0.1f ns expected",
                          read_first_ns - old_end_ns, held_start_ns));
+        slice = int'($floor(fab_phase_ns(old_end_ns) * slices / FAB_PERIOD_NS));
+        slices_seen |= 8'(1 << slice);
+        note($sformatf("decode START held behind an old job with read latency %0d, which ended %0.2f ns into a clk_fab cycle",
+                       100 + step * pass, fab_phase_ns(old_end_ns)));
         wait_display_drained();
       end
 
