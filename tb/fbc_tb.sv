@@ -524,8 +524,9 @@ module fbc_tb;
     endtask
 
     // Writes START and asserts rst_fab_n offset_ns after the clk_fab edge that ends the write's
-    // data phase. A negative offset puts the reset inside the data phase.
-    task start_with_fab_reset(bit [1:0] bits, real offset_ns, output real reset_ns);
+    // data phase, or with core_edges set, offset_ns after that many clk_core edges from it. A negative
+    // offset puts the reset inside the data phase.
+    task start_with_fab_reset(bit [1:0] bits, real offset_ns, output real reset_ns, input int core_edges = 0);
       int ticket = ahb_issued;
       if (bits[0]) begin
         pixel_allowance = encode_image.pixels.size();
@@ -537,7 +538,13 @@ module fbc_tb;
       do
         @(negedge clk_fab);
       while (!start_address_phase());
-      #(1.5 * FAB_PERIOD_NS + offset_ns);
+      if (core_edges > 0) begin
+        repeat (2) @(posedge clk_fab);
+        repeat (core_edges) @(posedge clk_core);
+        #(offset_ns);
+      end else begin
+        #(1.5 * FAB_PERIOD_NS + offset_ns);
+      end
       rst_fab_n <= 0;
       reset_ns = now_ns();
       while (ahb_completed <= ticket)
@@ -1275,32 +1282,54 @@ module fbc_tb;
 
     // START MEETING A FAB RESET
     // Offsets count from the edge on which the start toggle leaves: one clk_fab cycle early, inside
-    // the data phase, then on either side of the core's capture, then one cycle late. The last two
-    // cases hold the reset longer than a tiny job, which then ends inside it, so its job bit is
-    // clear after the release and only the start count shows that it ran.
+    // the data phase, then 0.16 ns after the second and the third clk_core edge that follow it, on
+    // either side of the core's capture (1.6 and 2.6 ns at 1.0 ns), then one cycle late. The core
+    // drops the change if it sees the fab reset level before the toggle reaches its compare, so the
+    // third clk_core edge decides, wherever it falls in the clk_fab cycle. The last two cases hold
+    // the reset longer than a tiny job, which then ends inside it, so its job bit is clear after the
+    // release and only the start count shows that it ran.
     task test_start_meets_fab_reset();
       surface tiny = load_surface("tiny");
-      real    offsets[4] = '{-2.4, 1.6, 2.6, 7.6};
+      real    offsets[4] = '{-2.4, 0.16, 0.16, 7.6};
+      int     core_edges[4] = '{0, 2, 3, 0};
+      bit     taken;
+      bit     lost_seen[2] = '{0, 0};
+      bit     taken_seen[2] = '{0, 0};
       use_full_speed();
-      foreach (offsets[i]) begin
-        start_meets_fab_reset(0, tiny, 20 + 2 * i, offsets[i]);
-        start_meets_fab_reset(1, tiny, 21 + 2 * i, offsets[i]);
-      end
-      start_meets_fab_reset(0, tiny, 28, 7.6, 400, 0);
-      start_meets_fab_reset(1, tiny, 29, 7.6, 400, 0);
+      foreach (offsets[i])
+        for (int decode = 0; decode < 2; decode++) begin
+          start_meets_fab_reset(decode, tiny, 20 + 2 * i + decode, offsets[i], core_edges[i], FAB_RESET_MIN_NS, 1,
+                                taken);
+          if (core_edges[i] > 0) begin
+            lost_seen[decode] |= !taken;
+            taken_seen[decode] |= taken;
+          end
+        end
+      start_meets_fab_reset(0, tiny, 28, 7.6, 0, 400, 0, taken);
+      start_meets_fab_reset(1, tiny, 29, 7.6, 0, 400, 0, taken);
+
+      // The two cases at the core's capture must fall on either side of it.
+      foreach (lost_seen[decode])
+        if (!lost_seen[decode] || !taken_seen[decode])
+          fail($sformatf("START meeting a fab reset: every %s START reset at the core's capture was %s, the offsets miss it",
+                         decode ? "decode" : "encode", lost_seen[decode] ? "lost" : "taken"));
     endtask
 
     // With held set the job is kept running past the reset, by pixels held back or slow reads. The
     // start count read before the START and in the first transfer after the release decides whether
     // the core took it. A START whose data phase the reset cut must be lost, and one whose toggle left
     // a whole clk_fab cycle before must be taken.
-    task start_meets_fab_reset(bit decode, surface image, int slot, real offset_ns,
-                               real low_ns = FAB_RESET_MIN_NS, bit held = 1);
+    task start_meets_fab_reset(bit decode, surface image, int slot, real offset_ns, int core_edges, real low_ns,
+                               bit held, output bit taken);
       bit [31:0] job_bit = decode ? 32'h80 : 32'h40;
       bit [31:0] done_bit = decode ? 32'h2 : 32'h1;
-      string     what = $sformatf("%s START with rst_fab_n %0.1f ns after its data phase for %0.0f ns",
-                                  decode ? "decode" : "encode", offset_ns, low_ns);
+      string     what = core_edges > 0
+                        ? $sformatf("%s START with rst_fab_n %0.2f ns after clk_core edge %0d past its data phase for %0.0f ns",
+                                    decode ? "decode" : "encode", offset_ns, core_edges, low_ns)
+                        : $sformatf("%s START with rst_fab_n %0.1f ns after its data phase for %0.0f ns",
+                                    decode ? "decode" : "encode", offset_ns, low_ns);
       real       lost_window_ns = 500;
+      real       after_ns;
       real       reset_ns;
       real       release_ns;
       real       limit;
@@ -1325,7 +1354,8 @@ module fbc_tb;
       regs.read(REG_STATUS, status);
       count_before = start_count(status, decode);
       irq_forbidden = 1;
-      start_with_fab_reset(decode ? 2'b10 : 2'b01, offset_ns, reset_ns);
+      start_with_fab_reset(decode ? 2'b10 : 2'b01, offset_ns, reset_ns, core_edges);
+      after_ns = reset_ns - start_data_end_ns;
       fab_release_transfer(reset_ns + low_ns, 0, REG_STATUS, 0, status, release_ns);
       count_after = start_count(status, decode);
       finished = decode ? decode_complete() : encode_complete();
@@ -1334,9 +1364,12 @@ module fbc_tb;
       r_latency_min = 20;
       r_latency_max = 20;
       ran = decode ? read_first_ns >= 0 : pixels_accepted != 0 || encode_bursts_seen != 0;
-      if (start_data_end_ns < 0 || reset_ns - start_data_end_ns > offset_ns + 0.01
-          || reset_ns - start_data_end_ns < offset_ns - 0.01)
-        fail($sformatf("%s: rst_fab_n came %0.3f ns after the data phase", what, reset_ns - start_data_end_ns));
+      if (start_data_end_ns < 0 || after_ns > offset_ns + core_edges * core_period + 0.01
+          || after_ns < offset_ns + (core_edges > 0 ? core_edges - 1 : 0) * core_period - 0.01)
+        fail($sformatf("%s: rst_fab_n came %0.3f ns after the data phase", what, after_ns));
+      if (core_edges > 0)
+        what = $sformatf("%s (%0.2f ns)", what, after_ns);
+      taken = count_after != count_before;
       if ((status & ~job_bit & 32'hff) != 0)
         fail($sformatf("%s: first STATUS read after the release is %08h", what, status));
 
@@ -1344,7 +1377,7 @@ module fbc_tb;
       if (count_after != count_before) begin
         if (count_after != gray_next(count_before))
           fail($sformatf("%s: start count went from %0d to %0d, not one step", what, count_before, count_after));
-        if (offset_ns < 0)
+        if (after_ns < 0)
           fail($sformatf("%s: a START cut by the reset reached the core (STATUS %08h)", what, status));
         if ((status & job_bit) == 0 && !finished)
           fail($sformatf("%s: start count advanced and job bit clear (STATUS %08h), yet the job has not ended (%s)",
@@ -1378,7 +1411,7 @@ module fbc_tb;
       if ((status & job_bit) != 0)
         fail($sformatf("%s: START judged lost (start count %0d before and after), but the job bit is set (STATUS %08h)",
                        what, count_before, status));
-      if (offset_ns >= FAB_PERIOD_NS)
+      if (after_ns >= FAB_PERIOD_NS)
         fail($sformatf("%s: a START whose toggle left a clk_fab cycle before the reset was lost", what));
       if (decode) begin
         decode_active = 0;
@@ -1398,7 +1431,7 @@ module fbc_tb;
       regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the lost ", what});
       irq_forbidden = 0;
       note($sformatf("%s: STATUS %08h, start count %0d unchanged, %s and no %s came within %0.0f ns", what, status,
-                     count_before, offset_ns < 0 ? string'("the write was not taken") : string'("the START was lost"),
+                     count_before, after_ns < 0 ? string'("the write was not taken") : string'("the START was lost"),
                      decode ? string'("AR") : string'("AW or pixel beat"), lost_window_ns));
 
       if (decode)
