@@ -8,8 +8,8 @@ package fbc_bench_pkg;
   localparam real SUSTAINED_GPIXEL_S = 3.9;   // flat and 2:1 content, encode and decode within a strip
   localparam real RANDOM_GPIXEL_S = 3.5;      // random content, encode
   localparam real RAW_BLOCK_BEATS = 4.5;      // W beats a raw block takes: 4 data words and half a header beat
-  localparam real AXI_RAW_GPIXEL_S = 16.0 / RAW_BLOCK_BEATS;  // 3.556 at one W beat a cycle
-  localparam real RAW_SHARE = 0.99;           // share of it that raw content must reach (3.520)
+  localparam real AXI_RAW_PIXELS = 16.0 / RAW_BLOCK_BEATS;  // per clk_core cycle at one W beat a cycle
+  localparam real RAW_SHARE = 0.99;           // share of it that raw content must reach (3.520 Gpixel/s at 1.0 ns)
   localparam int  LATENCY_LIMIT = 12;         // clk_core cycles from a block's last R beat to its last write
   localparam int  DISPLAY_LOSS_LIMIT = 134;   // FIFO, output and spare registers, four entries in flight
   localparam int  WAKE_LIMIT = 8;             // clk_core cycles from a waiting pixel beat to pix_tready

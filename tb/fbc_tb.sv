@@ -1771,7 +1771,7 @@ module fbc_tb;
         bench.test_roundtrip("raw", 0, 24, 10);
         bench.test_roundtrip("noise_high", 1);
         bench.measure_encode("rate_random", "encode_random_gpixel_s", RANDOM_GPIXEL_S, 2);
-        bench.measure_encode("rate_raw", "encode_raw_gpixel_s", RAW_SHARE * AXI_RAW_GPIXEL_S, 3);
+        bench.measure_encode("rate_raw", "encode_raw_gpixel_s", RAW_SHARE * AXI_RAW_PIXELS / core_period, 3);
       end
       "gradient_odd": bench.test_gradient_odd();
       "reset_core":   bench.test_reset_core();
