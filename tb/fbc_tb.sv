@@ -584,8 +584,13 @@ module fbc_tb;
       return offset - FAB_PERIOD_NS * $floor(offset / FAB_PERIOD_NS);
     endfunction
 
-    // The held-START sweep cuts the clk_fab cycle into one slice for each clk_core cycle it holds, and
-    // grows a read latency by this step a pass. The step is the smallest that, at the nominal
+    // Sweeps cut the clk_fab cycle into one slice for each clk_core cycle it holds (five at 1.0 ns, six
+    // at 0.909 ns) and return the slice that time_ns falls in.
+    function int fab_slice(real time_ns, int slices);
+      return int'($floor(fab_phase_ns(time_ns) * slices / FAB_PERIOD_NS));
+    endfunction
+
+    // The held-START sweep grows a read latency by this step a pass. The step is the smallest that, at the nominal
     // periods, moves the old job's end into a new slice on each of the first passes: 1 at 1.0 ns,
     // 3 at 0.909 ns, where one cycle a pass would put every other end into the same two slices.
     function int held_latency_step(int latencies, int slices);
@@ -1170,7 +1175,6 @@ module fbc_tb;
       real        old_end_ns;
       real        held_start_ns;
       int         slices;
-      int         slice;
       bit [7:0]   slices_seen;
       int         step;
       int         mark;
@@ -1269,8 +1273,7 @@ module fbc_tb;
         if (read_first_ns - old_end_ns < held_start_ns)
           fail($sformatf("held decode START read %0.1f ns after the old job's last write, at least %0.1f ns expected",
                          read_first_ns - old_end_ns, held_start_ns));
-        slice = int'($floor(fab_phase_ns(old_end_ns) * slices / FAB_PERIOD_NS));
-        slices_seen |= 8'(1 << slice);
+        slices_seen |= 8'(1 << fab_slice(old_end_ns, slices));
         note($sformatf("decode START held behind an old job with read latency %0d, which ended %0.2f ns into a clk_fab cycle",
                        100 + step * pass, fab_phase_ns(old_end_ns)));
         wait_display_drained();
@@ -1582,6 +1585,9 @@ module fbc_tb;
       surface     narrow = load_surface("odd_width_3");
       surface     odd = load_surface("odd_width");
       placement_t later;
+      int         slices;
+      bit [7:0]   slices_seen;
+      int         jobs;
       use_random_traffic();
       use_irq = 0;
       regs.write(REG_IRQ_ENABLE, 32'h0);
@@ -1689,14 +1695,24 @@ module fbc_tb;
 
       // ERROR ON THE LAST RESPONSE
       // The error and the done event cross by the same kind of toggle and the error leaves first, so
-      // no read may show the job done without it. Each job's error meets the sender at another phase.
-      for (int i = 0; i < 8; i++) begin
+      // no read may show the job done without it. Each job's random response latency moves the error
+      // against clk_fab, and the jobs go on past eight until the error has come in every slice of the
+      // clk_fab cycle.
+      slices = int'($ceil(FAB_PERIOD_NS / core_period - 0.001));
+      slices_seen = 0;
+      for (int i = 0; i < 8 || slices_seen != (1 << slices) - 1; i++) begin
+        if (i == 8 + 3 * slices)
+          fail($sformatf("error on the last response: the errors came in slices %b of %0d in the clk_fab cycle, the jobs end too early",
+                         slices_seen, slices));
         prepare_encode(tiny, place_at(tiny, 58 + i));
         b_error_last = 1;
         start(2'b01);
         wait_done_with_error(32'h1, 32'h20);
         close_encode();
+        slices_seen |= 8'(1 << fab_slice(encode_last_response_ns, slices));
+        jobs = i + 1;
       end
+      note($sformatf("error on the last response: %0d jobs met all %0d slices of the clk_fab cycle", jobs, slices));
     endtask
 
     // RUN
