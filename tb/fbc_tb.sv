@@ -1315,7 +1315,8 @@ module fbc_tb;
       foreach (lost_seen[decode])
         if (!lost_seen[decode] || !taken_seen[decode])
           fail($sformatf("START meeting a fab reset: every %s START reset at the core's capture was %s, the offsets miss it",
-                         decode ? "decode" : "encode", lost_seen[decode] ? "lost" : "taken"));
+                         decode ? string'("decode") : string'("encode"),
+                         lost_seen[decode] ? string'("lost") : string'("taken")));
     endtask
 
     // With held set the job is kept running past the reset, by pixels held back or slow reads. The
