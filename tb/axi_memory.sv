@@ -72,6 +72,12 @@ module axi_memory
     return now_ns() + core_period_ns * random_range(low, high);
   endfunction
 
+  function automatic bit last_beat_held();
+    burst_t request = data_reads[0];
+    return now_ns() + 0.001 < r_last_from_ns && request.strip == decode_image.strips - 1
+           && request.index + request.beat == decode_image.strip_words[request.strip] - 1;
+  endfunction
+
   // CORE RESET
   // The interconnect shares rst_core_n, so every transaction in flight is dropped.
 
@@ -261,7 +267,7 @@ module axi_memory
       if (rvalid && !rready) begin
         rvalid <= 1;
       end else begin
-        data_ready = data_reads.size() > 0 && data_reads[0].ready_ns <= now_ns() + 0.001;
+        data_ready = data_reads.size() > 0 && data_reads[0].ready_ns <= now_ns() + 0.001 && !last_beat_held();
         header_ready = header_reads.size() > 0 && header_reads[0].ready_ns <= now_ns() + 0.001;
         pick_header = 0;
         pick_data = 0;

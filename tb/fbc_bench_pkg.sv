@@ -249,6 +249,7 @@ package fbc_bench_pkg;
   int r_latency_max    = 20;
   int r_gap_percent    = 0;
   int r_errors_left    = 0;
+  real r_last_from_ns  = -1;                // the decode job's last data beat is not offered before this time
   bit b_error_last     = 0;                 // error on the last write response of the job
   real b_last_from_ns  = -1;                // the job's last write response is not offered before this time
   bit header_runs      = 0;

@@ -233,6 +233,13 @@ module fbc_tb;
   register_port regs = new();
 
   real fab_rise_ns = 0;
+  real core_rise_ns = 0;
+  real core_step_ns = 1.0;                        // measured, 0.910 ns at a period of 0.909 ns
+
+  always @(posedge clk_core) begin
+    core_step_ns = now_ns() - core_rise_ns;
+    core_rise_ns = now_ns();
+  end
 
   always @(posedge clk_fab) begin
     irq_level = irq;
@@ -588,6 +595,22 @@ module fbc_tb;
     // at 0.909 ns) and return the slice that time_ns falls in.
     function int fab_slice(real time_ns, int slices);
       return int'($floor(fab_phase_ns(time_ns) * slices / FAB_PERIOD_NS));
+    endfunction
+
+    // The first clk_core edge at or after from_ns that falls in the given slice of its clk_fab cycle
+    function real core_edge_in_slice(real from_ns, int slice, int slices);
+      real edge_ns = core_rise_ns + core_step_ns * $ceil((from_ns - core_rise_ns) / core_step_ns - 0.001);
+      for (int i = 0; i < 64 && fab_slice(edge_ns, slices) != slice; i++)
+        edge_ns += core_step_ns;
+      return edge_ns;
+    endfunction
+
+    // The first slice that the mask lacks, -1 for none
+    function int missing_slice(bit [7:0] seen, int slices);
+      for (int slice = 0; slice < slices; slice++)
+        if (!seen[slice])
+          return slice;
+      return -1;
     endfunction
 
     // The held-START sweep grows a read latency by this step a pass. The step is the smallest that, at the nominal
@@ -1177,6 +1200,12 @@ module fbc_tb;
       int         slices;
       bit [7:0]   slices_seen;
       int         step;
+      int         target;
+      int         tail_cycles = 0;
+      real        old_start_ns;
+      real        longest_ns = 0;
+      real        last_beat_ns;
+      real        end_edge_ns;
       int         mark;
       use_random_traffic();
       regs.write(REG_IRQ_ENABLE, 32'h3);
@@ -1237,23 +1266,33 @@ module fbc_tb;
 
       // START HELD BEHIND AN OLD DECODE JOB
       // The old job has eight read latencies in series, so a latency step of one cycle a pass moves
-      // its end eight clk_core cycles against clk_fab. Its done event must not end the new job. The
-      // new job's first read can follow the old job's last write no sooner than the level's
-      // synchronizer (one clk_fab cycle), its six-cycle hold, the start crossing (four clk_core
-      // cycles) and the start of a stopped region (five more).
+      // its end eight clk_core cycles against clk_fab. One pass for each slice of the clk_fab cycle
+      // grows the latency by the step, and as the phase of clk_core against clk_fab at the START
+      // moves the ends by up to a cycle, each slice still missing then gets a pass that holds the
+      // old job's last data beat back so that the job ends on a clk_core edge in it. The time from
+      // that beat to the job's end is taken from the pass before, and a held beat can end the job a
+      // cycle sooner than one that arrives in a burst, so a slice may take a second try. Its done event
+      // must not end the new job. The new job's first read can follow the old job's last write no
+      // sooner than the level's synchronizer (one clk_fab cycle), its six-cycle hold, the start
+      // crossing (four clk_core cycles) and the start of a stopped region (five more).
       held_start_ns = 7 * FAB_PERIOD_NS + 9 * core_period;
       slices = int'($ceil(FAB_PERIOD_NS / core_period - 0.001));
       step = held_latency_step(2 * narrow.strips, slices);
       slices_seen = 0;
-      for (int pass = 0; slices_seen != (1 << slices) - 1; pass++) begin
-        if (pass == 3 * slices)
-          fail($sformatf("START held behind an old decode job: the old job ended in slices %b of %0d in the clk_fab cycle, the sweep ends too early",
-                         slices_seen, slices));
+      for (int pass = 0; pass < 2 * slices; pass++) begin
+        target = pass < slices ? -1 : missing_slice(slices_seen, slices);
+        if (pass >= slices && target < 0)
+          break;
         use_full_speed();
-        r_latency_min = 100 + step * pass;
-        r_latency_max = 100 + step * pass;
+        r_latency_min = 100 + (target < 0 ? step * pass : 0);
+        r_latency_max = r_latency_min;
         prepare_decode(narrow, place_at(narrow, pass < 5 ? 8 + 2 * pass : 40 + 2 * pass));
         start(2'b10);
+        old_start_ns = start_data_end_ns;
+        if (target >= 0) begin
+          end_edge_ns = core_edge_in_slice(old_start_ns + longest_ns + 2 * FAB_PERIOD_NS, target, slices);
+          r_last_from_ns = end_edge_ns - (tail_cycles + 1) * core_step_ns - 0.0005;
+        end
         while (header_delivered[0] == 0)
           @(posedge clk_core);
         irq_forbidden = 1;
@@ -1263,8 +1302,16 @@ module fbc_tb;
         regs.write(REG_START, 32'h2);
         regs.check(REG_STATUS, 32'h8, 32'hf, "decode START held while the old job runs");
         wait_decode_written();
+        last_beat_ns = data_beat_ns[(narrow.strips - 1) * 1024 + narrow.strip_words[narrow.strips - 1] - 1];
         close_decode();
         old_end_ns = line_last_strip_ns;
+        r_last_from_ns = -1;
+        tail_cycles = int'((old_end_ns - last_beat_ns) / core_step_ns + 0.5);
+        if (old_end_ns - old_start_ns > longest_ns)
+          longest_ns = old_end_ns - old_start_ns;
+        if (target >= 0 && (old_end_ns < end_edge_ns - core_step_ns - 0.01 || old_end_ns > end_edge_ns + core_step_ns + 0.01))
+          fail($sformatf("START held behind an old decode job: the old job ended at %0.3f ns, its held last beat should end it within a clk_core cycle of %0.3f ns",
+                         old_end_ns, end_edge_ns));
         irq_forbidden = 0;
         begin_decode(narrow, later);
         display_begin(narrow);
@@ -1274,10 +1321,14 @@ module fbc_tb;
           fail($sformatf("held decode START read %0.1f ns after the old job's last write, at least %0.1f ns expected",
                          read_first_ns - old_end_ns, held_start_ns));
         slices_seen |= 8'(1 << fab_slice(old_end_ns, slices));
-        note($sformatf("decode START held behind an old job with read latency %0d, which ended %0.2f ns into a clk_fab cycle",
-                       100 + step * pass, fab_phase_ns(old_end_ns)));
+        note($sformatf("decode START held behind an old job with read latency %0d%s, which ended %0.2f ns into a clk_fab cycle",
+                       r_latency_min, target < 0 ? string'("") : string'(" and its last beat held"),
+                       fab_phase_ns(old_end_ns)));
         wait_display_drained();
       end
+      if (slices_seen != (1 << slices) - 1)
+        fail($sformatf("START held behind an old decode job: the old job ended in slices %b of %0d in the clk_fab cycle, the sweep ends too early",
+                       slices_seen, slices));
 
       test_start_meets_fab_reset();
       test_old_done_after_fab_release();
@@ -1589,6 +1640,8 @@ module fbc_tb;
       int         slices;
       bit [7:0]   slices_seen;
       int         jobs;
+      int         target;
+      real        end_edge_ns;
       use_random_traffic();
       use_irq = 0;
       regs.write(REG_IRQ_ENABLE, 32'h0);
@@ -1697,22 +1750,34 @@ module fbc_tb;
       // ERROR ON THE LAST RESPONSE
       // The error and the done event cross by the same kind of toggle and the error leaves first, so
       // no read may show the job done without it. Each job's random response latency moves the error
-      // against clk_fab, and the jobs go on past eight until the error has come in every slice of the
-      // clk_fab cycle.
+      // against clk_fab. After eight jobs, each slice of the clk_fab cycle that no error has come in
+      // gets a job whose last response is held back to a clk_core edge in that slice.
       slices = int'($ceil(FAB_PERIOD_NS / core_period - 0.001));
       slices_seen = 0;
-      for (int i = 0; i < 8 || slices_seen != (1 << slices) - 1; i++) begin
-        if (i == 8 + 3 * slices)
-          fail($sformatf("error on the last response: the errors came in slices %b of %0d in the clk_fab cycle, the jobs end too early",
-                         slices_seen, slices));
+      jobs = 0;
+      for (int i = 0; i < 8 + slices; i++) begin
+        target = i < 8 ? -1 : missing_slice(slices_seen, slices);
+        if (i >= 8 && target < 0)
+          break;
         prepare_encode(tiny, place_at(tiny, 58 + i));
         b_error_last = 1;
         start(2'b01);
+        if (target >= 0) begin
+          end_edge_ns = core_edge_in_slice(start_data_end_ns + 400, target, slices);
+          b_last_from_ns = end_edge_ns - core_step_ns - 0.0005;
+        end
         wait_done_with_error(32'h1, 32'h20);
         close_encode();
+        b_last_from_ns = -1;
+        if (target >= 0 && (encode_last_response_ns < end_edge_ns - 0.01 || encode_last_response_ns > end_edge_ns + 0.01))
+          fail($sformatf("error on the last response: the last response came at %0.3f ns, held to %0.3f ns",
+                         encode_last_response_ns, end_edge_ns));
         slices_seen |= 8'(1 << fab_slice(encode_last_response_ns, slices));
-        jobs = i + 1;
+        jobs++;
       end
+      if (slices_seen != (1 << slices) - 1)
+        fail($sformatf("error on the last response: the errors came in slices %b of %0d in the clk_fab cycle, the jobs end too early",
+                       slices_seen, slices));
       note($sformatf("error on the last response: %0d jobs met all %0d slices of the clk_fab cycle", jobs, slices));
     endtask
 
