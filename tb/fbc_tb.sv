@@ -1641,8 +1641,10 @@ module fbc_tb;
       bit [7:0]   slices_seen;
       int         jobs;
       int         target;
+      int         gap_percent;
       real        end_edge_ns;
       use_random_traffic();
+      gap_percent = b_gap_percent;
       use_irq = 0;
       regs.write(REG_IRQ_ENABLE, 32'h0);
 
@@ -1751,7 +1753,8 @@ module fbc_tb;
       // The error and the done event cross by the same kind of toggle and the error leaves first, so
       // no read may show the job done without it. Each job's random response latency moves the error
       // against clk_fab. After eight jobs, each slice of the clk_fab cycle that no error has come in
-      // gets a job whose last response is held back to a clk_core edge in that slice.
+      // gets a job whose last response is held back to a clk_core edge in that slice. A random gap
+      // on B would take it one edge late, so that job has none.
       slices = int'($ceil(FAB_PERIOD_NS / core_period - 0.001));
       slices_seen = 0;
       jobs = 0;
@@ -1765,10 +1768,12 @@ module fbc_tb;
         if (target >= 0) begin
           end_edge_ns = core_edge_in_slice(start_data_end_ns + 400, target, slices);
           b_last_from_ns = end_edge_ns - core_step_ns - 0.0005;
+          b_gap_percent = 0;
         end
         wait_done_with_error(32'h1, 32'h20);
         close_encode();
         b_last_from_ns = -1;
+        b_gap_percent = gap_percent;
         if (target >= 0 && (encode_last_response_ns < end_edge_ns - 0.01 || encode_last_response_ns > end_edge_ns + 0.01))
           fail($sformatf("error on the last response: the last response came at %0.3f ns, held to %0.3f ns",
                          encode_last_response_ns, end_edge_ns));
