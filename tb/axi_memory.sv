@@ -62,7 +62,7 @@ module axi_memory
   bit  r_from_header = 0;
   bit  header_in_run = 0;
   int  header_delay = -1;
-  bit  last_held = 0;
+  bit  response_held = 0;
 
   wire [56:0]  aw_payload = {awid, awaddr, awlen, awsize, awburst};
   wire [144:0] w_payload = {wdata, wstrb, wlast};
@@ -152,10 +152,10 @@ module axi_memory
         encode_responses++;
         encode_last_response_ns = now_ns();
       end
-      last_held = encode_responses == encode_bursts_expected - 1 && now_ns() + 0.001 < b_last_from_ns;
+      response_held = encode_responses == encode_bursts_expected - 1 && now_ns() + 0.001 < b_last_from_ns;
       if (bvalid && !bready) begin
         bvalid <= 1;
-      end else if (responses.size() > 0 && responses[0].ready_ns <= now_ns() + 0.001 && !last_held
+      end else if (responses.size() > 0 && responses[0].ready_ns <= now_ns() + 0.001 && !response_held
                    && !chance(b_gap_percent)) begin
         bvalid <= 1;
         bid <= responses[0].id;

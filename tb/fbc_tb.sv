@@ -591,8 +591,8 @@ module fbc_tb;
       return offset - FAB_PERIOD_NS * $floor(offset / FAB_PERIOD_NS);
     endfunction
 
-    // Sweeps cut the clk_fab cycle into one slice for each clk_core cycle it holds (five at 1.0 ns, six
-    // at 0.909 ns) and return the slice that time_ns falls in.
+    // Slice of its clk_fab cycle that time_ns falls in. Sweeps cut the clk_fab cycle into one slice for
+    // each clk_core cycle it holds, five at 1.0 ns and six at 0.909 ns.
     function int fab_slice(real time_ns, int slices);
       return int'($floor(fab_phase_ns(time_ns) * slices / FAB_PERIOD_NS));
     endfunction
@@ -613,9 +613,9 @@ module fbc_tb;
       return -1;
     endfunction
 
-    // The held-START sweep grows a read latency by this step a pass. The step is the smallest that, at the nominal
-    // periods, moves the old job's end into a new slice on each of the first passes: 1 at 1.0 ns,
-    // 3 at 0.909 ns, where one cycle a pass would put every other end into the same two slices.
+    // Read latency step of the held-START sweep: the smallest that, at the nominal periods, moves the
+    // old job's end into a new slice on each of its first passes. It is 1 at 1.0 ns and 3 at 0.909 ns,
+    // where a step of 1 would put every other end into the same two slices.
     function int held_latency_step(int latencies, int slices);
       real slice_ns = FAB_PERIOD_NS / slices;
       real phase;
@@ -1265,16 +1265,17 @@ module fbc_tb;
       wait_display_drained();
 
       // START HELD BEHIND AN OLD DECODE JOB
-      // The old job has eight read latencies in series, so a latency step of one cycle a pass moves
-      // its end eight clk_core cycles against clk_fab. One pass for each slice of the clk_fab cycle
-      // grows the latency by the step, and as the phase of clk_core against clk_fab at the START
-      // moves the ends by up to a cycle, each slice still missing then gets a pass that holds the
-      // old job's last data beat back so that the job ends on a clk_core edge in it. The time from
-      // that beat to the job's end is taken from the pass before, and a held beat can end the job a
-      // cycle sooner than one that arrives in a burst, so a slice may take a second try. Its done event
-      // must not end the new job. The new job's first read can follow the old job's last write no
-      // sooner than the level's synchronizer (one clk_fab cycle), its six-cycle hold, the start
-      // crossing (four clk_core cycles) and the start of a stopped region (five more).
+      // The old job's done event must not end the new job, wherever it ends in the clk_fab cycle. The
+      // new job's first read can follow the old job's last write no sooner than the level's
+      // synchronizer (one clk_fab cycle), its six-cycle hold, the start crossing (four clk_core
+      // cycles) and the start of a stopped region (five more).
+      //
+      // The old job has eight read latencies in series, so one more cycle of latency moves its end
+      // eight clk_core cycles against clk_fab. One pass for each slice grows the latency by the step.
+      // The phase of clk_core at each START moves the ends by up to a cycle, so each slice still
+      // missing then gets a pass that holds the last data beat back to end the job on an edge in it.
+      // The time from that beat to the end comes from the pass before, and a held beat ends the job a
+      // cycle sooner than one in a burst, so a slice can take a second try.
       held_start_ns = 7 * FAB_PERIOD_NS + 9 * core_period;
       slices = int'($ceil(FAB_PERIOD_NS / core_period - 0.001));
       step = held_latency_step(2 * narrow.strips, slices);
