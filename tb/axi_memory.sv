@@ -62,6 +62,7 @@ module axi_memory
   bit  r_from_header = 0;
   bit  header_in_run = 0;
   int  header_delay = -1;
+  bit  response_held = 0;
 
   wire [56:0]  aw_payload = {awid, awaddr, awlen, awsize, awburst};
   wire [144:0] w_payload = {wdata, wstrb, wlast};
@@ -69,6 +70,12 @@ module axi_memory
 
   function automatic real ready_after(int low, int high);
     return now_ns() + core_period_ns * random_range(low, high);
+  endfunction
+
+  function automatic bit last_beat_held();
+    burst_t request = data_reads[0];
+    return now_ns() + 0.001 < r_last_from_ns && request.strip == decode_image.strips - 1
+           && request.index + request.beat == decode_image.strip_words[request.strip] - 1;
   endfunction
 
   // CORE RESET
@@ -145,9 +152,11 @@ module axi_memory
         encode_responses++;
         encode_last_response_ns = now_ns();
       end
+      response_held = encode_responses == encode_bursts_expected - 1 && now_ns() + 0.001 < b_last_from_ns;
       if (bvalid && !bready) begin
         bvalid <= 1;
-      end else if (responses.size() > 0 && responses[0].ready_ns <= now_ns() + 0.001 && !chance(b_gap_percent)) begin
+      end else if (responses.size() > 0 && responses[0].ready_ns <= now_ns() + 0.001 && !response_held
+                   && !chance(b_gap_percent)) begin
         bvalid <= 1;
         bid <= responses[0].id;
         bresp <= 2'b00;
@@ -258,7 +267,7 @@ module axi_memory
       if (rvalid && !rready) begin
         rvalid <= 1;
       end else begin
-        data_ready = data_reads.size() > 0 && data_reads[0].ready_ns <= now_ns() + 0.001;
+        data_ready = data_reads.size() > 0 && data_reads[0].ready_ns <= now_ns() + 0.001 && !last_beat_held();
         header_ready = header_reads.size() > 0 && header_reads[0].ready_ns <= now_ns() + 0.001;
         pick_header = 0;
         pick_data = 0;

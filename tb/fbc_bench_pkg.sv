@@ -8,8 +8,8 @@ package fbc_bench_pkg;
   localparam real SUSTAINED_GPIXEL_S = 3.9;   // flat and 2:1 content, encode and decode within a strip
   localparam real RANDOM_GPIXEL_S = 3.5;      // random content, encode
   localparam real RAW_BLOCK_BEATS = 4.5;      // W beats a raw block takes: 4 data words and half a header beat
-  localparam real AXI_RAW_GPIXEL_S = 16.0 / RAW_BLOCK_BEATS;  // 3.556 at one W beat a cycle
-  localparam real RAW_SHARE = 0.99;           // share of it that raw content must reach (3.520)
+  localparam real AXI_RAW_PIXELS = 16.0 / RAW_BLOCK_BEATS;  // per clk_core cycle at one W beat a cycle
+  localparam real RAW_SHARE = 0.99;           // share of it that raw content must reach (3.520 Gpixel/s at 1.0 ns)
   localparam int  LATENCY_LIMIT = 12;         // clk_core cycles from a block's last R beat to its last write
   localparam int  DISPLAY_LOSS_LIMIT = 134;   // FIFO, output and spare registers, four entries in flight
   localparam int  WAKE_LIMIT = 8;             // clk_core cycles from a waiting pixel beat to pix_tready
@@ -249,7 +249,9 @@ package fbc_bench_pkg;
   int r_latency_max    = 20;
   int r_gap_percent    = 0;
   int r_errors_left    = 0;
+  real r_last_from_ns  = -1;                // the decode job's last data beat is not offered before this time
   bit b_error_last     = 0;                 // error on the last write response of the job
+  real b_last_from_ns  = -1;                // the job's last write response is not offered before this time
   bit header_runs      = 0;
 
   // ENCODE SCOREBOARD

@@ -174,6 +174,47 @@ module fbc_tb;
     end
   end
 
+  // RESET LENGTHS
+  // Every reset must stay low for its minimum time. Only the overlapping-reset sweep goes below
+  // the core reset's minimum on purpose, and it says so in core_reset_short.
+
+  localparam real CORE_RESET_MIN_NS = 15.0;
+  localparam real DISP_RESET_MIN_NS = 13.5;
+  localparam real FAB_RESET_MIN_NS = 40.0;
+
+  bit  core_reset_short = 0;
+  real core_reset_from_ns = 0;
+  real disp_reset_from_ns = 0;
+  real fab_reset_from_ns = 0;
+
+  function automatic void check_reset_length(string name, real from_ns, real minimum_ns);
+    if (now_ns() - from_ns < minimum_ns - 0.001)
+      fail($sformatf("%s low for %0.3f ns, its minimum is %0.1f ns", name, now_ns() - from_ns, minimum_ns));
+  endfunction
+
+  always @(negedge rst_core_n) core_reset_from_ns = now_ns();
+  always @(negedge rst_disp_n) disp_reset_from_ns = now_ns();
+  always @(negedge rst_fab_n) fab_reset_from_ns = now_ns();
+
+  always @(posedge rst_core_n)
+    if (!core_reset_short)
+      check_reset_length("rst_core_n", core_reset_from_ns, CORE_RESET_MIN_NS);
+
+  always @(posedge rst_disp_n)
+    check_reset_length("rst_disp_n", disp_reset_from_ns, DISP_RESET_MIN_NS);
+
+  always @(posedge rst_fab_n)
+    check_reset_length("rst_fab_n", fab_reset_from_ns, FAB_RESET_MIN_NS);
+
+  // The core's reset level reaches the other domains from the pin's falling edge to the second
+  // clk_core edge after its release, when the reset synchronizer lets go.
+  bit core_level_low = 0;
+  int core_level_edges = 0;
+
+  always @(posedge clk_fab)
+    if (core_level_low)
+      core_level_edges++;
+
   // WATCHDOG
 
   string test = "workload";
@@ -191,8 +232,18 @@ module fbc_tb;
 
   register_port regs = new();
 
+  real fab_rise_ns = 0;
+  real core_rise_ns = 0;
+  real core_step_ns = 1.0;                        // measured, 0.910 ns at a period of 0.909 ns
+
+  always @(posedge clk_core) begin
+    core_step_ns = now_ns() - core_rise_ns;
+    core_rise_ns = now_ns();
+  end
+
   always @(posedge clk_fab) begin
     irq_level = irq;
+    fab_rise_ns = now_ns();
     -> fab_edge;
   end
 
@@ -213,9 +264,8 @@ module fbc_tb;
   // can already see what the master drives for the next cycle. The edge that ends a START write's
   // data phase is the one on which its start toggle leaves.
 
-  localparam real FAB_RESET_MIN_NS = 40.0;
-  localparam int  OLD_DONE_PASSES = 15;
-  localparam int  OLD_DONE_LATENCY = 43;          // clk_core cycles, first pass
+  localparam real OLD_DONE_FIRST_NS = -8.0;       // old job's last response against the fab release edge
+  localparam real OLD_DONE_LAST_NS = 6.0;
   localparam int  OLD_DONE_RELEASE_CYCLES = 17;   // clk_fab cycles from the START's data phase
 
   real start_data_end_ns = -1;
@@ -405,6 +455,11 @@ module fbc_tb;
       regs.wait_status(32'h3f, 0, "STATUS after power-up");
     endtask
 
+    // Whole clk_core cycles that cover low_ns
+    function int core_cycles_covering(real low_ns);
+      return int'($ceil(low_ns / core_period - 0.001));
+    endfunction
+
     // Asserts rst_core_n at a random phase, checks the fab side's view, and releases it on a
     // clk_core edge with a pixel beat offered in the first cycle after it.
     task core_reset(int display_allowance, bit [31:0] aborted_bits, surface next_pixels);
@@ -476,8 +531,9 @@ module fbc_tb;
     endtask
 
     // Writes START and asserts rst_fab_n offset_ns after the clk_fab edge that ends the write's
-    // data phase. A negative offset puts the reset inside the data phase.
-    task start_with_fab_reset(bit [1:0] bits, real offset_ns, output real reset_ns);
+    // data phase, or with core_edges set, offset_ns after that many clk_core edges from it. A negative
+    // offset puts the reset inside the data phase.
+    task start_with_fab_reset(bit [1:0] bits, real offset_ns, output real reset_ns, input int core_edges = 0);
       int ticket = ahb_issued;
       if (bits[0]) begin
         pixel_allowance = encode_image.pixels.size();
@@ -489,7 +545,13 @@ module fbc_tb;
       do
         @(negedge clk_fab);
       while (!start_address_phase());
-      #(1.5 * FAB_PERIOD_NS + offset_ns);
+      if (core_edges > 0) begin
+        repeat (2) @(posedge clk_fab);
+        repeat (core_edges) @(posedge clk_core);
+        #(offset_ns);
+      end else begin
+        #(1.5 * FAB_PERIOD_NS + offset_ns);
+      end
       rst_fab_n <= 0;
       reset_ns = now_ns();
       while (ahb_completed <= ticket)
@@ -520,6 +582,57 @@ module fbc_tb;
       result = ahb_results[ticket];
       ahb_results.delete(ticket);
     endtask
+
+    // CLOCK PHASES
+
+    // Time from the last clk_fab edge at or before time_ns
+    function real fab_phase_ns(real time_ns);
+      real offset = time_ns - fab_rise_ns;
+      return offset - FAB_PERIOD_NS * $floor(offset / FAB_PERIOD_NS);
+    endfunction
+
+    // Slice of its clk_fab cycle that time_ns falls in. Sweeps cut the clk_fab cycle into one slice for
+    // each clk_core cycle it holds, five at 1.0 ns and six at 0.909 ns.
+    function int fab_slice(real time_ns, int slices);
+      return int'($floor(fab_phase_ns(time_ns) * slices / FAB_PERIOD_NS));
+    endfunction
+
+    // The first clk_core edge at or after from_ns that falls in the given slice of its clk_fab cycle
+    function real core_edge_in_slice(real from_ns, int slice, int slices);
+      real edge_ns = core_rise_ns + core_step_ns * $ceil((from_ns - core_rise_ns) / core_step_ns - 0.001);
+      for (int i = 0; i < 64 && fab_slice(edge_ns, slices) != slice; i++)
+        edge_ns += core_step_ns;
+      return edge_ns;
+    endfunction
+
+    // The first slice that the mask lacks, -1 for none
+    function int missing_slice(bit [7:0] seen, int slices);
+      for (int slice = 0; slice < slices; slice++)
+        if (!seen[slice])
+          return slice;
+      return -1;
+    endfunction
+
+    // Read latency step of the held-START sweep: the smallest that, at the nominal periods, moves the
+    // old job's end into a new slice on each of its first passes. It is 1 at 1.0 ns and 3 at 0.909 ns,
+    // where a step of 1 would put every other end into the same two slices.
+    function int held_latency_step(int latencies, int slices);
+      real slice_ns = FAB_PERIOD_NS / slices;
+      real phase;
+      bit [7:0] hit;
+      for (int step = 1; step <= 16; step++) begin
+        hit = 0;
+        for (int pass = 0; pass < slices; pass++) begin
+          phase = pass * step * latencies * core_period + slice_ns / 2.0;
+          phase -= FAB_PERIOD_NS * $floor(phase / FAB_PERIOD_NS);
+          hit |= 8'(1 << int'($floor(phase / slice_ns)));
+        end
+        if (hit == 8'((1 << slices) - 1))
+          return step;
+      end
+      fail($sformatf("no read latency step spreads the held-START sweep over %0d slices", slices));
+      return 1;
+    endfunction
 
     // START COUNTS
 
@@ -857,27 +970,38 @@ module fbc_tb;
     // fab side's first stage can take that change one clk_fab edge after the level, which this
     // simulator never does, and after a 15 ns core reset the receiver can then see the level on three
     // edges and the change one edge behind it. The sweep builds that picture from core resets below
-    // their minimum instead. Asserted on the last clk_core edge before a clk_fab edge, a 13 ns reset
-    // gives it exactly. A 10 ns reset asserted after the edge shows the level on two edges and the
-    // change on the first. The 15 ns case keeps to the specification.
+    // their minimum instead, sized by the clk_fab edges that see the level. Asserted on the last
+    // clk_core edge before a clk_fab edge, the longest reset whose level lasts at most three clk_fab
+    // periods gives it exactly (13 ns at 1.0 ns, 12.7 ns at 0.909 ns). A reset of two clk_fab periods
+    // asserted after the edge shows the level on two edges and the change on the first. The case at
+    // the specification's 15 ns minimum shows the level on four edges.
     task test_overlapping_resets();
       surface tiny = load_surface("tiny");
-      int     lengths[3] = '{15, 13, 10};
+      int     cycles[3];
       bit     before_fab_edge[3] = '{1, 1, 0};
+      bit     below_minimum[3] = '{0, 1, 1};
+      int     level_edges[3] = '{4, 3, 2};
       int     slot = 11;
+      cycles[0] = core_cycles_covering(CORE_RESET_MIN_NS);
+      cycles[1] = int'($floor(3 * FAB_PERIOD_NS / core_period + 0.001)) - 2;
+      cycles[2] = int'($floor(2 * FAB_PERIOD_NS / core_period + 0.001));
       use_full_speed();
-      foreach (lengths[i])
+      foreach (cycles[i]) begin
+        core_reset_short = below_minimum[i];
         for (int release_edge = -1; release_edge <= 4; release_edge++) begin
-          overlapping_resets(tiny, slot, lengths[i], before_fab_edge[i], release_edge);
+          overlapping_resets(tiny, slot, cycles[i], before_fab_edge[i], release_edge, level_edges[i]);
           slot++;
         end
+      end
+      core_reset_short = 0;
     endtask
 
     // Leaves the error and done toggles odd with one encode job that gets an error response, asserts
     // rst_fab_n, then rst_core_n for core_cycles, and releases rst_fab_n on the clk_fab edge
     // release_edge cycles after the first one that follows the core reset's release. Neither
     // toggle change that the core reset made may be reported.
-    task overlapping_resets(surface image, int slot, int core_cycles, bit before_fab_edge, int release_edge);
+    task overlapping_resets(surface image, int slot, int core_cycles, bit before_fab_edge, int release_edge,
+                            int level_edges);
       real   fab_edge_ns;
       real   core_release_ns;
       real   fab_release_ns;
@@ -903,11 +1027,13 @@ module fbc_tb;
       while (before_fab_edge && now_ns() + core_period_ns < fab_edge_ns + FAB_PERIOD_NS)
         @(posedge clk_core);
       rst_core_n <= 0;
+      core_level_edges = 0;
+      core_level_low = 1;
       core_release_ns = now_ns() + core_cycles * core_period_ns;
       fab_release_ns = fab_edge_ns
                        + FAB_PERIOD_NS * ($ceil((core_release_ns - fab_edge_ns) / FAB_PERIOD_NS) + release_edge);
-      what = $sformatf("core reset of %0d ns %s a clk_fab edge, rst_fab_n released %0.2f ns after it",
-                       core_cycles, before_fab_edge ? string'("just before") : string'("just after"),
+      what = $sformatf("core reset of %0.1f ns %s a clk_fab edge, rst_fab_n released %0.2f ns after it",
+                       core_cycles * core_period_ns, before_fab_edge ? string'("just before") : string'("just after"),
                        fab_release_ns - core_release_ns);
       if (fab_release_ns - FAB_PERIOD_NS / 2.0 < now_ns())
         fail({"overlapping resets: release planned too early, ", what});
@@ -917,6 +1043,8 @@ module fbc_tb;
         begin
           repeat (core_cycles) @(posedge clk_core);
           rst_core_n <= 1;
+          repeat (2) @(posedge clk_core);
+          core_level_low = 0;
         end
         begin
           #(fab_release_ns - FAB_PERIOD_NS / 2.0 - now_ns());
@@ -926,6 +1054,9 @@ module fbc_tb;
           fab_release_next = 0;
         end
       join
+      if (core_level_edges != level_edges)
+        fail($sformatf("overlapping resets: the core reset level spanned %0d clk_fab edges, the case needs %0d (%s)",
+                       core_level_edges, level_edges, what));
 
       regs.wait_status(32'h1f, 0, {"STATUS after the ", what});
       regs.wait_cycles(20);
@@ -940,17 +1071,17 @@ module fbc_tb;
     task test_orphan_core_reset();
       surface tiny = load_surface("tiny");
       use_full_speed();
-      orphan_core_reset(0, tiny, 30, 15);
-      orphan_core_reset(1, tiny, 31, 15);
-      orphan_core_reset(0, tiny, 32, 40);
+      orphan_core_reset(0, tiny, 30, CORE_RESET_MIN_NS);
+      orphan_core_reset(1, tiny, 31, CORE_RESET_MIN_NS);
+      orphan_core_reset(0, tiny, 32, 40.0);
     endtask
 
-    task orphan_core_reset(bit decode, surface image, int slot, int core_cycles);
+    task orphan_core_reset(bit decode, surface image, int slot, real low_ns);
       bit [31:0] job_bit = decode ? 32'h80 : 32'h40;
       bit [31:0] aborted_bit = decode ? 32'h8 : 32'h4;
       bit [31:0] done_bit = decode ? 32'h2 : 32'h1;
-      string     what = $sformatf("%s job left running by rst_fab_n, then a core reset of %0d ns",
-                                  decode ? "decode" : "encode", core_cycles);
+      string     what = $sformatf("%s job left running by rst_fab_n, then a core reset of %0.0f ns",
+                                  decode ? "decode" : "encode", low_ns);
       real       reset_ns;
       real       release_ns;
       bit [31:0] earlier;
@@ -985,7 +1116,7 @@ module fbc_tb;
         pixel_queue.delete();
         pixel_allowance = 0;
       end
-      repeat (core_cycles) @(posedge clk_core);
+      repeat (core_cycles_covering(low_ns)) @(posedge clk_core);
       rst_core_n <= 1;
       pixel_hold = 0;
       r_latency_min = 20;
@@ -1066,6 +1197,15 @@ module fbc_tb;
       placement_t later;
       real        old_end_ns;
       real        held_start_ns;
+      int         slices;
+      bit [7:0]   slices_seen;
+      int         step;
+      int         target;
+      int         tail_cycles = 0;
+      real        old_start_ns;
+      real        longest_ns = 0;
+      real        last_beat_ns;
+      real        end_edge_ns;
       int         mark;
       use_random_traffic();
       regs.write(REG_IRQ_ENABLE, 32'h3);
@@ -1125,29 +1265,54 @@ module fbc_tb;
       wait_display_drained();
 
       // START HELD BEHIND AN OLD DECODE JOB
-      // The read latency grows by one cycle a pass and the job has eight latencies in series, so
-      // the old job ends at each of the five clk_core phases of clk_fab in turn. Its done event
-      // must not end the new job. The new job's first read can follow the old job's last write
-      // no sooner than the level's synchronizer (one clk_fab cycle), its six-cycle hold, the
-      // start crossing (four clk_core cycles) and the start of a stopped region (five more).
+      // The old job's done event must not end the new job, wherever it ends in the clk_fab cycle. The
+      // new job's first read can follow the old job's last write no sooner than the level's
+      // synchronizer (one clk_fab cycle), its six-cycle hold, the start crossing (four clk_core
+      // cycles) and the start of a stopped region (five more).
+      //
+      // The old job has eight read latencies in series, so one more cycle of latency moves its end
+      // eight clk_core cycles against clk_fab. One pass for each slice grows the latency by the step.
+      // The phase of clk_core at each START moves the ends by up to a cycle, so each slice still
+      // missing then gets a pass that holds the last data beat back to end the job on an edge in it.
+      // The time from that beat to the end comes from the pass before, and a held beat ends the job a
+      // cycle sooner than one in a burst, so a slice can take a second try.
       held_start_ns = 7 * FAB_PERIOD_NS + 9 * core_period;
-      for (int pass = 0; pass < 5; pass++) begin
+      slices = int'($ceil(FAB_PERIOD_NS / core_period - 0.001));
+      step = held_latency_step(2 * narrow.strips, slices);
+      slices_seen = 0;
+      for (int pass = 0; pass < 2 * slices; pass++) begin
+        target = pass < slices ? -1 : missing_slice(slices_seen, slices);
+        if (pass >= slices && target < 0)
+          break;
         use_full_speed();
-        r_latency_min = 100 + pass;
-        r_latency_max = 100 + pass;
-        prepare_decode(narrow, place_at(narrow, 8 + 2 * pass));
+        r_latency_min = 100 + (target < 0 ? step * pass : 0);
+        r_latency_max = r_latency_min;
+        prepare_decode(narrow, place_at(narrow, pass < 5 ? 8 + 2 * pass : 40 + 2 * pass));
         start(2'b10);
+        old_start_ns = start_data_end_ns;
+        if (target >= 0) begin
+          end_edge_ns = core_edge_in_slice(old_start_ns + longest_ns + 2 * FAB_PERIOD_NS, target, slices);
+          r_last_from_ns = end_edge_ns - (tail_cycles + 1) * core_step_ns - 0.0005;
+        end
         while (header_delivered[0] == 0)
           @(posedge clk_core);
         irq_forbidden = 1;
         fab_reset(REG_IRQ_ENABLE, 32'h2);
-        later = place_at(narrow, 9 + 2 * pass);
+        later = place_at(narrow, pass < 5 ? 9 + 2 * pass : 41 + 2 * pass);
         regs.write_descriptor(1, narrow, later);
         regs.write(REG_START, 32'h2);
         regs.check(REG_STATUS, 32'h8, 32'hf, "decode START held while the old job runs");
         wait_decode_written();
+        last_beat_ns = data_beat_ns[(narrow.strips - 1) * 1024 + narrow.strip_words[narrow.strips - 1] - 1];
         close_decode();
         old_end_ns = line_last_strip_ns;
+        r_last_from_ns = -1;
+        tail_cycles = int'((old_end_ns - last_beat_ns) / core_step_ns + 0.5);
+        if (old_end_ns - old_start_ns > longest_ns)
+          longest_ns = old_end_ns - old_start_ns;
+        if (target >= 0 && (old_end_ns < end_edge_ns - core_step_ns - 0.01 || old_end_ns > end_edge_ns + core_step_ns + 0.01))
+          fail($sformatf("START held behind an old decode job: the old job ended at %0.3f ns, its held last beat should end it within a clk_core cycle of %0.3f ns",
+                         old_end_ns, end_edge_ns));
         irq_forbidden = 0;
         begin_decode(narrow, later);
         display_begin(narrow);
@@ -1156,8 +1321,15 @@ module fbc_tb;
         if (read_first_ns - old_end_ns < held_start_ns)
           fail($sformatf("held decode START read %0.1f ns after the old job's last write, at least %0.1f ns expected",
                          read_first_ns - old_end_ns, held_start_ns));
+        slices_seen |= 8'(1 << fab_slice(old_end_ns, slices));
+        note($sformatf("decode START held behind an old job with read latency %0d%s, which ended %0.2f ns into a clk_fab cycle",
+                       r_latency_min, target < 0 ? string'("") : string'(" and its last beat held"),
+                       fab_phase_ns(old_end_ns)));
         wait_display_drained();
       end
+      if (slices_seen != (1 << slices) - 1)
+        fail($sformatf("START held behind an old decode job: the old job ended in slices %b of %0d in the clk_fab cycle, the sweep ends too early",
+                       slices_seen, slices));
 
       test_start_meets_fab_reset();
       test_old_done_after_fab_release();
@@ -1165,32 +1337,55 @@ module fbc_tb;
 
     // START MEETING A FAB RESET
     // Offsets count from the edge on which the start toggle leaves: one clk_fab cycle early, inside
-    // the data phase, then on either side of the core's capture, then one cycle late. The last two
-    // cases hold the reset longer than a tiny job, which then ends inside it, so its job bit is
-    // clear after the release and only the start count shows that it ran.
+    // the data phase, then 0.16 ns after the second and the third clk_core edge that follow it, on
+    // either side of the core's capture (1.6 and 2.6 ns at 1.0 ns), then one cycle late. The core
+    // drops the change if it sees the fab reset level before the toggle reaches its compare, so the
+    // third clk_core edge decides, wherever it falls in the clk_fab cycle. The last two cases hold
+    // the reset longer than a tiny job, which then ends inside it, so its job bit is clear after the
+    // release and only the start count shows that it ran.
     task test_start_meets_fab_reset();
       surface tiny = load_surface("tiny");
-      real    offsets[4] = '{-2.4, 1.6, 2.6, 7.6};
+      real    offsets[4] = '{-2.4, 0.16, 0.16, 7.6};
+      int     core_edges[4] = '{0, 2, 3, 0};
+      bit     taken;
+      bit     lost_seen[2] = '{0, 0};
+      bit     taken_seen[2] = '{0, 0};
       use_full_speed();
-      foreach (offsets[i]) begin
-        start_meets_fab_reset(0, tiny, 20 + 2 * i, offsets[i]);
-        start_meets_fab_reset(1, tiny, 21 + 2 * i, offsets[i]);
-      end
-      start_meets_fab_reset(0, tiny, 28, 7.6, 400, 0);
-      start_meets_fab_reset(1, tiny, 29, 7.6, 400, 0);
+      foreach (offsets[i])
+        for (int decode = 0; decode < 2; decode++) begin
+          start_meets_fab_reset(decode, tiny, 20 + 2 * i + decode, offsets[i], core_edges[i], FAB_RESET_MIN_NS, 1,
+                                taken);
+          if (core_edges[i] > 0) begin
+            lost_seen[decode] |= !taken;
+            taken_seen[decode] |= taken;
+          end
+        end
+      start_meets_fab_reset(0, tiny, 28, 7.6, 0, 400, 0, taken);
+      start_meets_fab_reset(1, tiny, 29, 7.6, 0, 400, 0, taken);
+
+      // The two cases at the core's capture must fall on either side of it.
+      foreach (lost_seen[decode])
+        if (!lost_seen[decode] || !taken_seen[decode])
+          fail($sformatf("START meeting a fab reset: every %s START reset at the core's capture was %s, the offsets miss it",
+                         decode ? string'("decode") : string'("encode"),
+                         lost_seen[decode] ? string'("lost") : string'("taken")));
     endtask
 
     // With held set the job is kept running past the reset, by pixels held back or slow reads. The
     // start count read before the START and in the first transfer after the release decides whether
     // the core took it. A START whose data phase the reset cut must be lost, and one whose toggle left
     // a whole clk_fab cycle before must be taken.
-    task start_meets_fab_reset(bit decode, surface image, int slot, real offset_ns,
-                               real low_ns = FAB_RESET_MIN_NS, bit held = 1);
+    task start_meets_fab_reset(bit decode, surface image, int slot, real offset_ns, int core_edges, real low_ns,
+                               bit held, output bit taken);
       bit [31:0] job_bit = decode ? 32'h80 : 32'h40;
       bit [31:0] done_bit = decode ? 32'h2 : 32'h1;
-      string     what = $sformatf("%s START with rst_fab_n %0.1f ns after its data phase for %0.0f ns",
-                                  decode ? "decode" : "encode", offset_ns, low_ns);
+      string     what = core_edges > 0
+                        ? $sformatf("%s START with rst_fab_n %0.2f ns after clk_core edge %0d past its data phase for %0.0f ns",
+                                    decode ? "decode" : "encode", offset_ns, core_edges, low_ns)
+                        : $sformatf("%s START with rst_fab_n %0.1f ns after its data phase for %0.0f ns",
+                                    decode ? "decode" : "encode", offset_ns, low_ns);
       real       lost_window_ns = 500;
+      real       after_ns;
       real       reset_ns;
       real       release_ns;
       real       limit;
@@ -1215,7 +1410,8 @@ module fbc_tb;
       regs.read(REG_STATUS, status);
       count_before = start_count(status, decode);
       irq_forbidden = 1;
-      start_with_fab_reset(decode ? 2'b10 : 2'b01, offset_ns, reset_ns);
+      start_with_fab_reset(decode ? 2'b10 : 2'b01, offset_ns, reset_ns, core_edges);
+      after_ns = reset_ns - start_data_end_ns;
       fab_release_transfer(reset_ns + low_ns, 0, REG_STATUS, 0, status, release_ns);
       count_after = start_count(status, decode);
       finished = decode ? decode_complete() : encode_complete();
@@ -1224,9 +1420,12 @@ module fbc_tb;
       r_latency_min = 20;
       r_latency_max = 20;
       ran = decode ? read_first_ns >= 0 : pixels_accepted != 0 || encode_bursts_seen != 0;
-      if (start_data_end_ns < 0 || reset_ns - start_data_end_ns > offset_ns + 0.01
-          || reset_ns - start_data_end_ns < offset_ns - 0.01)
-        fail($sformatf("%s: rst_fab_n came %0.3f ns after the data phase", what, reset_ns - start_data_end_ns));
+      if (start_data_end_ns < 0 || after_ns > offset_ns + core_edges * core_period + 0.01
+          || after_ns < offset_ns + (core_edges > 0 ? core_edges - 1 : 0) * core_period - 0.01)
+        fail($sformatf("%s: rst_fab_n came %0.3f ns after the data phase", what, after_ns));
+      if (core_edges > 0)
+        what = $sformatf("%s (%0.2f ns)", what, after_ns);
+      taken = count_after != count_before;
       if ((status & ~job_bit & 32'hff) != 0)
         fail($sformatf("%s: first STATUS read after the release is %08h", what, status));
 
@@ -1234,7 +1433,7 @@ module fbc_tb;
       if (count_after != count_before) begin
         if (count_after != gray_next(count_before))
           fail($sformatf("%s: start count went from %0d to %0d, not one step", what, count_before, count_after));
-        if (offset_ns < 0)
+        if (after_ns < 0)
           fail($sformatf("%s: a START cut by the reset reached the core (STATUS %08h)", what, status));
         if ((status & job_bit) == 0 && !finished)
           fail($sformatf("%s: start count advanced and job bit clear (STATUS %08h), yet the job has not ended (%s)",
@@ -1268,7 +1467,7 @@ module fbc_tb;
       if ((status & job_bit) != 0)
         fail($sformatf("%s: START judged lost (start count %0d before and after), but the job bit is set (STATUS %08h)",
                        what, count_before, status));
-      if (offset_ns >= FAB_PERIOD_NS)
+      if (after_ns >= FAB_PERIOD_NS)
         fail($sformatf("%s: a START whose toggle left a clk_fab cycle before the reset was lost", what));
       if (decode) begin
         decode_active = 0;
@@ -1288,7 +1487,7 @@ module fbc_tb;
       regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, {"IRQ_STATUS after the lost ", what});
       irq_forbidden = 0;
       note($sformatf("%s: STATUS %08h, start count %0d unchanged, %s and no %s came within %0.0f ns", what, status,
-                     count_before, offset_ns < 0 ? string'("the write was not taken") : string'("the START was lost"),
+                     count_before, after_ns < 0 ? string'("the write was not taken") : string'("the START was lost"),
                      decode ? string'("AR") : string'("AW or pixel beat"), lost_window_ns));
 
       if (decode)
@@ -1306,21 +1505,23 @@ module fbc_tb;
     endtask
 
     // OLD DONE RIGHT AFTER THE FAB RELEASE
-    // An encode job left running by rst_fab_n waits for its write responses, which come one clk_core
-    // cycle later each pass, so its last response moves from 7.56 ns before the pin's release edge to
-    // 6.44 ns after it. START is the first transfer after the release, so it launches the cleared
-    // descriptor, and it is sent as soon as the old job's level has cleared. At 2.44 ns the START is
-    // still sent at once and the old done change reaches the fab compare in the sixth cycle after
-    // the release edge, where only the receiver's four-cycle hold after its own release drops it.
-    // From 3.44 ns on the START is held pending.
+    // An encode job left running by rst_fab_n waits for its last write response, which each pass
+    // holds back one clk_core cycle more. It is taken at the first clk_core edge from 8 ns before the
+    // pin's release edge, and the passes go on until 6 ns after it: 15 passes from 7.56 ns before to
+    // 6.44 ns after at 1.0 ns, 17 at 0.909 ns. START is the first transfer after the release, so it
+    // launches the cleared descriptor, and it is sent as soon as the old job's level has cleared. At
+    // 1.0 ns the last pass that sends it at once is at 2.44 ns, where the old done change reaches the
+    // fab compare in the sixth cycle after the release edge and only the receiver's four-cycle hold
+    // after its own release drops it. From 3.44 ns on the START is held pending.
     task test_old_done_after_fab_release();
       surface tiny = load_surface("tiny");
+      int     passes = int'($ceil((OLD_DONE_LAST_NS - OLD_DONE_FIRST_NS) / core_period - 0.001)) + 1;
       bit     held;
       bit     sent_seen = 0;
       bit     held_seen = 0;
       use_full_speed();
-      for (int pass = 0; pass < OLD_DONE_PASSES; pass++) begin
-        old_done_after_fab_release(tiny, 30 + pass, OLD_DONE_LATENCY + pass, held);
+      for (int pass = 0; pass < passes; pass++) begin
+        old_done_after_fab_release(tiny, 30 + pass, OLD_DONE_FIRST_NS + pass * core_period, held);
         if (held && !sent_seen)
           fail("old done after the fab release: the first pass already holds the START pending");
         sent_seen |= !held;
@@ -1332,13 +1533,14 @@ module fbc_tb;
         fail("old done after the fab release: no pass held the START pending, the sweep ends too early");
     endtask
 
-    // The release edge is a fixed number of clk_fab cycles after the START's data phase, so only the
-    // response latency moves the old job's end against it. IRQ_STATUS is read back to back until the
-    // new job's last write response, and no read may show the encode done before it.
-    task old_done_after_fab_release(surface image, int slot, int response_cycles, output bit held);
+    // The release edge is a fixed number of clk_fab cycles after the START's data phase, and the old
+    // job's last response is held back to point_ns against it. IRQ_STATUS is read back to back until
+    // the new job's last write response, and no read may show the encode done before it.
+    task old_done_after_fab_release(surface image, int slot, real point_ns, output bit held);
       placement_t cleared = '{40'h0, 40'h0, 256};
       real        reset_ns;
       real        release_ns;
+      real        release_edge_ns;
       real        old_end_ns;
       real        limit;
       int         taken;
@@ -1347,13 +1549,13 @@ module fbc_tb;
       string      what;
 
       // OLD JOB, LEFT RUNNING
-      b_latency_min = response_cycles;
-      b_latency_max = response_cycles;
+      // A response is taken one clk_core edge after the memory offers it.
       prepare_encode(image, place_at(image, slot));
       irq_forbidden = 1;
       start_with_fab_reset(2'b01, 7.6, reset_ns);
-      fab_release_transfer(start_data_end_ns + OLD_DONE_RELEASE_CYCLES * FAB_PERIOD_NS - 1.0, 1, REG_START,
-                           32'h1, value, release_ns);
+      release_edge_ns = start_data_end_ns + OLD_DONE_RELEASE_CYCLES * FAB_PERIOD_NS;
+      b_last_from_ns = release_edge_ns + point_ns - core_period;
+      fab_release_transfer(release_edge_ns - 1.0, 1, REG_START, 32'h1, value, release_ns);
       regs.read(REG_STATUS, status);
       held = status[STATUS_ENC_PENDING];
       regs.write(REG_IRQ_ENABLE, 32'h3);
@@ -1361,12 +1563,14 @@ module fbc_tb;
       wait_encode_written();
       close_encode(0);
       old_end_ns = encode_last_response_ns;
-      b_latency_min = 4;
-      b_latency_max = 4;
+      b_last_from_ns = -1;
       what = $sformatf("encode START first after rst_fab_n, old job's last write response %0.2f ns after the release",
                        old_end_ns - release_ns);
       if (release_ns - reset_ns < FAB_RESET_MIN_NS)
         fail($sformatf("%s: rst_fab_n low for only %0.1f ns", what, release_ns - reset_ns));
+      if (old_end_ns - release_ns < point_ns - 0.01 || old_end_ns - release_ns > point_ns + core_period + 0.01)
+        fail($sformatf("%s: the pass holds it to %0.2f ns, so it should come within a clk_core cycle of that",
+                       what, point_ns));
 
       // NEW JOB ON THE CLEARED DESCRIPTOR
       write_order.delete();
@@ -1434,7 +1638,14 @@ module fbc_tb;
       surface     narrow = load_surface("odd_width_3");
       surface     odd = load_surface("odd_width");
       placement_t later;
+      int         slices;
+      bit [7:0]   slices_seen;
+      int         jobs;
+      int         target;
+      int         gap_percent;
+      real        end_edge_ns;
       use_random_traffic();
+      gap_percent = b_gap_percent;
       use_irq = 0;
       regs.write(REG_IRQ_ENABLE, 32'h0);
 
@@ -1541,14 +1752,39 @@ module fbc_tb;
 
       // ERROR ON THE LAST RESPONSE
       // The error and the done event cross by the same kind of toggle and the error leaves first, so
-      // no read may show the job done without it. Each job's error meets the sender at another phase.
-      for (int i = 0; i < 8; i++) begin
+      // no read may show the job done without it. Each job's random response latency moves the error
+      // against clk_fab. After eight jobs, each slice of the clk_fab cycle that no error has come in
+      // gets a job whose last response is held back to a clk_core edge in that slice. A random gap
+      // on B would take it one edge late, so that job has none.
+      slices = int'($ceil(FAB_PERIOD_NS / core_period - 0.001));
+      slices_seen = 0;
+      jobs = 0;
+      for (int i = 0; i < 8 + slices; i++) begin
+        target = i < 8 ? -1 : missing_slice(slices_seen, slices);
+        if (i >= 8 && target < 0)
+          break;
         prepare_encode(tiny, place_at(tiny, 58 + i));
         b_error_last = 1;
         start(2'b01);
+        if (target >= 0) begin
+          end_edge_ns = core_edge_in_slice(start_data_end_ns + 400, target, slices);
+          b_last_from_ns = end_edge_ns - core_step_ns - 0.0005;
+          b_gap_percent = 0;
+        end
         wait_done_with_error(32'h1, 32'h20);
         close_encode();
+        b_last_from_ns = -1;
+        b_gap_percent = gap_percent;
+        if (target >= 0 && (encode_last_response_ns < end_edge_ns - 0.01 || encode_last_response_ns > end_edge_ns + 0.01))
+          fail($sformatf("error on the last response: the last response came at %0.3f ns, held to %0.3f ns",
+                         encode_last_response_ns, end_edge_ns));
+        slices_seen |= 8'(1 << fab_slice(encode_last_response_ns, slices));
+        jobs++;
       end
+      if (slices_seen != (1 << slices) - 1)
+        fail($sformatf("error on the last response: the errors came in slices %b of %0d in the clk_fab cycle, the jobs end too early",
+                       slices_seen, slices));
+      note($sformatf("error on the last response: %0d jobs met all %0d slices of the clk_fab cycle", jobs, slices));
     endtask
 
     // RUN
@@ -1623,7 +1859,7 @@ module fbc_tb;
         bench.test_roundtrip("raw", 0, 24, 10);
         bench.test_roundtrip("noise_high", 1);
         bench.measure_encode("rate_random", "encode_random_gpixel_s", RANDOM_GPIXEL_S, 2);
-        bench.measure_encode("rate_raw", "encode_raw_gpixel_s", RAW_SHARE * AXI_RAW_GPIXEL_S, 3);
+        bench.measure_encode("rate_raw", "encode_raw_gpixel_s", RAW_SHARE * AXI_RAW_PIXELS / core_period, 3);
       end
       "gradient_odd": bench.test_gradient_odd();
       "reset_core":   bench.test_reset_core();
