@@ -427,9 +427,9 @@ coder region is stopped for most of a frame. Sustained encode runs must reach 3.
 flat and 2:1 content and 3.5 Gpixel/s on random content, and decode must reach 3.9 Gpixel/s
 within a strip while header bursts arrive. These bounds are rates and apply to both grades. Raw
 content is bound by the write port, because a raw block takes 4.5 cycles of the 128-bit W
-channel with its share of the header bursts. The testbench asks raw content for 3.520 Gpixel/s,
-99% of the port's rate at 1.0 GHz, which also meets the 3.5 asked of random content. At 1.1 GHz
-the same bound is 90% of the port's rate.
+channel with its share of the header bursts. The testbench asks raw content for 99% of the
+port's rate, 0.99 x 16 / 4.5 pixels a clk_core cycle: 3.520 Gpixel/s at 1.0 GHz and 3.872 at
+1.1 GHz, which also meets the 3.5 asked of random content.
 
 The top-level testbench measures these rates at ``LANES`` = 16 with the figures below, taken at
 1.0 GHz. An encode figure is one job of eight back-to-back strips of 128 blocks at full speed,
@@ -478,7 +478,7 @@ the strip's last data beat, arrive at a random point of its last blocks or just 
    * - ``encode_raw_gpixel_s``
      - uniformly random pixels, every segment raw (``rate_raw``)
      - ``test=raw``
-     - 3.520
+     - 3.520 (3.872 at 1.1 GHz)
      - 3.558
    * - ``encode_gpixel_s``
      - the mixed workload, counted to the job's last write response
@@ -947,7 +947,9 @@ The check target shows that the receiver without the hold after its own release 
 event when ``rst_fab_n`` is released less than four clk_fab cycles after a core reset shorter
 than five clk_fab cycles (a false AXI error would set IRQ_STATUS bit 5), and that a hold of one
 cycle is not enough. Because a simulator never takes a change late, ``test=reset_core`` repeats
-the overlapping case with core resets of 13 and 10 ns, below their minimum.
+the overlapping case with core resets below their minimum, sized so that the core's reset level
+is seen on three and on two clk_fab edges: 13.0 and 10.0 ns at 1.0 GHz, 12.7 and 10.0 ns at
+1.1 GHz.
 
 The proof leaves out the following, which rest on the testbench or on the argument given here.
 
