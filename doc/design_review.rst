@@ -283,7 +283,9 @@ repository.
        crossing is bounded by one period of the faster of its two clocks: 1000 ps at 1.0 GHz,
        as in release 1.2, and 909 ps at 1.1 GHz. The skew between two pointer bits is then
        less than the bound by at least the launching flop's clock-to-output.
-     - the grade's whole sign-off with the derived bounds (release 2.0, to come), and
+     - sign-off's constraint checks at 909 ps on release 1.2's layout (``signoff run
+       signoff/fbc_1100.toml --only sdc,constrained,exceptions,clocks``, all pass), the
+       grade's whole sign-off with the derived bounds (release 2.0, to come), and
        *Thetford-FBC specification*, section Crossings, for both periods. At 1.0 GHz the
        new constraints give the same synthesized netlist and release 1.0's placed, tree,
        routed, ECO and finish DEFs, and the swap and recovery stages, run on them with the
@@ -310,4 +312,5 @@ repository.
        to 1.2 were signed off, because the bound there changed release 1.0's placed DEF. It
        applies at both periods once those releases no longer rebuild from main.
      - the trial placement at 0.909 ns (run record Trial placement at 0.909 ns, runs r1 and
-       r5), and the grade's whole sign-off (to come)
+       r5), sign-off's exceptions check at 909 ps on release 1.2's layout, where the bound
+       matches its path, and the grade's whole sign-off (to come)

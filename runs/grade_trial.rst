@@ -188,6 +188,28 @@ Named paths at the end of the trial (global, after the repair), setup at SS:
      - +574.6 / +573.8
      - 7 / 4
 
+Release 1.2's layout at 0.909 ns
+--------------------------------
+
+Sign-off read release 1.2's routed layout with the grade's configuration, which takes release
+1.2's DEF and GDS until the grade has a layout of its own. The constraint checks pass at 909 ps
+(``signoff run signoff/fbc_1100.toml --only sdc,constrained,exceptions,clocks``: sdc 22 of 22,
+constrained 19 of 19, exceptions 3 of 3 with 28 exceptions, among them the scan_in bound, and
+clocks 16 of 16). Its timing does not, as expected of a layout built for 1000 ps
+(``--only slack``)::
+
+    FAIL  slack        43 of 45 items passed, 778 s
+          fail setup/func/SS: -0.080895 ns (at least 0), u_block_decoder.u_segment_aligner.chunk_zeros[88]$_DFFE_PP_/QN
+               to u_block_decoder.u_unary_decoder.values[63]$_DFFE_PP_/D; 1323 of 19322 endpoints miss, by 56.5 ns in all
+          fail output_setup/func/SS: -0.043186 ns (at least 0), u_line_buffer.upper_half[6]$_DFFE_PP_/QN to scan_out[8]; 2 of 354 endpoints miss
+    figures: period_ns=0.909 setup_slack_ns=-0.080895 hold_slack_ns=0.010021
+
+The worst setup end is release 1.2's +10.1 ps less 91 ps, in the unary decode cone that the trial
+also shows thinnest. Two function-mode ``scan_out`` ends miss the 500 ps output delay that the
+constraints give them so that no end is left unconstrained (409 ps inside the block at 909 ps).
+They carry nothing in function mode, and the grade's layout must either meet that budget or
+the budget must be restated with its reason. Hold at FF keeps +10.0 ps.
+
 What the flow can close and what needs the RTL
 ----------------------------------------------
 
