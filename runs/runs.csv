@@ -51,3 +51,5 @@ grade_trial_r1,2026-12-21,50725cd,global route,16,-707.3,-835.9,-35.7,1963,,5719
 grade_trial_r5,2026-12-21,a3260ed,global route,16,16.4,0,2.8,821,,58743,8226.8,"1.1 GHz grade trial as r1 with scan_in bounded into clk_fab and clk_disp registers at 909 ps: placement +27.9 ps, tree before repair -46.5 ps on 97 ends (all R data into the aligner), after the route stage's repair +16.4 ps on a fresh global route (+11.4 ps in the stage's session, hold at FF -5.1 ps on 5 ends there); 649 ends under 50 ps, port paths and the unary decode the thinnest; bit-offset updates +135.4 ps (packer) and +131.3 ps (decoder), gate enables +252.2/+334.8 ps; SLVT 17.1%; overflow 574 gcell edges (821 tracks); no detailed route or extraction"
 testbench_periods,2026-12-21,434cdad,bench,16,,,,,,,,"testbench at both clk_core periods: before the change the twelve runs failed at 0.909 ns on test=reset_fab (the old-done sweep ended too early); after it signoff --only lock,design,bench passes on fbc (1.0 ns) and fbc_1100 (0.909 ns, applied as 0.910), --only gatesim passes on release 1.2's netlists at both periods (f8b254b), coverage 99.691%/99.067% and mutants 29 of 30 and 20 of 20 unchanged; 1.0 ns figures unchanged; workload at 0.909 ns 4.03 Gpixel/s encode, 4.396 decode"
 release_1_2_at_909,2026-12-21,242a0bb,signoff,16,-80.9,-56500,10.0,,,55435,7933.0,"signoff run signoff/fbc_1100.toml --only sdc,constrained,exceptions,clocks on release 1.2's layout: all pass at 909 ps (28 exceptions, 3,824 excepted ends); --only slack: setup at SS -80.9 ps (aligner to unary decode), 1,323 of 19,322 ends miss by 56.5 ns in all, function-mode scan_out[8] -43.2 ps against its 500 ps output delay, hold at FF +10.0 ps; the layout was built for 1000 ps"
+make_signoff_periods,2026-12-21,7288cac,signoff,16,10.1,0,10.0,,0,55435,7933.0,"make signoff in a clean clone with the period-derived constraints and the testbench at both periods, 125 min, all 17 parts passed: release 1.0 rebuilt (finish DEF MD5 2f5ac403), SIGNOFF PASS fbc (29 checks, record 29 of 29, exceptions 26); release 1.1 rebuilt (DEF SHA-256 1b608606), SIGNOFF PASS fbc_vt_swap (30 checks); release 1.2 rebuilt to the same DEF (SHA-256 ad59c0a6), SIGNOFF PASS fbc_hold_recovery (30 checks, frozen 14 of 14, goals 51 of 51, record 29 of 29); every project check and hand-off part passed; fbc_1100 --only lock,design,bench,gatesim PASS (12 runs at 0.909 ns on RTL and release 1.2's netlists, workload 4.03/4.396 Gpixel/s)"
+ci_clean_clone_periods,2026-12-21,7288cac,ci,16,,,,,,,,".ci/run in a clean clone with an empty environment and no ../shared, beside the make signoff run: passed in 16.3 min (fbc bench, coverage and mutants PASS, fbc_1100 bench PASS, synthesis, placement, layout check, equivalence, scan shift, early sign-off and reset check)"
