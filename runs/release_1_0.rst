@@ -81,8 +81,7 @@ The project's own checks on the same build:
    [toggle_crossing_short_hold] DONE (FAIL, rc=0)
    [toggle_crossing_undelayed_exact] DONE (PASS, rc=0)
    [toggle_crossing_undelayed] DONE (FAIL, rc=0)
-   eqcheck exit 0
-   eqcheck exit 0
+   (equivalence of the synthesized and of the placed netlist: exit 0, each)
    port slack func ss: pass
    port slack func tt: pass
    port slack func ff: pass
