@@ -3,7 +3,7 @@ THREADS ?= 8
 
 # The clk_core period that the functional constraints read: 1000 ps for the 1.0 GHz grade,
 # 909 ps for the 1.1 GHz grade
-CORE_PERIOD_PS ?= 1000
+CORE_PERIOD_PS ?= 909
 export CORE_PERIOD_PS
 
 FLOW_HOME ?= /opt/orfs/flow

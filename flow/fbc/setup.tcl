@@ -105,6 +105,9 @@ source $platform_dir/setRC.tcl
 # the platform's average of 51 ohm/um.
 set_wire_rc -clock -layer M5
 
+# Routed layouts are extracted with the platform's rules.
+set extraction_options [list -ext_model_file $platform_dir/rcx_patterns.rules]
+
 # The platform leaves M8 and M9 without resistance, which stops the grid analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

@@ -48,11 +48,9 @@ report_clock_latency -digits 1
 
 # REPAIR
 with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
+# Hold waits for the routed and extracted layout (hold stage).
 repair_timing -setup -setup_margin $tree_setup_margin
 puts "cts: setup repaired after [elapsed $start]"
-repair_timing -hold -hold_margin $hold_margin
-puts "cts: hold repaired after [elapsed $start]"
-with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 
 # LEGALIZATION
 claim_fence_cells

@@ -25,7 +25,7 @@ save_stage $output_dir
 
 # PARASITICS
 # The timer reads the extraction back from the SPEF.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}$extraction_options
 write_spef $output_dir/$design_name.spef
 read_spef $output_dir/$design_name.spef
 foreach corner {ss tt ff} {

@@ -29,11 +29,6 @@ report_clock_slack ff min
 report_branches [core_branches]
 with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 repair_timing -setup -setup_margin $tree_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# A hold buffer at the far end of a long net can take its slew over the limit
-# (a line-buffer write-data net read 328 ps at SS). Slew is repaired once more.
-with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 claim_fence_cells
 detailed_placement
 check_placement -verbose
@@ -71,7 +66,7 @@ save_stage $output_dir
 
 # REPORTS
 # The timer reads the extraction back from a SPEF.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}$extraction_options
 write_spef $output_dir/$design_name.spef
 read_spef $output_dir/$design_name.spef
 foreach corner {ss tt ff} {
