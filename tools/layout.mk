@@ -16,7 +16,6 @@ FLOORPLAN_DIR := $(LAYOUT_BUILD)/floorplan
 PLACE_DIR := $(LAYOUT_BUILD)/place
 CTS_DIR := $(LAYOUT_BUILD)/cts
 ROUTE_DIR := $(LAYOUT_BUILD)/route
-ECO_DIR := $(LAYOUT_BUILD)/eco
 FINISH_DIR := $(LAYOUT_BUILD)/finish
 SIGNOFF_CONFIG ?= signoff/fbc.toml
 
@@ -32,12 +31,11 @@ CTS_INPUTS := $(PLACE_DIR)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
 ROUTE_INPUTS := $(CTS_DIR)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
   flow/scripts/route.tcl $(LAYOUT_LIBRARY)
 SHIFT_SDC ?= constraints/fbc_shift.sdc
-ECO_INPUTS := $(ROUTE_DIR)/fbc.odb $(LAYOUT_SDC) $(SHIFT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
-  $(LAYOUT_DESIGN)/eco.tcl flow/scripts/eco.tcl flow/scripts/shift_hold.tcl $(LAYOUT_LIBRARY)
+HOLD_DIR := $(LAYOUT_BUILD)/hold
+HOLD_INPUTS := $(ROUTE_DIR)/fbc.odb $(ROUTE_DIR)/fbc.spef $(LAYOUT_SDC) $(SHIFT_SDC) \
+  $(LAYOUT_DESIGN)/setup.tcl $(LAYOUT_DESIGN)/hold.tcl flow/scripts/hold.tcl $(LAYOUT_LIBRARY)
 
-# The finish stage fills and writes the ECO's database where the design has an
-# edit list, and the routed one otherwise.
-FINISH_SOURCE := $(if $(wildcard $(LAYOUT_DESIGN)/eco.tcl),$(ECO_DIR),$(ROUTE_DIR))
+FINISH_SOURCE := $(HOLD_DIR)
 FINISH_INPUTS := $(FINISH_SOURCE)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
   flow/scripts/finish.tcl $(LAYOUT_LIBRARY)
 
@@ -59,14 +57,14 @@ define run_laypnr
 	@grep -E '^$(2): ' $(@D)/$(2).log
 endef
 
-.PHONY: floorplan place cts route eco finish clock-report signoff signoff-start layout-check picture \
+.PHONY: floorplan place cts route hold finish clock-report signoff signoff-start layout-check picture \
   picture-routed picture-regions layout-always awready-hold
 
 floorplan: $(FLOORPLAN_DIR)/fbc.odb
 place: $(PLACE_DIR)/fbc.odb
 cts: $(CTS_DIR)/fbc.odb
 route: $(ROUTE_DIR)/fbc.odb
-eco: $(ECO_DIR)/fbc.odb
+hold: $(HOLD_DIR)/fbc.odb
 finish: $(FINISH_DIR)/fbc.gds
 
 $(FLOORPLAN_DIR)/inputs.md5: $(FLOORPLAN_INPUTS) layout-always
@@ -106,22 +104,31 @@ $(ROUTE_DIR)/global/fbc.odb: $(ROUTE_DIR)/inputs.md5
 	  > $(ROUTE_DIR)/route_global.log 2>&1 || (tail -20 $(ROUTE_DIR)/route_global.log; false)
 	@grep -E '^route: ' $(ROUTE_DIR)/route_global.log
 
-# ECO
-$(ECO_DIR)/inputs.md5: $(ECO_INPUTS) layout-always
-	$(call input_sums,$(ECO_INPUTS))
+# HOLD
+# Hold is repaired on the routed layout, in a session for each mode: the shift
+# mode first, on the route stage's extraction, then the function mode on the
+# shift session's. Each session runs laypnr's routed repair (hooks/routed_repair.tcl).
+HOLD_SHIFT_DIR := $(HOLD_DIR)/shift
+ROUTED_REPAIR_HOOK := $(abspath tools/hooks/routed_repair.tcl)
 
-# The shift mode's hold ends are found in a session of their own, with the
-# shift constraints, and the ECO session buffers them.
-$(ECO_DIR)/fbc.odb: $(ECO_DIR)/inputs.md5
+$(HOLD_DIR)/inputs.md5: $(HOLD_INPUTS) tools/hooks/routed_repair.tcl layout-always
+	$(call input_sums,$(HOLD_INPUTS) tools/hooks/routed_repair.tcl)
+
+$(HOLD_SHIFT_DIR)/fbc.odb: $(HOLD_DIR)/inputs.md5
+	@mkdir -p $(@D)
+	HOLD_MODE=shift HOLD_SPEF=$(abspath $(ROUTE_DIR)/fbc.spef) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) \
 	LAYOUT_INPUT=$(abspath $(ROUTE_DIR)/fbc.odb) LAYOUT_SDC=$(abspath $(SHIFT_SDC)) \
-	LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) SHIFT_HOLD_OUTPUT=$(abspath $(ECO_DIR))/shift_hold_ends.txt \
-	  $(LAYPNR) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/shift_hold.tcl \
-	  > $(ECO_DIR)/shift_hold.log 2>&1 || (rm -f $(ECO_DIR)/inputs.md5; tail -20 $(ECO_DIR)/shift_hold.log; false)
-	@grep -E '^shift hold: ' $(ECO_DIR)/shift_hold.log
-	SHIFT_HOLD_ENDS=$(abspath $(ECO_DIR))/shift_hold_ends.txt \
-	  $(call run_laypnr,$(ROUTE_DIR)/fbc.odb,eco,$(ROUTE_THREADS))
+	LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) LAYOUT_OUTPUT=$(abspath $(@D)) \
+	  $(LAYPNR) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/hold.tcl \
+	  > $(@D)/hold.log 2>&1 || (rm -f $(HOLD_DIR)/inputs.md5; tail -20 $(@D)/hold.log; false)
+	@grep -E '^hold: ' $(@D)/hold.log
 
-$(ECO_DIR)/fbc.def $(ECO_DIR)/fbc.spef: $(ECO_DIR)/fbc.odb
+$(HOLD_DIR)/fbc.odb: $(HOLD_SHIFT_DIR)/fbc.odb
+	HOLD_MODE=func HOLD_SPEF=$(abspath $(HOLD_SHIFT_DIR)/fbc.spef) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) \
+	  $(call run_laypnr,$(HOLD_SHIFT_DIR)/fbc.odb,hold,$(ROUTE_THREADS))
+
+$(HOLD_DIR)/fbc.def $(HOLD_DIR)/fbc.spef: $(HOLD_DIR)/fbc.odb
+$(ROUTE_DIR)/fbc.spef $(ROUTE_DIR)/fbc.def: $(ROUTE_DIR)/fbc.odb
 
 $(FINISH_DIR)/inputs.md5: $(FINISH_INPUTS) layout-always
 	$(call input_sums,$(FINISH_INPUTS))
