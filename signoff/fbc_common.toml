@@ -42,16 +42,16 @@ modes = ["func"]
 input_ns = [0.0, 2.0]
 
 # In function mode the scan ports carry nothing. They are timed against clk_core
-# with half a period only so that no endpoint is left unconstrained.
+# with 100 ps outside the block only so that no endpoint is left unconstrained.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.1]
 
 # CROSSINGS
 [[crossing]]
