@@ -37,24 +37,29 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um at %.2f, utiliz
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # MACROS
-# The line buffer stands at the north-east, flush with the core's north edge, with
-# its pins (left edge, M4) facing west towards the decoder and the readout. The
-# east column keeps room for the AXI port registers. Channels between the
-# line-buffer macros are no wider than two halos, so they hold no rows and serve
-# pin escape only.
+# The line buffer stands at the north-east, flush with the core's north edge, as
+# two pairs of macros set back to back. Every macro's pins (one edge, M4) face
+# rows, so that its inputs can be driven from next to the pins: the west macro
+# faces the gap to the decoder header table, the two pairs face each other across
+# a channel wide enough for rows with taps, and the east macro faces the east
+# column. With all four facing west across channels without rows, three macros
+# took their inputs from drivers 47 to 109 um away on average. The east column
+# keeps room for the AXI port registers, and the channels between the backs of
+# two macros serve routing only.
 set east_column 21.6
-set macro_halo 2.16
 set macro_channel 4.32
+set line_buffer_channel 18.576
 set line_buffer_gap 15.12
 
 set strips [sort_by_name [find_instances {^u_line_buffer[./]u_strip[01]_(upper|lower)[./]}]]
 set x [expr {$core_x1 - $east_column}]
-foreach inst [lreverse $strips] {
+foreach inst [lreverse $strips] orientation {MY R0 MY R0} \
+    gap [list $macro_channel $line_buffer_channel $macro_channel 0] {
   set x [snap_down [expr {$x - [to_um [[$inst getMaster] getWidth]]}] 0.432]
-  place_macro_at $inst $x [expr {$core_y1 - [to_um [[$inst getMaster] getHeight]]}] R0
+  place_macro_at $inst $x [expr {$core_y1 - [to_um [[$inst getMaster] getHeight]]}] $orientation
   set line_buffer_x0 $x
   set line_buffer_y0 [expr {$core_y1 - [to_um [[$inst getMaster] getHeight]]}]
-  set x [expr {$x - $macro_channel}]
+  set x [expr {$x - $gap}]
 }
 
 # The decoder header table is flush north, west of the line buffer, with its

@@ -16,6 +16,10 @@ set supply_layers {M8 M9}
 set placement_density 0.6
 set unary_padding 1
 
+# MACRO INPUTS
+set macro_input_buffer BUFx2_ASAP7_75t_R
+set macro_halo 2.16
+
 # REPAIR AT PLACEMENT
 # Slew and load keep a tenth of their limits for routing detours, and setup
 # keeps 20 ps for legalization.

@@ -36,6 +36,35 @@ read_sdc $::env(LAYOUT_SDC)
 global_placement -timing_driven -incremental -density $placement_density
 puts "place: timing-driven placement done after [elapsed $start]"
 
+# MACRO INPUT BUFFERS
+# Every data, address and enable input of a macro is driven by a buffer placed
+# against its pin, so that the pin's slew, and with it the macro's setup and hold
+# times, does not depend on a long net from the logic. The buffers are kept from
+# the repairs.
+set macro_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match *clk [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lassign [iterm_point $iterm] pin_x pin_y
+    if {abs($pin_x - [to_um [$box xMin]]) < abs($pin_x - [to_um [$box xMax]])} {
+      set x [expr {[to_um [$box xMin]] - $macro_halo - 0.5}]
+    } else {
+      set x [expr {[to_um [$box xMax]] + $macro_halo + 0.1}]
+    }
+    set buffer [insert_buffer -buffer_cell $macro_input_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list $x $pin_y] -buffer_name macro_input -net_name macro_input]
+    set_dont_touch $buffer
+    incr macro_buffers
+  }
+}
+puts "place: $macro_buffers macro inputs buffered at their pins"
+
 # DESIGN REPAIR
 # High-fanout nets (synchronous resets, register enables) are buffered along
 # with the slew and load repair.
