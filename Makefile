@@ -26,7 +26,7 @@ include tools/equivalence.mk
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 early: $(EARLY_INPUT)
-	signoff run signoff/fbc.toml --early $(EARLY_INPUT)
+	signoff run signoff/fbc_1100.toml --early $(EARLY_INPUT)
 
 # REFERENCE MODEL
 .PHONY: model-check

@@ -22,6 +22,7 @@ puts "finish: fill placed after [elapsed $start]"
 # The database and DEF are written before the extraction, which drops the
 # router's patches.
 save_stage $output_dir
+write_verilog $output_dir/$design_name.v
 
 # PARASITICS
 # The timer reads the extraction back from the SPEF.
