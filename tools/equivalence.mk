@@ -82,26 +82,16 @@ $(EQ_PLACED_DIR)/passed: $(PLACED_ODB) $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call layout_netlist_equivalence,$(PLACED_NETLIST),$(EQ_PLACED_DIR))
 	touch $@
 
-# NETLIST OF THE THRESHOLD-VOLTAGE SWAP
-# The swap stage writes its netlist beside its database, fill and taps included.
-VT_SWAP_NETLIST := $(LAYOUT_BUILD)/vt_swap/fbc.v
-EQ_VT_SWAP_DIR := $(LAYOUT_BUILD)/equivalence-vt-swap
+# FINAL NETLIST
+# The finish stage writes its netlist beside its database, fill and taps included.
+FINAL_NETLIST := $(LAYOUT_BUILD)/finish/fbc.v
+EQ_FINAL_DIR := $(LAYOUT_BUILD)/equivalence-final
 
-$(EQ_VT_SWAP_DIR)/passed: $(VT_SWAP_NETLIST) $(SYNTH_NETLIST)
-	$(call layout_netlist_equivalence,$(VT_SWAP_NETLIST),$(EQ_VT_SWAP_DIR))
+$(EQ_FINAL_DIR)/passed: $(FINAL_NETLIST) $(SYNTH_NETLIST)
+	$(call layout_netlist_equivalence,$(FINAL_NETLIST),$(EQ_FINAL_DIR))
 	touch $@
 
-# NETLIST OF THE HOLD-BUFFER RECOVERY
-# The recovery writes its netlist beside its database, fill and taps included.
-HOLD_RECOVERY_NETLIST := $(LAYOUT_BUILD)/hold_recovery/fbc.v
-EQ_HOLD_RECOVERY_DIR := $(LAYOUT_BUILD)/equivalence-hold-recovery
-
-$(EQ_HOLD_RECOVERY_DIR)/passed: $(HOLD_RECOVERY_NETLIST) $(SYNTH_NETLIST)
-	$(call layout_netlist_equivalence,$(HOLD_RECOVERY_NETLIST),$(EQ_HOLD_RECOVERY_DIR))
-	touch $@
-
-.PHONY: equivalence equivalence-placed equivalence-vt-swap equivalence-hold-recovery
+.PHONY: equivalence equivalence-placed equivalence-final
 equivalence: $(EQ_DIR)/passed
 equivalence-placed: $(EQ_PLACED_DIR)/passed
-equivalence-vt-swap: $(EQ_VT_SWAP_DIR)/passed
-equivalence-hold-recovery: $(EQ_HOLD_RECOVERY_DIR)/passed
+equivalence-final: $(EQ_FINAL_DIR)/passed
