@@ -29,6 +29,13 @@ write_verilog $output_dir/$design_name.v
 extract_parasitics {*}$extraction_options
 write_spef $output_dir/$design_name.spef
 read_spef $output_dir/$design_name.spef
+
+# The constraints are read again on the extracted clock arrivals, as sign-off
+# reads them, because the port budgets count from the register whose arrival
+# is nearest the mean.
+set_mode func
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
 foreach corner {ss tt ff} {
   report_clock_slack $corner max
   report_clock_slack $corner min
