@@ -120,6 +120,8 @@ def main():
     parser.add_argument("--config", default="signoff/fbc.toml")
     parser.add_argument("--dir", default="build/power")
     parser.add_argument("--limit-pct", type=float, default=LIMIT_PCT)
+    parser.add_argument("--judged", nargs="+", choices=CORNERS, default=[JUDGED_CORNER],
+                        help="corners whose standard-cell ratio must stay within the limit")
     parser.add_argument("--jobs", type=int, default=3, help="cores for each sign-off run")
     parser.add_argument("--parallel", type=int, default=2, help="sign-off runs at once")
     parser.add_argument("--read", action="store_true", help="read the reports of an earlier run")
@@ -151,7 +153,7 @@ def main():
               f"{values['macro_power_mw']:11.3f}{values['cells_mw']:10.3f}")
 
     # RATIOS
-    judged = None
+    judged = {}
     for corner in CORNERS:
         idle = results.get(("idle", corner))
         busy = results.get(("busy", corner))
@@ -163,23 +165,26 @@ def main():
         except Failure as failure:
             failures.append(str(failure))
             continue
-        role = f"judged, limit {arguments.limit_pct:g}%" if corner == JUDGED_CORNER else "reported"
+        role = f"judged, limit {arguments.limit_pct:g}%" if corner in arguments.judged else "reported"
         print(f"{corner} standard cells: idle {idle['cells_mw']:.3f} mW over busy {busy['cells_mw']:.3f} mW"
               f" = {cells:.1f}% ({role})")
         print(f"{corner} with macros: idle {idle['power_mw']:.3f} mW over busy {busy['power_mw']:.3f} mW"
               f" = {total:.1f}% (reported)")
-        if corner == JUDGED_CORNER:
-            judged = cells
+        if corner in arguments.judged:
+            judged[corner] = cells
 
     # VERDICT
     if failures:
         print("IDLE POWER FAIL " + "; ".join(failures))
         return 1
-    if judged is None:
-        print(f"IDLE POWER FAIL no {JUDGED_CORNER} ratio")
+    missing = [corner for corner in arguments.judged if corner not in judged]
+    if missing:
+        print(f"IDLE POWER FAIL no {', '.join(missing)} ratio")
         return 1
-    if judged > arguments.limit_pct:
-        print(f"IDLE POWER FAIL {JUDGED_CORNER} standard-cell ratio {judged:.1f}% above {arguments.limit_pct:g}%")
+    over = [f"{corner} standard-cell ratio {judged[corner]:.1f}% above {arguments.limit_pct:g}%"
+            for corner in arguments.judged if judged[corner] > arguments.limit_pct]
+    if over:
+        print("IDLE POWER FAIL " + "; ".join(over))
         return 1
     print("IDLE POWER PASS")
     return 0

@@ -14,8 +14,9 @@ idle-power:
 	python3 scripts/idle_power_ratio.py --config signoff/fbc.toml --dir $(IDLE_POWER_DIR) \
 	  --jobs $(IDLE_POWER_JOBS) --parallel $(IDLE_POWER_PARALLEL) $(IDLE_POWER_FLAGS)
 
-# The same runs at the grade's period, with its design file and macro powers
+# The same runs at the grade's period, with its design file and macro powers. The
+# grade's ratio is judged at TT and at SS.
 .PHONY: idle-power-grade
 idle-power-grade:
-	python3 scripts/idle_power_ratio.py --config signoff/fbc_1100.toml --dir $(IDLE_POWER_DIR)_1100 \
+	python3 scripts/idle_power_ratio.py --config signoff/fbc_1100.toml --dir $(IDLE_POWER_DIR)_1100 --judged TT SS \
 	  --jobs $(IDLE_POWER_JOBS) --parallel $(IDLE_POWER_PARALLEL) $(IDLE_POWER_FLAGS)
