@@ -15,7 +15,6 @@ set design_name fbc
 set corner ""
 if {[info exists ::env(HANDOFF_CORNER)]} {
   set corner $::env(HANDOFF_CORNER)
-  set mode $::env(HANDOFF_MODE)
 }
 
 if {$corner eq ""} {
@@ -86,7 +85,8 @@ report_clock_slack $corner max
 report_clock_slack $corner min
 
 # TIMING VIEW
-set view_name ${design_name}_${mode}_$corner
+# The view's name gives its mode, corner and, in function mode, the period.
+set view_name $::env(HANDOFF_VIEW)
 write_timing_model -corner $corner -library_name $view_name -cell_name $design_name \
   $output_dir/$view_name.lib
-puts "handoff: $mode $corner timing view after [elapsed $start]"
+puts "handoff: $view_name timing view after [elapsed $start]"

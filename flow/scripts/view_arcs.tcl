@@ -60,7 +60,7 @@ proc parse_check {text port} {
   return $values
 }
 
-proc input_check {port clock delay} {
+proc input_check {port clock delay {digits 1}} {
   set port_object [get_ports $port]
   if {[llength [find_timing_paths -from $port_object -to [get_clocks $clock] -path_delay $delay]] == 0} {
     return [list none -]
@@ -79,10 +79,10 @@ proc input_check {port clock delay} {
   } else {
     set value [expr {$latency + $margin - $data_delay}]
   }
-  return [list [format %.1f $value] [expr {[dict get $values bounded] ? "bounded" : "-"}]]
+  return [list [format %.${digits}f $value] [expr {[dict get $values bounded] ? "bounded" : "-"}]]
 }
 
-proc output_times {port clock} {
+proc output_times {port clock {digits 1}} {
   with_output_to_variable text {report_arrival -digits 3 [get_ports $port]}
   if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
     return {none none}
@@ -92,7 +92,69 @@ proc output_times {port clock} {
   if {[llength $lates] == 0} {
     return {none none}
   }
-  return [list [format %.1f [tcl::mathfunc::max {*}$lates]] [format %.1f [tcl::mathfunc::min {*}$earlies]]]
+  return [list [format %.${digits}f [tcl::mathfunc::max {*}$lates]] \
+    [format %.${digits}f [tcl::mathfunc::min {*}$earlies]]]
+}
+
+# The part of a set_max_delay -ignore_clock_latency bound that a path from a
+# register to an output takes: from the register's clock pin, which is the
+# first line of the report when the latency is ignored, to the port
+proc output_bound_use {port clock} {
+  if {[llength [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay max]] == 0} {
+    return none
+  }
+  with_output_to_variable text {
+    report_checks -from [get_clocks $clock] -to [get_ports $port] -path_delay max -group_path_count 1 \
+      -sort_by_slack -format full_clock_expanded -digits 3
+  }
+  set start_time ""
+  set bounded 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*[-0-9.]+\s+slack \(} $line]} {
+      break
+    } elseif {$start_time eq "" && [regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+[v^]\s} $line -> start_time]} {
+      continue
+    } elseif {![info exists arrival] && [regexp {^\s*([-0-9.]+)\s+data arrival time} $line -> arrival]} {
+      continue
+    } elseif {[regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+max_delay$} $line]} {
+      set bounded 1
+    }
+  }
+  if {!$bounded || $start_time eq "" || ![info exists arrival]} {
+    error "view arcs: the path from $clock to $port is not bounded as the constraints say:\n$text"
+  }
+  return [format %.3f [expr {$arrival - $start_time}]]
+}
+
+# The least slack of a bounded port path with nothing outside the block: the
+# reported slack plus the arrival at an input port, or plus the external delay
+# of an output port. A reset input has paths in two groups, so the report is
+# sorted by slack.
+proc bound_slack {port direction clock} {
+  if {$direction eq "input"} {
+    set query [list -from [get_ports $port] -to [get_clocks $clock]]
+  } else {
+    set query [list -from [get_clocks $clock] -to [get_ports $port]]
+  }
+  with_output_to_variable text {
+    report_checks {*}$query -path_delay max -group_path_count 1 -sort_by_slack \
+      -format full_clock_expanded -digits 3
+  }
+  set outside 0.0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*([-0-9.]+)\s+slack \(} $line -> slack]} {
+      return [format %.3f [expr {$slack + $outside}]]
+    }
+    if {![regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+(?:[v^]\s+)?(.*)$} $line -> delay time description]} {
+      continue
+    }
+    if {$direction eq "input" && $description eq "$port (in)"} {
+      set outside $time
+    } elseif {$direction eq "output" && $description eq "output external delay"} {
+      set outside [expr {-$delay}]
+    }
+  }
+  error "view arcs: no slack in the report of $port and $clock:\n$text"
 }
 
 # One value per row of the sample: setup and hold for an input, late and
@@ -231,29 +293,38 @@ if {$role eq "block"} {
     }
   }
 
-  set lines {}
+  set rows {}
   foreach clock [all_clocks] {
     set sources [lmap source [get_property $clock sources] {get_full_name $source}]
-    lappend lines "clock [get_name $clock] [get_property $clock period] [join $sources ,]"
+    lappend rows "clock [get_name $clock] [get_property $clock period] [join $sources ,]"
   }
   foreach key [lsort -dictionary [dict keys $sample]] {
     lassign $key interface direction clock
     set port [lindex [dict get $sample $key] 0]
-    lappend lines [join [concat [list arc $port $direction $clock] [measure $port $direction $clock]] { }]
+    lappend rows [join [concat [list arc $port $direction $clock] [measure $port $direction $clock]] { }]
   }
-  set handle [open $output_file w]
-  puts $handle [join $lines \n]
-  close $handle
   puts "view arcs: [dict size $sample] ports sampled on the block, $mode $corner"
+
+  # The chip derates the view's cell arcs as the constraints derate the block
+  set handle [open $::env(VIEW_ARCS_SDC)]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^set_timing_derate -(early|late) -cell_delay ([0-9.]+)$} $line -> edge factor]} {
+      lappend rows [list derate $edge $factor]
+    }
+  }
+  close $handle
 
   # EXCEPTIONS
   # The model writer leaves out an exception with -to or -through. Of the
   # others, a false path leaves its arcs out of the view, while a bound cannot
   # be written into Liberty and turns into the ordinary check of the clock. The
   # port paths that each exception covers in the block are listed with their
-  # clocks.
+  # clocks, and each becomes a row of the chip's constraints: a bound with the
+  # part of it that the block takes inside, or a hold false path.
   set lines [list "Exceptions of the $mode mode and the timing views ($tag)"]
+  set number 0
   foreach item $::recorded_exceptions {
+    incr number
     lassign $item command arguments
     set options [dict create]
     set flags {}
@@ -296,6 +367,7 @@ if {$role eq "block"} {
       default {set delay max}
     }
     set port_paths {}
+    set port_rows {}
     foreach path [find_timing_paths {*}$query -path_delay $delay -unconstrained \
         -group_path_count 100000 -endpoint_path_count 20] {
       set start [get_property $path startpoint]
@@ -306,12 +378,15 @@ if {$role eq "block"} {
       set capture [expr {$capture eq "" ? "-" : [get_name $capture]}]
       if {[sta::Pin_is_top_level_port $start]} {
         lappend port_paths "[get_full_name $start] to $capture"
+        lappend port_rows [list [get_full_name $start] input $capture]
       }
       if {[sta::Pin_is_top_level_port $end]} {
         lappend port_paths "[get_full_name $end] from $launch"
+        lappend port_rows [list [get_full_name $end] output $launch]
       }
     }
     set port_paths [lsort -dictionary -unique $port_paths]
+    set port_rows [lsort -dictionary -unique $port_rows]
     lappend lines [format "%-9s  %s" $status $text]
     if {[llength $port_paths] == 0} {
       lappend lines "           port paths: none"
@@ -320,7 +395,52 @@ if {$role eq "block"} {
     } else {
       lappend lines "           port paths: [llength $port_paths], such as [join [lrange $port_paths 0 3] {, }]"
     }
+
+    # CHIP CONSTRAINTS
+    # Only bounds without latency and hold false paths have a chip-level form.
+    # Any other exception on a port path stops the run, so that none is lost
+    # unseen. An input's bound names its capture clock when the exception does.
+    lappend rows [list exception $number $text]
+    if {[llength $port_rows] == 0} {
+      lappend lines "           chip: nothing, it ends inside the block"
+      continue
+    }
+    set form [expr {[dict exists $options to] && [string match *_p_Clock* [dict get $options to]] ? "clock" : "pin"}]
+    if {[dict exists $options through]} {
+      set kind none
+    } elseif {$command eq "set_max_delay" && $flags eq "-ignore_clock_latency" && [llength $values] == 1} {
+      set kind bound
+    } elseif {$command eq "set_false_path" && $flags eq "-hold"} {
+      set kind hold
+    } else {
+      set kind none
+    }
+    if {$kind eq "none"} {
+      error "view arcs: no chip-level form for $text"
+    }
+    foreach port_row $port_rows {
+      lassign $port_row port direction clock
+      if {$kind eq "hold"} {
+        lappend rows [list hold $number $port $direction $clock $form]
+        continue
+      }
+      if {$direction eq "input"} {
+        lassign [input_check $port $clock max 3] used note
+        if {$note ne "bounded"} {
+          error "view arcs: $port to $clock is not bounded as '$text' says"
+        }
+      } else {
+        set used [output_bound_use $port $clock]
+      }
+      lappend rows [list bound $number $port $direction $clock [lindex $values 0] $used \
+        [bound_slack $port $direction $clock] $form]
+    }
+    set what [expr {$kind eq "hold" ? "hold false path" : "bound"}]
+    lappend lines "           chip: $what on [llength $port_rows] port paths"
   }
+  set handle [open $output_file w]
+  puts $handle [join $rows \n]
+  close $handle
   set handle [open $::env(VIEW_ARCS_EXCEPTIONS) w]
   puts $handle [join $lines \n]
   close $handle
@@ -376,15 +496,139 @@ foreach row $rows {
 set_propagated_clock [all_clocks]
 set_load 5 [all_outputs]
 foreach row $rows {
-  if {[lindex $row 0] ne "arc"} {
-    continue
+  switch [lindex $row 0] {
+    arc {
+      lassign $row - port direction clock
+    }
+    bound - hold {
+      lassign $row - - port direction clock
+    }
+    default {
+      continue
+    }
   }
-  lassign $row - port direction clock
   if {$direction eq "input"} {
     set_input_delay 0 -clock $clock -add_delay [get_ports $port]
   } else {
     set_output_delay 0 -clock $clock -add_delay [get_ports $port]
   }
+}
+
+set clock_pins [dict create]
+foreach row $rows {
+  if {[lindex $row 0] eq "clock"} {
+    lassign $row - name period sources
+    dict set clock_pins $name [lindex [split $sources ,] 0]
+  }
+}
+
+proc apply_derates {rows} {
+  foreach row $rows {
+    if {[lindex $row 0] eq "derate"} {
+      lassign $row - edge factor
+      set_timing_derate -$edge -cell_delay $factor
+    }
+  }
+}
+
+# A pin of the block's instance as the chip's constraints name it
+proc chip_pin {name} {
+  return "\[get_pins \"\$fbc_instance/[string map {\[ \\\[ \] \\\]} $name]\"\]"
+}
+
+# CHIP CONSTRAINTS
+# Each bound is written as the chip meets it through the view: the block's own
+# bound, less the part that the block takes inside, plus what the view's check
+# or arc charges for the same path. The chip's part of the path then keeps the
+# slack that the block's constraints leave it. An input bound that covers
+# several clocks at one pin takes the least. The view is read with the chip's
+# derates.
+if {$role eq "chip"} {
+  apply_derates $rows
+  set view_name [file rootname [file tail $::env(VIEW_ARCS_LIBERTY)]]
+  set derates [lmap row [lsearch -all -inline -index 0 $rows derate] {lrange $row 1 2}]
+  set texts [dict create]
+  set bounds [dict create]
+  set holds [dict create]
+  foreach row $rows {
+    switch [lindex $row 0] {
+      exception {
+        lassign $row - number text
+        dict set texts $number $text
+        dict set bounds $number {}
+        dict set holds $number {}
+      }
+      bound {
+        lassign $row - number port direction clock bound used slack form
+        set clock_pin [chip_pin [dict get $clock_pins $clock]]
+        if {$direction eq "input"} {
+          set charge [lindex [input_check $port $clock max 3] 0]
+          set target [expr {$form eq "clock" ? "-through [chip_pin $port] -to \[get_property $clock_pin clocks\]" \
+            : "-to [chip_pin $port]"}]
+        } else {
+          set charge [lindex [output_times $port $clock 3] 0]
+          set target "-from $clock_pin -through [chip_pin $port]"
+        }
+        if {![string is double -strict $charge]} {
+          error "view arcs: $view_name has no arc for $port and $clock"
+        }
+        set value [expr {$bound - $used + $charge}]
+        if {![dict exists $bounds $number $target] || $value < [dict get $bounds $number $target]} {
+          dict set bounds $number $target $value
+        }
+      }
+      hold {
+        lassign $row - number port direction clock form
+        set clock_pin [chip_pin [dict get $clock_pins $clock]]
+        if {$direction eq "output"} {
+          set target "-from $clock_pin -through [chip_pin $port]"
+        } elseif {$form eq "clock"} {
+          set target "-through [chip_pin $port] -to \[get_property $clock_pin clocks\]"
+        } else {
+          set target "-to [chip_pin $port]"
+        }
+        dict set holds $number $target 1
+      }
+    }
+  }
+
+  set lines [list \
+    "# Generated by flow/scripts/view_arcs.tcl from the exceptions of $view_name.sdc, timed on the" \
+    "# routed block and through $view_name.lib, for chip-level timing with that view." \
+    "#" \
+    "# The view cannot carry these exceptions. The chip sets fbc_instance to the instance path of the" \
+    "# block and derates the view's cell arcs as the block's constraints do\
+      ([join [lmap item $derates {join $item { }}] {, }])," \
+    "# then sources this file." \
+    "# Each bound is the block's own, less the time that the block takes inside and plus what the" \
+    "# view's check or arc charges for the same path, so that the chip's part of each path keeps" \
+    "# the slack that the block's constraints give it. Each file holds for one corner." \
+    "" \
+    "if {!\[info exists fbc_instance\]} {" \
+    "  error \"set fbc_instance to the instance path of fbc before sourcing \[info script\]\"" \
+    "}"]
+  set written 0
+  dict for {number text} $texts {
+    lappend lines "" "# $text"
+    if {[dict size [dict get $bounds $number]] == 0 && [dict size [dict get $holds $number]] == 0} {
+      lappend lines "# No port path: the block's own timing covers it, and the chip has nothing to add."
+      continue
+    }
+    dict for {target value} [dict get $bounds $number] {
+      lappend lines [format "set_max_delay %.3f -ignore_clock_latency %s" $value $target]
+      incr written
+    }
+    foreach target [dict keys [dict get $holds $number]] {
+      lappend lines "set_false_path -hold $target"
+      incr written
+    }
+  }
+  set handle [open $::env(VIEW_ARCS_CHIP_SDC) w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts "view arcs: [file tail $::env(VIEW_ARCS_CHIP_SDC)] written with $written constraints for\
+    [dict size $texts] exceptions"
+  exit
 }
 
 # COMPARISON
@@ -421,3 +665,72 @@ set handle [open $output_file w]
 puts $handle [join $lines \n]
 close $handle
 puts "view arcs: $rows_compared values of the $mode $corner view compared with the block"
+
+# CHIP CONSTRAINTS READ-BACK
+# With the chip's derates and constraints, each port path of an exception must
+# show the slack that the block's own constraints give it with nothing outside
+# the block, within VIEW_ARCS_LIMIT ps, and no hold check where the block has
+# none.
+apply_derates $rows
+set fbc_instance u_block
+source $::env(VIEW_ARCS_CHIP_SDC)
+set limit $::env(VIEW_ARCS_LIMIT)
+set lines [list [format "%-6s %-6s %-16s %-4s %-17s %-6s %9s %9s %10s  %s" \
+  mode corner port dir clock check block chip chip-block note]]
+set failures 0
+set rows_checked 0
+foreach row $rows {
+  switch [lindex $row 0] {
+    bound {
+      lassign $row - number port direction clock bound used slack
+      set check bound
+      set delay max
+      set block_value [format %.1f $slack]
+    }
+    hold {
+      lassign $row - number port direction clock
+      set check hold
+      set delay min
+      set block_value none
+    }
+    default {
+      continue
+    }
+  }
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $delay \
+      -group_path_count 100 -sort_by_slack]
+  } else {
+    set paths [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay $delay \
+      -group_path_count 100 -sort_by_slack]
+  }
+  set chip_value none
+  if {[llength $paths] > 0} {
+    set chip_value [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
+  }
+  set difference -
+  set note ""
+  if {$block_value eq "none" || $chip_value eq "none"} {
+    if {$block_value ne $chip_value} {
+      set note "FAIL, [expr {$chip_value eq "none" ? "not timed by the chip" : "timed by the chip only"}]"
+      incr failures
+    }
+  } else {
+    set difference [format %+.1f [expr {$chip_value - $block_value}]]
+    if {abs($chip_value - $block_value) > $limit} {
+      set note "FAIL, over $limit ps"
+      incr failures
+    }
+  }
+  incr rows_checked
+  lappend lines [string trimright [format "%-6s %-6s %-16s %-4s %-17s %-6s %9s %9s %10s  %s" \
+    $mode $corner $port [string range $direction 0 2] $clock $check $block_value $chip_value $difference $note]]
+}
+set handle [open $::env(VIEW_ARCS_CHIP_OUTPUT) w]
+puts $handle [join $lines \n]
+close $handle
+if {$failures > 0} {
+  error "view arcs: $failures of $rows_checked port paths of the exceptions differ under\
+    [file tail $::env(VIEW_ARCS_CHIP_SDC)]"
+}
+puts "view arcs: $rows_checked port paths of the exceptions agree under [file tail $::env(VIEW_ARCS_CHIP_SDC)]"
