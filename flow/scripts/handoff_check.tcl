@@ -110,12 +110,12 @@ if {[llength $signal_pins] == 0 || [llength $supply_pins] < 2 || $obstructions =
 # The three corners of one mode and period are read together, each mode and
 # period in a session of its own. Shift-mode views have no period.
 set mode $::env(HANDOFF_MODE)
-set period $::env(HANDOFF_PERIOD)
+set view_period $::env(HANDOFF_PERIOD)
 set corners {ss tt ff}
 define_corners {*}$corners
 set view_text [dict create]
 foreach corner $corners {
-  set view_file $handoff_dir/${design_name}_${mode}_$corner[expr {$period eq "" ? "" : "_$period"}].lib
+  set view_file $handoff_dir/${design_name}_${mode}_$corner[expr {$view_period eq "" ? "" : "_$view_period"}].lib
   read_liberty -corner $corner $view_file
   set handle [open $view_file]
   dict set view_text $corner [read $handle]
@@ -223,4 +223,4 @@ foreach clock $clocks {
 if {$failures > 0} {
   error "handoff check: $failures failures"
 }
-puts "handoff check: abstract and $mode timing views[expr {$period eq "" ? "" : " at $period ps"}] pass"
+puts "handoff check: abstract and $mode timing views[expr {$view_period eq "" ? "" : " at $view_period ps"}] pass"
