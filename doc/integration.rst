@@ -560,6 +560,16 @@ port slacks of releases 1.1 and 1.2 are timed on sign-off's extraction of their 
 also their ``fbc.spef``, and release 1.0's on the flow's extraction. The figures of this section
 are release 1.1's where the table at its end says so; section Release 1.2 gives what moved.
 
+Release 2.0 has one layout for both clk_core grades, and one hand-off run writes its set for both
+periods. The function-mode views, constraints and chip constraints carry the period in their names
+(909 for the 1.1 GHz grade, 1000 for the 1.0 GHz grade), each with the period written into the
+constraints as a number. The shift mode has one set for both grades. Its constraints hold no
+clk_core period and the layout is the same, so a second set would repeat the first. Its sessions
+run without ``CORE_PERIOD_PS``, so a shift constraint that came to need the period would stop the
+run. The Liberty views of the two periods hold the same arcs, since the period reaches only the
+constraints, and each grade still takes the files that name its period. Release 2.0's views are
+timed on sign-off's extraction of its layout.
+
 .. list-table::
    :header-rows: 1
 
@@ -569,7 +579,7 @@ are release 1.1's where the table at its end says so; section Release 1.2 gives 
      - Leaves out
    * - ``fbc.gds``
      - routed layout with the standard cells' layouts merged in
-     - the GDS merge of the recovery stage (release 1.1: the swap stage's, release 1.0: the
+     - the GDS merge of the recovery stage (release 1.1: the swap stage's, release 1.0 and 2.0: the
        finish stage's), copied by the hand-off run
      - the macros' layouts (the kit has none, so they are empty cells) and metal fill
    * - ``fbc.lef``
@@ -577,12 +587,15 @@ are release 1.1's where the table at its end says so; section Release 1.2 gives 
        obstructed over the outline
      - hand-off run, router session without a corner
      - all inside detail, and antenna figures
-   * - ``fbc_func_ss.lib``, ``fbc_func_tt.lib``, ``fbc_func_ff.lib``
-     - timing model of the function mode at each corner
-     - hand-off run, a router session for each corner
-     - the exceptions listed below, power, and any macro figure beyond the kit's typical view
+   * - ``fbc_func_ss_909.lib``, ``fbc_func_tt_909.lib``, ``fbc_func_ff_909.lib``, and the same with
+       ``1000``
+     - timing model of the function mode at each corner and clk_core period (release 1.x:
+       ``fbc_func_ss.lib`` to ``fbc_func_ff.lib``, at 1000 ps)
+     - hand-off run, a router session for each corner and period, with that corner alone loaded
+     - the exceptions, which the chip constraints carry, power, and any macro figure beyond the
+       kit's typical view
    * - ``fbc_shift_ss.lib``, ``fbc_shift_tt.lib``, ``fbc_shift_ff.lib``
-     - timing model of the shift mode at each corner
+     - timing model of the shift mode at each corner, for both periods
      - hand-off run, a router session for each corner
      - as the function-mode views
    * - ``fbc.v``
@@ -596,57 +609,114 @@ are release 1.1's where the table at its end says so; section Release 1.2 gives 
    * - ``fbc.spef``
      - parasitics of the routed signal nets
      - sign-off's extraction of the swapped layout, from a parasitics run of
-       ``signoff/fbc_vt_swap.toml`` (release 1.0: the finish stage's), copied by the hand-off run
+       ``signoff/fbc_vt_swap.toml`` (release 1.0: the finish stage's, release 2.0: sign-off's
+       extraction of its routed layout), copied by the hand-off run
      - corner-specific wires (one extraction serves SS, TT and FF) and the supply nets
-   * - ``fbc_func_ss.sdc``, ``fbc_func_tt.sdc``, ``fbc_func_ff.sdc``, ``fbc_shift_ss.sdc``,
-       ``fbc_shift_tt.sdc``, ``fbc_shift_ff.sdc``
-     - constraints of one mode at one corner for the block alone, each port budget referred to
-       the register clock pin nearest the mean arrival at that corner (``-reference_pin``)
-     - hand-off run, a router session for each mode and corner
-     - the chip's own clocks and exceptions. The reference pins lie inside the block, so the
-       budgets hold where the chip times ``fbc.v`` with ``fbc.spef``, not the Liberty views
-   * - ``fbc_views.txt``
-     - the exceptions that each view keeps or loses, and the arcs of each view against the
-       routed block for the worst port of every interface, direction and clock
-     - hand-off run, a router session for each mode and corner on the block and one on the view
-     - every port outside the sample
-   * - ``fbc_clocks.txt``
-     - insertion from each clock pin at each corner without a driving cell, and the finish
-       stage's clock report by region, with the gates' arrivals and enable slack
-     - hand-off run, a router session for each corner and one for the report
+   * - ``fbc_func_ss_909.sdc`` to ``fbc_func_ff_909.sdc``, ``fbc_func_ss_1000.sdc`` to
+       ``fbc_func_ff_1000.sdc``, ``fbc_shift_ss.sdc`` to ``fbc_shift_ff.sdc``
+     - constraints of one mode at one corner (and one period in function mode) for the block alone,
+       each port budget referred to the register clock pin nearest the mean arrival at that corner
+       (``-reference_pin``)
+     - hand-off run, a router session for each mode, corner and period
+     - the chip's own clocks. The reference pins lie inside the block, so the budgets hold where
+       the chip times ``fbc.v`` with ``fbc.spef``, not the Liberty views
+   * - ``fbc_func_ss_909_chip.sdc`` to ``fbc_func_ff_1000_chip.sdc``, ``fbc_shift_ss_chip.sdc`` to
+       ``fbc_shift_ff_chip.sdc``
+     - the exceptions that reach a port, written on the pins of the block's instance for the chip
+       to source next to the Liberty view of the same name
+     - hand-off run, a router session on each view, from the port paths and bounds that the block
+       session finds
+     - the exceptions that end inside the block, which its own sign-off covers
+   * - ``fbc_views_909.txt``, ``fbc_views_1000.txt``
+     - the exceptions of each mode with how the view and the chip constraints keep them, the arcs
+       of each view against the routed block for the worst port of every interface, direction and
+       clock, and each port path of the exceptions timed through the view with its chip
+       constraints against the block
+     - hand-off run, a router session for each mode and corner on the block and two on the view
+     - every arc outside the sample
+   * - ``fbc_clocks_909.txt``, ``fbc_clocks_1000.txt``
+     - insertion from each clock pin at each corner without a driving cell, and the clock report
+       by region, with the gates' arrivals and enable slack at that period
+     - hand-off run, a router session for each corner and one for the report, at each period
      -
 
 The hand-off constraints give every port the same setup and hold slack as the project's
-constraints on the routed database, in both modes and at every corner (``make handoff`` compares
-them). The timing views lose the exceptions below at the ports (``fbc_views.txt``). The
-crossing bounds inside the block are lost as well, but touch no port.
+constraints on the routed database, in both modes, at every corner and at both periods
+(``make handoff`` compares them). A Liberty view cannot carry an exception, and the model writer
+drops those with ``-to`` or ``-through`` altogether. The chip constraints carry every exception
+that reaches a port, and the table below shows how (``fbc_views_909.txt``, ``fbc_views_1000.txt``).
+The bound on the port paths is one clk_core period in function mode, 909 ps or 1000 ps by the
+file's period, and the scan period of 10 ns in shift mode. Each exception of the constraints is a
+bound without clock latency paired with a hold false path on the same paths. None is lost.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Mode
      - Exception
      - Port paths
-     - What chip-level timing sees
+     - What the view alone gives
+     - Chip constraints
    * - func
-     - 1 ns bound without latency, and no hold, from ``rst_core_n`` and ``rst_disp_n``
+     - bound and no hold from ``rst_core_n`` and ``rst_disp_n``
      - ``rst_core_n`` to ``clk_core``, ``rst_disp_n`` to ``clk_disp``
-     - a recovery check of one clock period that credits the tree's latency; the hold false path
-       is kept
+     - a recovery check of one clock period that credits the tree's latency, hold false path kept
+     - ``set_max_delay -ignore_clock_latency -to`` each pin, ``set_false_path -hold -to`` each pin
    * - func
-     - 1 ns bound and hold false path from ``clk_disp`` and ``clk_fab`` to ``scan_out``
+     - bound and no hold from ``clk_disp`` and ``clk_fab`` to ``scan_out``
      - ``scan_out[15]`` from ``clk_disp``
-     - a ``clk_disp`` clock-to-output arc with a hold check, which against the ``scan_out``
-       budget on ``clk_core`` is timed as synchronous unless the chip declares the clocks
-       asynchronous or false-paths ``scan_out`` in function mode
+     - a clock-to-output arc timed as synchronous to the ``scan_out`` budget's clock, with a hold
+       check
+     - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, each ``-from`` the
+       ``clk_disp`` pin ``-through`` the output pin
+   * - func
+     - bound and no hold from ``scan_in`` to ``clk_disp`` and ``clk_fab``
+     - ``scan_in[0]`` to ``clk_fab``
+     - a setup check against ``clk_fab`` that credits the latency, and a hold check
+     - the same two, ``-through`` the input pin ``-to`` the clocks at the ``clk_fab`` pin
+   * - func
+     - the crossing bounds and hold false paths between ``clk_core``, ``clk_disp`` and ``clk_fab``,
+       seven pairs, and those from the two lockup latches
+     - none
+     - nothing, the paths lie inside the block
+     - nothing, the block's sign-off times them
    * - shift
-     - 10 ns bound and hold false path to the functional outputs
+     - 10 ns bound and no hold from the held functional inputs
+     - 322
+     - setup and recovery checks of one scan period that credit the latency, hold false path kept
+     - ``set_max_delay -ignore_clock_latency -to`` each pin, ``set_false_path -hold -to`` each pin
+   * - shift
+     - 10 ns bound and no hold to the functional outputs
      - 338
      - clock-to-output arcs with hold checks on outputs that the tester ignores
-   * - shift
-     - 10 ns bound from the held functional inputs
-     - 322
-     - setup checks of one scan period that credit the latency; the hold false path is kept
+     - both ``-from`` the launching clock pin ``-through`` each output pin
+
+A bound of the block counts the path from its port to the register, or from the register to its
+port, without clock latency. The view's check or arc for the same path already holds the block's
+part of it and the latency, so each bound in the chip constraints is the block's bound, less the
+time that the block takes inside and plus what the view charges for that path. The chip's part of
+the path then keeps the slack that the block's own constraints give it. These figures differ by
+corner, so each chip constraints file holds for its own corner. The chip uses the files as follows.
+
+- At the 1.1 GHz grade it reads ``fbc_func_CORNER_909.lib`` and sources
+  ``fbc_func_CORNER_909_chip.sdc``, and at the 1.0 GHz grade the files with ``1000``. In shift mode
+  it reads ``fbc_shift_CORNER.lib`` with ``fbc_shift_CORNER_chip.sdc`` at either grade.
+- It times one corner in a session, with that corner's view and chip constraints.
+- It creates its clocks first, sets ``fbc_instance`` to the instance path of the block, and
+  derates the view's cell arcs by 5% as below. The file stops with an error when ``fbc_instance``
+  is not set.
+- The ``scan_in`` bound finds its clock with ``get_property [get_pins ...] clocks``, which the
+  router's timer and OpenSTA read. Other timers need the chip's clock at the ``clk_fab`` pin written
+  there.
+- An input bound ends at the block's pin, so the chip's start of the path needs a clock or a
+  ``-from`` of the chip's own. In shift mode one tester clock reaches all three clock pins, and an
+  input that reaches registers on more than one of them would take the least bound. In release
+  2.0 each held input reaches registers of one clock pin only.
+
+``make handoff`` times each port path of the exceptions through the view with its chip
+constraints and the chip's derates, with nothing outside the block, against the block's slack of
+the same path under its own constraints. It fails when one differs by more than 1 ps, or when the
+chip sees a hold check that the block does not have.
 
 The clock-to-output arcs of the views are written without the constraints' derates, so the
 chip must derate the views' cell arcs by 5% as the block's constraints do. Otherwise it reads
