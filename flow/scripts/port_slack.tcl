@@ -60,7 +60,18 @@ if {[info exists ::env(PORT_SLACK_NETLIST)]} {
   read_db $::env(PORT_SLACK_DESIGN)
 }
 read_spef $::env(PORT_SLACK_SPEF)
-report_parasitic_annotation
+
+# A SPEF of another netlist leaves nets without parasitics or with some of
+# their pins cut off, and both sides of the comparison then agree on it. The
+# count is printed so that the run shows it.
+with_output_to_variable annotation {report_parasitic_annotation}
+puts $annotation
+set unannotated 0
+set partial 0
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+puts "port slack: [file tail $::env(PORT_SLACK_SPEF)] leaves $unannotated drivers without parasitics\
+  and $partial partly annotated"
 
 # CONSTRAINTS
 set ::clock_tree_built 1
