@@ -126,6 +126,23 @@ proc place_between {inst first second} {
   $inst setPlacementStatus PLACED
 }
 
+# A synchronizer's first stage must feed one flop of its own clock and nothing
+# else, so it never ends a chain or a clock port's run, where the scan output or
+# a lockup latch would follow it. The last other flop is moved to the end.
+proc end_on_plain_flop {flops} {
+  set last [expr {[llength $flops] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match *stage1* [[lindex $flops $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0 || $index == $last} {
+    return $flops
+  }
+  set keep [lindex $flops $index]
+  return [concat [lreplace $flops $index $index] [list $keep]]
+}
+
 # CHAIN STITCHING
 # Chains are cut from one sequence of all scan flops, grouped by clock port, so
 # that a chain crosses between clock ports at most where the sequence does. Each
@@ -154,7 +171,7 @@ proc stitch_scan_chains {chain_count scan_in_format scan_out_format latch_master
   set domain_of [dict create]
   foreach item [lsort -real -index 0 $domain_order] {
     set port [lindex $item 1]
-    foreach inst [snake_order [dict get $domains $port] [to_dbu $band_height]] {
+    foreach inst [end_on_plain_flop [snake_order [dict get $domains $port] [to_dbu $band_height]]] {
       lappend sequence $inst
       dict set domain_of $inst $port
     }
@@ -171,18 +188,7 @@ proc stitch_scan_chains {chain_count scan_in_format scan_out_format latch_master
     set flops [lrange $sequence $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # A synchronizer's first stage must not drive the scan output.
-    set last [expr {[llength $flops] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-      if {![string match *stage1* [[lindex $flops $index] getName]]} {
-        break
-      }
-    }
-    if {$index != $last} {
-      set keep [lindex $flops $index]
-      set flops [lreplace $flops $index $index]
-      lappend flops $keep
-    }
+    set flops [end_on_plain_flop $flops]
 
     set scan_in [$block findBTerm [format $scan_in_format $chain]]
     set previous_net [$scan_in getNet]
