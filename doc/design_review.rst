@@ -14,7 +14,7 @@ and gave findings R5.1 to R5.5. It also ran its own proofs and a random simulati
 control with 150 seeds of overlapping resets, and found no reset order that creates, loses or
 doubles an event on that change. A fifth review, of the plan for the 1.1 GHz speed grade
 (clk_core at 0.909 ns), read the released project with the new period and gave findings SG1 to
-SG4. Finding SG5 came from the grade's trial placement.
+SG4. Finding SG5 came from the grade's trial placement, and SG6 from the grade's build.
 
 The runs named below are tests of the top-level testbench (``test=NAME``). All twelve pass at
 commit d522d2e in the whole ``signoff run signoff/fbc.toml --record``, on the RTL and on the
@@ -296,21 +296,32 @@ repository.
        rebuild release 1.1's DEF, the frozen start of the recovery's configuration, so those
        configurations fail or drop out unannounced.
      - low
-     - From release 2.0 on, ``make signoff`` rebuilds the current release and its own ECOs,
-       and releases 1.0 to 1.2 rebuild by ``make signoff`` at their release commit f9240f1.
-       Until 2.0 is cut, main keeps rebuilding all three.
-     - ``make signoff`` from a clean clone at the release 2.0 commit (to come), and the
-       README's release list
+     - From release 2.0 on, ``make signoff`` rebuilds release 2.0 and judges it at both
+       periods, and releases 1.0 to 1.2 rebuild by ``make signoff`` at their release commit
+       f9240f1. Their ECO stages, configurations and targets left main with the flow change.
+     - ``make signoff`` from a clean clone at the release 2.0 commit, and the README's release
+       list
    * - SG5
      - Scan chain 0 starts on a clk_fab register, and in function mode ``scan_in[0]`` is
        timed into it by its clk_core input delay. At 909 ps clk_core and clk_fab have no
        common period in the timer's reach, so it timed the path against an edge that never
        comes (-690 ps), and the trial's repair stalled on that end.
      - medium
-     - Where clk_fab is not a whole number of core periods, ``scan_in`` gets a crossing bound
-       into clk_fab and clk_disp registers. At 1000 ps the path stays timed as releases 1.0
-       to 1.2 were signed off, because the bound there changed release 1.0's placed DEF. It
-       applies at both periods once those releases no longer rebuild from main.
+     - ``scan_in`` gets a crossing bound into clk_fab and clk_disp registers at both periods.
+       Until release 2.0 it applied only where clk_fab is not a whole number of core periods,
+       because at 1000 ps it changed release 1.0's placed DEF.
      - the trial placement at 0.909 ns (run record Trial placement at 0.909 ns, runs r1 and
-       r5), sign-off's exceptions check at 909 ps on release 1.2's layout, where the bound
-       matches its path, and the grade's whole sign-off (to come)
+       r5), and the exceptions check of both whole sign-offs of release 2.0, where the bound
+       matches its path
+   * - SG6
+     - In function mode the scan ports carried the 500 ps budgets of the other clk_core ports.
+       Under the crossing bound of SG5 that left 409 ps from ``scan_in[0]`` to the first
+       register of chain 0 at 909 ps, and the shift mode's hold buffers on that path took
+       more (-104.8 ps at SS). Two ``scan_out`` ends of release 1.2's layout missed their
+       500 ps output delay by 43.2 ps at 909 ps.
+     - low
+     - The scan ports carry nothing in function mode and are timed only to keep their ends
+       constrained, so their budgets are 100 ps outside the block at both periods, with the
+       reason in the functional constraints. No path is made false.
+     - the whole sign-offs of release 2.0 at both periods (sdc and slack checks), run record
+       Release 2.0 build at 0.909 ns, run r2

@@ -1062,8 +1062,12 @@ use M1 to M7, and M8 and M9 carry power only.
      - north edge, west half
      -
    * - line-buffer macros (four 256x128)
-     - north-east, side by side, pins facing west, flush with the north edge
-     - the decoder writes them and the readout reads them from the west
+     - north-east, flush with the north edge, in two back-to-back pairs whose pins face rows:
+       the west macro faces the decoder header table's gap, the pairs face each other across
+       an 18.6 um channel, and the east macro faces the east column
+     - every macro input is driven by a buffer placed at its pin (release 2.0). With all pins
+       facing west across channels without rows, three macros took their inputs from 47 to
+       109 um away on average
    * - decoder region and its header table
      - north, west of the line buffer
      - takes R data from the east column
