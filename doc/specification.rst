@@ -390,10 +390,20 @@ An entry written at clk_core reaches ``disp_valid`` five or six clk_disp edges l
 first or second clk_disp edge. Two synchronizer stages, the pointer register, the storage read
 and the output register follow.
 
-Each Gray pointer crosses through one stage more than the peer's reset level. Both paths are
-bounded by one clk_core period, which is no longer than a period of the receiving clock, so the
-level is taken at most one receiving edge after a pointer that the peer reset has cleared. The
-level is therefore always seen first.
+Each Gray pointer crosses through one stage more than the peer's reset level: the receiving
+side puts the synchronized pointer in a register before it uses it, and takes the level straight
+from its second stage. A reset moves the level before it clears the pointer, because the reset
+synchronizer clears at once and the pointer is cleared at the next edge of its own clock. Both
+paths are bounded by one clk_core period, so the level's first stage takes the reset at most one
+receiving edge after the pointer's first stage takes the cleared pointer, which happens when the
+level's first stage is late and the pointer's is not. The extra stage makes up exactly that one
+edge. The level then stops the fetch (on the read side) or the write (on the write side) at the
+edge at which the cleared pointer reaches its register, so it is seen no later than the pointer,
+but not always first, and there is nothing to spare: with a level taken two edges late the write
+side takes the cleared read pointer first and writes while its count shows 128 entries, which
+the RTL's own check forbids (``make crossing-proof-check``). The crossing
+proof of section Crossings under reset checks the FIFO with every first stage free to be one
+edge late, to the depths it gives.
 
 Throughput
 ~~~~~~~~~~
@@ -951,6 +961,97 @@ the overlapping case with core resets below their minimum, sized so that the cor
 is seen on three and on two clk_fab edges: 13.0 and 10.0 ns at 1.0 GHz, 12.7 and 10.0 ns at
 1.1 GHz.
 
+The display FIFO has its own tasks in both targets (``formal/display_fifo_crossing.sby``). They
+run the RTL display FIFO and synchronizer with both clocks from one time base. A solver step is
+the next edge of clk_core, of clk_disp or of both, and a counter holds the time from the next
+clk_core edge to the next clk_disp edge in 0.25 ps, so the edges come in the exact order of the
+grade's periods for the relative phase that the solver picks at the start. Both periods are
+whole half picoseconds, so the 0.25 ps grid gives every order that a real phase gives. The first
+stage of each of the four synchronizers takes, bit by bit, a value that its source had within
+one crossing bound before the edge. A Gray bit into clk_disp is therefore taken from before or
+after the last clk_core edge, and one into clk_core as it is or as it was at the last clk_core
+edge, which are the only values that the bound allows. A reset level may be taken as it was at
+the receiver's previous edge, the rule above, which for the core level into clk_disp is wider
+than the bound. Each reset falls at any time, alone, overlapping the other or with entries
+waiting, and is low for at least the edges of its own clock in the table below. The line
+buffer's readout is modelled as built: a word is read when ``fifo_full`` is low, and its two
+entries are written two and three cycles later, so up to four entries arrive after the FIFO
+shows full. ``disp_ready`` is free. The storage is a model that keeps bit 0 of one entry, at an
+address the solver picks, and gives a free value for any other address.
+
+The FIFO tasks check the following.
+
+- Every beat, a clk_disp edge with the output free before it and valid after it, is an entry
+  written since the write-side reset that its read-side epoch pairs with, and beats come in the
+  order of the writes. The read side pairs with the last write-side reset that overlapped its
+  own, and no more than one write-side reset may lie between.
+- A tracked entry, picked freely at its write, comes out with its data.
+- Each side's reset overlaps a reset of the other side before it ends, so both sides always
+  start a new epoch together.
+- A reset low for 13 clk_core edges, or 6 clk_disp edges, has cleared every pointer of both sides
+  and every pointer in the synchronizers.
+- With both sides running on one epoch and entries waiting, every 8 clk_disp edges with the
+  output free hold a beat, so every written entry is delivered while ``disp_ready`` keeps coming.
+- The RTL's check that no entry is written over before it is read, and that no storage address
+  is written and read at the same instant.
+
+The FIFO tasks are bounded, not inductive. A run starts at power-on with both resets low, from
+a running FIFO with every pointer at any one value and nothing in flight, which traffic without
+resets reaches and which gives pointer wrap-around within a few writes, or with one or both
+resets held long enough to have cleared both sides and short of their minimum, so that a release
+can come at once. The fourth property shows that every reset from the running start gets to the
+held state, so together the starts span the whole of a reset of each side. The cover points
+reach a reset of each kind that falls with entries waiting and clears both sides, a first beat
+after each kind of release, the race above (the core level taken late while a cleared pointer
+bit is on time), wrap-around, the tracked entry, and each of the four first stages taking a
+change late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Limit
+     - Proof
+     - 1.0 GHz
+     - 1.1 GHz
+   * - FIFO, fast and slow
+     - clk_core to clk_disp period
+     - exact, one task per grade
+     - 1000 to 1683.5 ps
+     - 909 to 1683.5 ps
+   * - FIFO
+     - ``rst_core_n`` low, clk_core edges, at least
+     - 15 and 16
+     - 15
+     - 16
+   * - FIFO
+     - ``rst_disp_n`` low, clk_disp edges, at least
+     - 8
+     - 8
+     - 8
+   * - FIFO resets (reset, held and progress properties)
+     - depth, clock events from the start
+     - 32
+     - 20.1 ns
+     - 18.9 ns
+   * - FIFO beats (beat and data properties)
+     - depth, clock events from the start
+     - 23
+     - 14.4 ns
+     - 13.6 ns
+   * - FIFO covers
+     - depth, clock events from the start
+     - 24
+     - 15.1 ns
+     - 14.2 ns
+
+The times are the depths at the mean event rate, 1.594 events per ns at 1.0 GHz and 1.694 at
+1.1 GHz. The FIFO tasks pass at both grades, and the cover tasks reach all thirteen cover
+points, the first beat after a release at about 20 events. The check target runs a read side
+that ignores the core reset level, which delivers entries from before a core reset, and both
+levels with a first stage that may be two edges late, where a display reset lets the write side
+write at a count of 128. Both fail.
+
 The proof leaves out the following, which rest on the testbench or on the argument given here.
 
 - The path delays. The proof takes a change at the first or second receiving edge, which the
@@ -958,7 +1059,11 @@ The proof leaves out the following, which rest on the testbench or on the argume
 - The fab side's job level, pending START and busy logic, and so the old done after the fab
   release of the fifth or sixth cycle (``test=reset_fab``).
 - The pulse sender's spacing of the error toggles, which the proof assumes.
-- The display FIFO's Gray pointers and their reset levels.
+- The display FIFO beyond the depths in the table. Its tasks are bounded from the three starts,
+  not closed by induction. Traffic longer than the depth before a reset falls, and beats later
+  than the beats depth after a start, rest on the bound and on the testbench.
+- The display FIFO's storage macro and its data bits other than bit 0, which take the same path,
+  ``scan_en`` (held low), and the line buffer beyond its readout handshake.
 - Receivers wider than one bit. Their bits share the reset level and the hold, and each bit is
   the proven receiver.
 

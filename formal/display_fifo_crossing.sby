@@ -10,8 +10,8 @@ late_level bmc slow_timing beats
 
 [options]
 bmc: mode bmc
-resets: depth 30
-beats: depth 22
+resets: depth 32
+beats: depth 23
 cover: mode cover
 cover: depth 24
 ignored_level: expect fail
