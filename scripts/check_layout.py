@@ -14,6 +14,7 @@ PLACED_UTILIZATION_MAX = 0.70
 SLVT_SHARE_MAX = 0.28
 MIN_ROW_LENGTH = 14.0
 MIN_EAST_COLUMN = 20.0
+MACRO_HALO = 2.16
 SCAN_CHAINS = 16
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
@@ -351,15 +352,37 @@ def check_macros(report, layout, masters, settings, core):
     middle_x = (core[0] + core[2]) / 2
     middle_y = (core[1] + core[3]) / 2
 
+    # The strips stand in two back-to-back pairs, west to east R0, MY, R0, MY, so that
+    # every macro's pin edge (west in R0, east in MY) faces at least one row of
+    # MIN_ROW_LENGTH between the halos.
     strip_boxes = [boxes[name] for name in strips]
     east_gap = core[2] - max(box[2] for box in strip_boxes)
+    order = sorted(strips, key=lambda name: boxes[name][0])
+    orientations = [macros[name]["orientation"] for name in order]
+    rooms = []
+    for name in order:
+        box = boxes[name]
+        facing_west = macros[name]["orientation"] == "N"
+        edge = box[0] if facing_west else box[2]
+        room = (edge - core[0]) if facing_west else (core[2] - edge)
+        for other_name, other in boxes.items():
+            if other_name == name or other[3] <= box[1] or other[1] >= box[3]:
+                continue
+            if facing_west and other[2] <= edge:
+                room = min(room, edge - other[2])
+            elif not facing_west and other[0] >= edge:
+                room = min(room, other[0] - edge)
+        rooms.append(room)
     report.check("line buffer place",
-                 all(macros[name]["orientation"] == "N" for name in strips) and
+                 orientations == ["N", "FN", "N", "FN"] and
                  all(abs(box[3] - core[3]) < 1e-3 for box in strip_boxes) and
                  (min(box[0] for box in strip_boxes) + max(box[2] for box in strip_boxes)) / 2 > middle_x and
+                 all(room >= MIN_ROW_LENGTH + 2 * MACRO_HALO for room in rooms) and
                  east_gap >= MIN_EAST_COLUMN,
-                 "%s, top edges %.3f um below the core's, %.2f um to the east edge"
-                 % (" ".join(ORIENTATIONS.get(macros[name]["orientation"], "?") for name in strips),
+                 "%s from west to east, pin edges facing %s um, top edges %.3f um below the core's, "
+                 "%.2f um to the east edge"
+                 % (" ".join(ORIENTATIONS.get(value, "?") for value in orientations),
+                    " ".join("%.2f" % room for room in rooms),
                     max(core[3] - box[3] for box in strip_boxes), east_gap))
 
     box = boxes[decoder[0]]

@@ -43,13 +43,15 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um at %.2f, utiliz
 # faces the gap to the decoder header table, the two pairs face each other across
 # a channel wide enough for rows with taps, and the east macro faces the east
 # column. With all four facing west across channels without rows, three macros
-# took their inputs from drivers 47 to 109 um away on average. The east column
+# took their inputs from drivers 47 to 109 um away on average. Each channel that
+# pins face keeps 14 um of rows between the halos, since shorter row pieces get
+# no taps and are dropped. The east column
 # keeps room for the AXI port registers, and the channels between the backs of
 # two macros serve routing only.
 set east_column 21.6
 set macro_channel 4.32
 set line_buffer_channel 18.576
-set line_buffer_gap 15.12
+set line_buffer_gap 18.576
 
 set strips [sort_by_name [find_instances {^u_line_buffer[./]u_strip[01]_(upper|lower)[./]}]]
 set x [expr {$core_x1 - $east_column}]

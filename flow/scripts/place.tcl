@@ -39,8 +39,9 @@ puts "place: timing-driven placement done after [elapsed $start]"
 # MACRO INPUT BUFFERS
 # Every data, address and enable input of a macro is driven by a buffer placed
 # against its pin, so that the pin's slew, and with it the macro's setup and hold
-# times, does not depend on a long net from the logic. The buffers are kept from
-# the repairs.
+# times, does not depend on a long net from the logic. The buffers and their
+# nets to the pins are kept from the repairs, so that hold buffers go in ahead
+# of them.
 set macro_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -60,6 +61,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set buffer [insert_buffer -buffer_cell $macro_input_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
       -location [list $x $pin_y] -buffer_name macro_input -net_name macro_input]
     set_dont_touch $buffer
+    set_dont_touch [get_nets [[$iterm getNet] getName]]
     incr macro_buffers
   }
 }
