@@ -303,6 +303,16 @@ tool's timer unless the reference says otherwise:
      - -0.04, -0.22
      - -0.14, -8.76
      - +0.27, +0.59
+   * - sign-off's SPEF against ``openroad``'s timer
+     - hold
+     - 0.00, +0.09
+     - 0.00, -0.15
+     - -0.05, -0.79
+   * - the same with each input on its own
+     - hold
+     - 0.00, +0.09
+     - 0.00, -0.05
+     - -0.04, -0.44
 
 A shallower context or a scaled rules file brings the means within 2 to 6 ps, but turns the
 long upper-layer nets optimistic. ``full_count[1]`` reads 26.9 ps better than sign-off with a
@@ -320,7 +330,8 @@ Settings
   sign-off's extraction is zero.
 - The layout tool times each input of a gate on its own, as ``openroad`` does, in every session
   that times for a decision. The expected offset against sign-off's timer is -0.04 ps on average
-  over the worst 100 clk_core setup ends, and -0.22 ps at worst.
+  over the worst 100 clk_core setup ends, and -0.22 ps at worst. Hold at FF agrees within 0.5 ps
+  either way.
 - ``read_spef`` keeps its defaults. Both SPEF files leave pin capacitance to the Liberty, and
   couplings count as ground in both timers.
 - The routed repair's own rounds keep the layout tool's extraction and its present options. A
@@ -355,7 +366,7 @@ Not checked
 
 - Release 1.2. Its layout had not been rebuilt when this record was written, so its +10.0 against
   +16.7 ps at ``full_count[1]`` was not timed with the inputs on their own.
-- Hold at FF and the TT corner in ``openroad``'s timer. The timer comparison covers setup at SS.
+- The TT corner, and hold at SS. The timer comparison covers setup at SS and hold at FF.
 - The flow's stages with OpenRCX's SPEF in place. The settings are proposed, not run, and the
   repairs on the new extraction may land elsewhere.
 - The layout tool's reason for adding context capacitance. We measured it against the depth of
