@@ -63,6 +63,8 @@ def main():
     parser.add_argument("--count", type=int, default=100, help="ends per clock (100)")
     parser.add_argument("--summary", action="store_true", help="print the offsets per clock only")
     options = parser.parse_args()
+    if options.count < 1:
+        parser.error("--count must be 1 or more")
 
     try:
         flow = read_ends(options.flow)
