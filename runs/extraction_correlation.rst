@@ -66,6 +66,36 @@ against 40.9 and 45.6 pF), which does not matter to timing, since both timers gr
 Long nets on M4 and above can read low instead. ``net6374`` of the line buffer runs 80 um on M4
 and 33 um on M6 and reads 20.0 fF against sign-off's 23.2 fF.
 
+The two extractors do not use the rules' tables in the same way, which is why no scale of the
+rules file can make one read like the other. We set one family of tables to zero at a time in a
+copy of the rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tables set to zero
+     - Layout tool (pF)
+     - OpenRCX (pF)
+   * - none
+     - 93.54
+     - 86.50
+   * - wires above (``UNDER``)
+     - 83.51
+     - 60.40
+   * - wires below, not the substrate (``OVER`` 1 and up)
+     - 87.15
+     - 72.28
+   * - wires above and below (``OVERUNDER``)
+     - 91.32
+     - 67.34
+   * - diagonal neighbours (``DIAGUNDER``)
+     - 92.69
+     - 84.29
+
+OpenRCX takes a wire's whole capacitance from the table of its surroundings, so it loses 26 pF
+without the tables of wires above. The layout tool loses 10 pF, as if it added the context on
+top of a wire over the substrate.
+
 The rest of the layout tool's settings move the total little. Its older extraction versions read
 92.45 pF, and neither the coupling threshold, the resistance limit nor the LEF's resistance
 changes it. The diagonal tables of the rules add 0.85 pF in the layout tool and 2.21 pF in
@@ -369,6 +399,6 @@ Not checked
 - The TT corner, and hold at SS. The timer comparison covers setup at SS and hold at FF.
 - The flow's stages with OpenRCX's SPEF in place. The settings are proposed, not run, and the
   repairs on the new extraction may land elsewhere.
-- The layout tool's reason for adding context capacitance. We measured it against the depth of
-  context but did not take its tables apart by layer.
+- How the layout tool combines the tables inside. We measured its response to the depth of
+  context and to each family of tables, not per layer or per spacing.
 - The port budgets of the ``disp_data`` outputs, 8.8 ps apart between the two timers.
