@@ -58,17 +58,17 @@ smaller:
 
 The cause is the capacitance that the layout tool adds for the wires on the layers above and
 below. With the context cut to no other layer, its reading falls to 76.44 pF against OpenRCX's
-75.22 pF, and the error is nearly flat over net size. The context then adds 17.1 pF in the layout
-tool against 11.3 pF in OpenRCX, and 11.1 pF against 4.4 pF for the adjacent layers alone, and
-it falls on short nets most.
-The flow's nets carry more ground and less coupling capacitance than sign-off's (64.6 and 28.9 pF
-against 40.9 and 45.6 pF), which does not matter to timing, since both timers ground couplings.
-Long nets on M4 and above can read low instead. ``net6374`` of the line buffer runs 80 um on M4
+75.22 pF with the same cut, and its error against sign-off is nearly flat over net size. The
+context then adds 17.1 pF in the layout tool against 11.3 pF in OpenRCX, and 11.1 pF against
+4.4 pF for the adjacent layers alone, most of it on short nets. The flow's nets carry more ground
+and less coupling capacitance than sign-off's (64.6 and 28.9 pF against 40.9 and 45.6 pF), which
+does not matter to timing, since both timers ground couplings. Long nets on M4 and above can
+read low instead. ``net6374`` of the line buffer runs 80 um on M4
 and 33 um on M6 and reads 20.0 fF against sign-off's 23.2 fF.
 
 The two extractors do not use the rules' tables in the same way, which is why no scale of the
-rules file can make one read like the other. We set one family of tables to zero at a time in a
-copy of the rules:
+rules file can make one read like the other net by net. We set one family of tables to zero at
+a time in a copy of the rules:
 
 .. list-table::
    :header-rows: 1
