@@ -98,8 +98,7 @@ top of a wire over the substrate.
 
 The rest of the layout tool's settings move the total little. Its older extraction versions read
 92.45 pF, and neither the coupling threshold, the resistance limit nor the LEF's resistance
-changes it. The diagonal tables of the rules add 0.85 pF in the layout tool and 2.21 pF in
-OpenRCX. The Tools document, section Extraction and timing against sign-off, lists each setting.
+changes it. The Tools document, section Extraction and timing against sign-off, lists each setting.
 
 Path into the header table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,7 +124,7 @@ macro pin and then the clock nets, each in two steps. First sign-off's network i
 flow's total capacitance, which measures its resistance and where its capacitance sits. Then the
 scaling is removed, which measures the amount of capacitance. The slack gains add up to 24.34 ps
 of the 24.45 ps, and the last 0.11 ps come from the nets beside the path. The stage column is the
-difference of the driver's delay and the wire delay behind it, flow less sign-off.
+driver's delay and the wire delay behind it, flow less sign-off.
 
 .. list-table::
    :header-rows: 1
