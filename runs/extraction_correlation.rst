@@ -255,7 +255,8 @@ of slew and 0.552 fF, and 44.85 ps with the 1.05 derate:
 
 ``_058347_`` (AO32x1, ``A2`` and ``A3`` on ``_010201_``) adds 0.35 ps in the same way, and the
 gates after them 0.13 ps more. The last 0.24 ps are spread over the clock tree and the path in
-steps under 0.1 ps. The path is the same in releases 1.0 and 1.1:
+steps under 0.1 ps. The path is the same in all three releases. In release 1.2 the two gates
+are ``_064475_`` and ``_058252_``, with 4.84 and 0.34 ps:
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +273,10 @@ steps under 0.1 ps. The path is the same in releases 1.0 and 1.1:
      - 10.51
      - 15.86
      - 16.07
+   * - 1.2
+     - 9.98
+     - 15.32
+     - 15.53
 
 We compared the SPEF's handling, pin capacitance, slews, derates and clock reconvergence
 pessimism on the same path. The slews into ``_058705_`` agree to 0.01 ps, the loads, derates and
@@ -393,8 +398,9 @@ reading had added. Each file has to be read again with the other's ends.
 Not checked
 -----------
 
-- Release 1.2. Its layout had not been rebuilt when this record was written, so its +10.0 against
-  +16.7 ps at ``full_count[1]`` was not timed with the inputs on their own.
+- The last 1.2 ps at ``full_count[1]`` on release 1.2. Our ``openroad`` session reads 15.53 ps
+  on OpenRCX's extraction of the rebuilt layout, where the recovery's record quotes +16.7 ps from
+  sign-off's slack check. The layout tool's +9.98 ps there matches the record's +10.0 ps.
 - The TT corner, and hold at SS. The timer comparison covers setup at SS and hold at FF.
 - The flow's stages with OpenRCX's SPEF in place. The settings are proposed, not run, and the
   repairs on the new extraction may land elsewhere.
