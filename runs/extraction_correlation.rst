@@ -4,7 +4,8 @@ Extraction correlation
 The flow reads timing about 10 ps worse than sign-off on the worst clk_core setup ends at SS,
 and a little better on hold at FF. We traced two known gaps to their causes, one in the
 extraction and one in the timer, on the finished layout of release 1.0 and on release 1.1,
-which has the same wires and differs only in threshold voltages. Both layouts come from a clean
+which has the same wires and differs only in threshold voltages, and checked the timer's on
+release 1.2. Both layouts come from a clean
 rebuild of releases 1.0 to 1.2, with the constraints and flow setup of that commit and a clk_core
 period of 1000 ps.
 
@@ -399,8 +400,9 @@ Not checked
 -----------
 
 - The last 1.2 ps at ``full_count[1]`` on release 1.2. Our ``openroad`` session reads 15.53 ps
-  on OpenRCX's extraction of the rebuilt layout, where the recovery's record quotes +16.7 ps from
-  sign-off's slack check. The layout tool's +9.98 ps there matches the record's +10.0 ps.
+  on OpenRCX's extraction of the rebuilt layout, where the run record Release 1.2: hold-buffer
+  recovery, section Runs, quotes +16.7 ps from sign-off's slack check. The layout tool's +9.98 ps
+  there matches that record's +10.0 ps.
 - The TT corner, and hold at SS. The timer comparison covers setup at SS and hold at FF.
 - The flow's stages with OpenRCX's SPEF in place. The settings are proposed, not run, and the
   repairs on the new extraction may land elsewhere.
