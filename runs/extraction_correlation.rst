@@ -287,8 +287,8 @@ Offsets per clock
 -----------------
 
 Worst 100 ends of each clock, ranked by the reference reading. A negative offset is a flow that
-reads pessimistic. Setup is at SS and hold at FF, on release 1.1's layout, all in the layout
-tool's timer unless the reference says otherwise:
+reads pessimistic. Setup is at SS and hold at FF, on release 1.1's layout unless a row names
+another, all in the layout tool's timer unless the reference says otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +303,11 @@ tool's timer unless the reference says otherwise:
      - -11.38, -21.78
      - -3.16, -6.19
      - -11.95, -19.72
+   * - the same on release 1.2
+     - setup
+     - -13.64, -21.71
+     - -3.20, -6.26
+     - -11.98, -19.69
    * - flow's SPEF against sign-off's
      - hold
      - +0.87, +8.69
@@ -352,8 +357,8 @@ tool's timer unless the reference says otherwise:
 A shallower context or a scaled rules file brings the means within 2 to 6 ps, but turns the
 long upper-layer nets optimistic. ``full_count[1]`` reads 26.9 ps better than sign-off with a
 context of one layer, where the flow's own extraction reads it 9.6 ps better. OpenRCX's extraction
-of the DEF matched sign-off's SPEF net for net on both releases, in resistance, ground and coupling
-capacitance. The -8.76 ps on clk_disp are the ``disp_data`` outputs, whose port budget the layout
+of the DEF matched sign-off's SPEF net for net on all three releases, in resistance, ground and
+coupling capacitance. The -8.76 ps on clk_disp are the ``disp_data`` outputs, whose port budget the layout
 tool counts from another reference register.
 
 Settings
