@@ -356,10 +356,10 @@ another, all in the layout tool's timer unless the reference says otherwise:
 
 A shallower context or a scaled rules file brings the means within 2 to 6 ps, but turns the
 long upper-layer nets optimistic. ``full_count[1]`` reads 26.9 ps better than sign-off with a
-context of one layer, where the flow's own extraction reads it 9.6 ps better. OpenRCX's extraction
-of the DEF matched sign-off's SPEF net for net on all three releases, in resistance, ground and
-coupling capacitance. The -8.76 ps on clk_disp are the ``disp_data`` outputs, whose port budget the layout
-tool counts from another reference register.
+context of one layer, where the flow's own extraction reads it 9.6 ps better. OpenRCX's
+extraction of the DEF matched sign-off's SPEF net for net on all three releases, in resistance,
+ground and coupling capacitance. The -8.76 ps on clk_disp are the ``disp_data`` outputs, whose
+port budget the layout tool counts from another reference register.
 
 Settings
 --------
