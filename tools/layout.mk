@@ -152,6 +152,11 @@ $(FINISH_DIR)/fbc.gds: $(FINISH_DIR)/inputs.md5 scripts/merge_gds.py
 
 $(FINISH_DIR)/fbc.def $(FINISH_DIR)/fbc.spef $(FINISH_DIR)/fbc.v: $(FINISH_DIR)/fbc.gds
 
+define newline
+
+
+endef
+
 # SIGN-OFF EXTRACTION
 # Sign-off's own extraction of the final layout (one set of RC rules serves every
 # corner), for the clock report, the hand-off views and the correlation with the
@@ -281,24 +286,33 @@ layout-check-final: $(FINISH_DIR)/fbc.def
 
 # CORRELATION
 # The worst ends of each clock at SS, and the worst hold ends at FF, on the flow's
-# extraction and on sign-off's of the same layout, in the layout tool's timer
+# extraction and on sign-off's of the same layout, in the layout tool's timer.
+# Each reading takes the ends that the other named too, so that both files hold
+# every end of the table (scripts/correlation_table.py).
 CORRELATION_DIR := $(LAYOUT_BUILD)/correlation
 
 define correlation_run
 	CORE_PERIOD_PS=909 CORRELATION_CHECK=$(1) CORRELATION_DESIGN=$(abspath $(FINISH_DIR)/fbc.odb) \
 	CORRELATION_SPEF=$(abspath $(3)) CORRELATION_COUNT=100 CORRELATION_OUTPUT=$(abspath $(CORRELATION_DIR))/$(1)_$(2).txt \
+	CORRELATION_ENDS=$(abspath $(CORRELATION_DIR))/$(1)_$(4).txt \
 	LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/correlation.tcl \
 	  > $(CORRELATION_DIR)/$(1)_$(2).log 2>&1 || (tail -20 $(CORRELATION_DIR)/$(1)_$(2).log; false)
 endef
 
 .PHONY: correlation
-correlation: $(FINISH_DIR)/fbc.spef $(SIGNOFF_SPEF)
+correlation: $(FINISH_DIR)/fbc.spef $(SIGNOFF_SPEF) scripts/correlation.tcl scripts/correlation_table.py
+	rm -rf $(CORRELATION_DIR)
 	@mkdir -p $(CORRELATION_DIR)
-	$(call correlation_run,setup,flow,$(FINISH_DIR)/fbc.spef)
-	$(call correlation_run,setup,signoff,$(SIGNOFF_SPEF))
-	$(call correlation_run,hold,flow,$(FINISH_DIR)/fbc.spef)
-	$(call correlation_run,hold,signoff,$(SIGNOFF_SPEF))
+	$(foreach check,setup hold,\
+	  $(call correlation_run,$(check),flow,$(FINISH_DIR)/fbc.spef,signoff)$(newline)\
+	  $(call correlation_run,$(check),signoff,$(SIGNOFF_SPEF),flow)$(newline)\
+	  $(call correlation_run,$(check),flow,$(FINISH_DIR)/fbc.spef,signoff)$(newline)\
+	  $(PYTHON) scripts/correlation_table.py $(CORRELATION_DIR)/$(check)_flow.txt \
+	    $(CORRELATION_DIR)/$(check)_signoff.txt > $(CORRELATION_DIR)/$(check).txt$(newline))
+	@for check in setup hold; do echo "== $$check"; \
+	  $(PYTHON) scripts/correlation_table.py --summary $(CORRELATION_DIR)/$${check}_flow.txt \
+	    $(CORRELATION_DIR)/$${check}_signoff.txt; done
 
 # PICTURES
 picture-routed: $(FINISH_DIR)/fbc.gds
