@@ -53,3 +53,13 @@ testbench_periods,2026-12-21,434cdad,bench,16,,,,,,,,"testbench at both clk_core
 release_1_2_at_909,2026-12-21,242a0bb,signoff,16,-80.9,-56500,10.0,,,55435,7933.0,"signoff run signoff/fbc_1100.toml --only sdc,constrained,exceptions,clocks on release 1.2's layout: all pass at 909 ps (28 exceptions, 3,824 excepted ends); --only slack: setup at SS -80.9 ps (aligner to unary decode), 1,323 of 19,322 ends miss by 56.5 ns in all, function-mode scan_out[8] -43.2 ps against its 500 ps output delay, hold at FF +10.0 ps; the layout was built for 1000 ps"
 make_signoff_periods,2026-12-21,7288cac,signoff,16,10.1,0,10.0,,0,55435,7933.0,"make signoff in a clean clone with the period-derived constraints and the testbench at both periods, 125 min, all 17 parts passed: release 1.0 rebuilt (finish DEF MD5 2f5ac403), SIGNOFF PASS fbc (29 checks, record 29 of 29, exceptions 26); release 1.1 rebuilt (DEF SHA-256 1b608606), SIGNOFF PASS fbc_vt_swap (30 checks); release 1.2 rebuilt to the same DEF (SHA-256 ad59c0a6), SIGNOFF PASS fbc_hold_recovery (30 checks, frozen 14 of 14, goals 51 of 51, record 29 of 29); every project check and hand-off part passed; fbc_1100 --only lock,design,bench,gatesim PASS (12 runs at 0.909 ns on RTL and release 1.2's netlists, workload 4.03/4.396 Gpixel/s)"
 ci_clean_clone_periods,2026-12-21,7288cac,ci,16,,,,,,,,".ci/run in a clean clone with an empty environment and no ../shared, beside the make signoff run: passed in 16.3 min (fbc bench, coverage and mutants PASS, fbc_1100 bench PASS, synthesis, placement, layout check, equivalence, scan shift, early sign-off and reset check)"
+grade_r1,2026-12-21,-,hold,16,20.7,0,-39.0,199,0,55396,7931.5,"scratch build at 909 ps, setup-only repair before detailed routing, hold by BUFx2 chains at the ends on the route stage's extraction: 1737 buffers at 1254 ends, 285 port ends left alone by the 55 ps a buffer setup floor; flow's extraction"
+grade_r2,2026-12-21,-,hold,16,-0.2,-0.2,14.8,199,0,57533,8117.2,"scratch: hold by the router's routed repair, shift then function mode (2220 and 1654 buffers); scan_in[0] into chain 0's first register -0.2 ps under the 909 ps crossing bound with the 500 ps scan port budget; sign-off's extraction read clk_core setup 9.8 ps better and hold 3.4 ps worse on average"
+grade_r3,2026-12-21,dcdc3c2,route,16,14.4,0,,204,0,,,"scratch: function-mode scan port budgets of 100 ps; routed, before the hold stage"
+grade_r4,2026-12-21,dae5957,finish,16,28.2,0,15.0,156,0,57358,8143.0,"scratch: line buffer in back-to-back pairs, 844 macro inputs buffered at their pins; placement +47.5 ps (r3 +18.7), global routes +41.7 (+6.4), routed +34.0 (+14.4)"
+grade_r5,2026-12-21,dae5957,finish,16,28.2,0,15.0,156,0,57358,8143.0,"r4 rebuilt in build/fbc by make finish: the same placed and final DEF (SHA-256 c8a6896e...)"
+signoff_grade_r5,2026-12-21,dc91817,signoff,16,30.8,0,13.7,,0,57358,8143.0,"whole signoff run signoff/fbc_1100.toml on r5: 26 passed; crossings fails on a lockup latch behind a synchronizer first stage, gatesim on test=reset_fab of the final netlist"
+grade_r8,2026-12-21,73b73f1,finish,16,21.9,0,15.0,149,0,56686,8067.0,"release 2.0's layout: first stages off the end of a clock port's run, 18.576 um decoder table gap, macro pin nets kept; 3193 hold buffers (2016 shift, 1139 function mode); 16.7% SLVT; final DEF SHA-256 6e61a13d...; flow's extraction"
+slot_check,2026-12-21,73b73f1,signoff frozen,16,,,,,,56686,,"signoff run signoff/fbc_slot.toml --only lock,frozen on r8 against release 1.2's DEF rebuilt at f9240f1 (SHA-256 ad59c0a6...): ports, pins, pin order, outline, M8 and M9 unchanged (6 of 6)"
+signoff_grade_r8,2026-12-21,73b73f1,signoff,16,27.2,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc_1100.toml --record on r8: 27 passed, gatesim fails on test=reset_fab of the final netlist (tb/pending); setup +27.2/+125.6/+181.2 ps SS/TT/FF, hold +10.9 ps at FF in both modes, IR 1.72% VDD, 48.5 mW, encode 4.03 and decode 4.396 Gpixel/s"
+correlation_r8,2026-12-21,49c9163,correlation,16,,,,,,56686,,"make correlation on r8, flow minus sign-off over the worst 100 ends: clk_core setup -3.9 mean, -7.6 worst; hold at FF +1.1 mean, +5.7 worst; clk_fab setup -10.4 mean"
