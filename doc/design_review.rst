@@ -14,7 +14,8 @@ and gave findings R5.1 to R5.5. It also ran its own proofs and a random simulati
 control with 150 seeds of overlapping resets, and found no reset order that creates, loses or
 doubles an event on that change. A fifth review, of the plan for the 1.1 GHz speed grade
 (clk_core at 0.909 ns), read the released project with the new period and gave findings SG1 to
-SG4. Finding SG5 came from the grade's trial placement, and SG6 from the grade's build.
+SG4. Finding SG5 came from the grade's trial placement, SG6 from the grade's build, and SG7 from
+the grade's testbench work.
 
 The runs named below are tests of the top-level testbench (``test=NAME``). All twelve pass at
 commit d522d2e in the whole ``signoff run signoff/fbc.toml --record``, on the RTL and on the
@@ -325,3 +326,18 @@ repository.
        reason in the functional constraints. No path is made false.
      - the whole sign-offs of release 2.0 at both periods (sdc and slack checks), run record
        Release 2.0 build at 0.909 ns, run r2
+   * - SG7
+     - The specification argued that the display FIFO's reset level is always seen before a
+       pointer that the peer reset cleared, because the pointer crosses through one stage more.
+       That does not allow for a first synchronizer stage that takes the level one edge late,
+       and the crossing proof left the FIFO's Gray pointers and reset levels out.
+     - medium
+     - A crossing proof of the FIFO as built, with both clocks from one time base at each
+       grade's exact ratio and every first stage free to take its change one edge late. It
+       finds no counterexample: the level is seen no later than the cleared pointer, on the
+       same edge at worst, with nothing to spare. The specification states that, and what the
+       proof leaves out. No RTL change.
+     - ``make crossing-proof`` (bounded to 32 and 23 clock events at both periods, not
+       inductive) and ``make crossing-proof-check``, where a read side that ignores the core
+       reset level and levels taken two edges late both fail (*Thetford-FBC specification*,
+       section Crossings under reset)
