@@ -2,149 +2,66 @@ Thetford-FBC integration notes
 ==============================
 
 The chip takes ``fbc`` as a hard block, twice, one instance per display pipe. Each instance is
-the same routed layout of 55,435 placed standard cells (taps and fillers aside) and seven SRAM
+the same routed layout of 56,686 placed standard cells (taps and fillers aside) and seven SRAM
 and register-file macros in ASAP7, with signals on M1 to M7 and the supply on M8 and M9. The
 block has three asynchronous clocks (``clk_core``, ``clk_disp``, ``clk_fab``), a reset pin for
 each, 16 scan chains shifted by one scan clock on all three clock pins, and the four interfaces
 of *Thetford-FBC interface*.
 
-The block is handed over as release 1.2, which is release 1.1's layout with 1,889 unneeded hold
-buffers taken out (section Release 1.2). Release 1.1 is release 1.0's layout with 8,689 cells
-moved to a higher threshold voltage to halve the leakage (section Release 1.1). Unless a section
-says otherwise, its figures were measured on release 1.0's layout, the one that the finish stage
-builds at commit d522d2e, from the layout scripts of commit 897cc87 and the RTL of commit
-a55b769. They hold for releases 1.1 and 1.2 where their sections do not list a change. Where a
-figure comes from a file of the hand-off set, the file is named. Figures that rest on the
+The block will be handed over as release 2.0, one layout for both bins of the application
+processor: ``clk_core`` at 1.0 GHz and at 1.1 GHz (0.909 ns). The layout is built against the
+faster bin's constraints and judged at both periods (section Release 2.0). Until release 2.0 is
+cut, release 1.2 (commit f9240f1, signed off at 1.0 GHz only) is the release to take, and its
+own notes apply. Sections Supply and IR drop,
+Clocks and Hand-off views give release 2.0's figures. Sections Outline and placement, Pins,
+Resets and Two instances hold for every release, because release 2.0 keeps release 1.2's slot.
+Where a figure comes from a file of the hand-off set, the file is named. Figures that rest on the
 macros' typical-only timing views or on their fixed power figures are marked as estimates.
 
-Release 1.2 is signed off at 1.0 GHz on ``clk_core`` only. The faster bin's 1.1 GHz grade
-(``signoff/fbc_1100.toml``) has constraints, a testbench and a bench run at 0.909 ns, but no
-layout, sign-off or hand-off views of its own yet, so the chip must not time release 1.2 at
-0.909 ns. The grade will come as release 2.0, one layout in the same slot with the same LEF,
-pins and supply pins, signed off at both periods.
 
-
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 keeps release 1.1's netlist connections but for hold buffers, and its placement,
-pins, outline and clock tree. It takes out 1,889 hold buffers that sign-off's extraction shows
-unneeded, 1,853 of the route stage's repair and 36 of the hold ECO, routes the 1,412 joined nets
-again and fills the freed sites (run record *Release 1.2: hold-buffer recovery*). Sign-off's
-frozen check compared its DEF with release 1.1's and found only those cells removed, none moved
-or resized, and 3,307 nets with other wires, all of them joined, gone with a removed buffer or
-moved aside by the router. For the chip this means:
+Release 2.0 is a new netlist and layout of the same RTL as release 1.2. Its flow repairs hold
+once on the routed layout, places the line-buffer macros in two back-to-back pairs whose pins
+face rows, and drives every macro input from a buffer at its pin (run record *Release 2.0 build
+at 0.909 ns*). For the chip this means:
 
-- The abstract, the supply pins, the pin shapes and every shape on M8, M9 and the vias to them
-  are release 1.1's. The GDS differs on M1 to M7 and in the cells of the freed sites.
-- The clock insertion, skew and gate arrivals of every clock stay within 0.1 ps of release
-  1.1's at every corner, since no clock cell or clock net changed.
-- The input ports lose most of the hold margin that the route stage had padded in, and gain
-  setup. ``axi_awready`` has +136.8 ps of setup at SS, against +8.0 ps, and +15.8 ps of hold at
-  FF, against +73.4 ps (port slacks of the hand-off constraints, read by the layout tool on
-  sign-off's extraction). The table gives the ports whose setup or hold slack moved by more
-  than 1 ps in function mode. The outputs and the display port keep their arcs within 1 ps but
-  for ``scan_out`` and one ``disp_data`` bit, and the hold of the clock pins' own paths moves by a
-  few picoseconds.
-- Every hold end of the block reads 10 ps or more at FF in sign-off, in both modes, as in
-  release 1.1, but with less to spare: the worst end reads +10.0 ps. The chip must use release
-  1.2's timing views and constraints, whose input hold arcs at FF are up to 58 ps tighter.
-- Standard-cell power at TT falls by 0.17 mW in the busy window, leakage at SS by 1%, and the
-  static IR drop stays at 1.62% on VDD and 1.35% on VSS.
-- The hand-off views are timed on sign-off's extraction of the recovered layout, as release
-  1.1's are.
+- Both bins take the same GDS, LEF, netlists and SPEF. A sign-off run against release 1.2's DEF
+  found no change in the ports, the pin shapes and layers, the pin order on each edge, the die
+  and core outline, and every shape on M8 and M9, which the LEF gives as supply pins (run
+  ``slot_check``). Release 2.0 therefore drops into release 1.2's slot without a new abstract.
+- Each bin takes the function-mode timing views, constraints and chip constraints that name its
+  period, ``_909`` for 1.1 GHz and ``_1000`` for 1.0 GHz, and the one shift-mode set (section
+  Hand-off views). The clock report of each bin is ``fbc_clocks_909.txt`` or
+  ``fbc_clocks_1000.txt``.
+- Every arc and port slack differs from release 1.2's, so the chip must not mix the releases'
+  views.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Moved (of all)
-     - Worst setup at SS, 1.1 to 1.2 (ps)
-     - Worst hold at FF, 1.1 to 1.2 (ps)
-   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``
-     - 130 of 130
-     - +17.0 to +70.9
-     - +34.1 to +9.3
-   * - ``axi_rdata``, ``axi_rid``, ``axi_rresp``, ``axi_rlast``, ``axi_rvalid``
-     - 98 of 136
-     - +10.2 to +13.7
-     - +48.2 to +9.8
-   * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_bresp``
-     - 6 of 6
-     - +8.0 to +74.7
-     - +54.3 to +15.6
-   * - ``ahb_hwdata``, ``ahb_haddr``, ``rst_fab_n``
-     - 19 of 45
-     - more than 1.7 ns
-     - +15.2 to +11.4
-   * - ``scan_in`` (function mode), ``scan_out``
-     - 23 of 32
-     - +73.7 to +104.0 (``scan_in``)
-     - +25.3 to +11.8 (``scan_in``)
+   * - Bin
+     - ``clk_core``
+     - Files of its own
+     - Sign-off of the layout
+   * - 1.1 GHz
+     - 0.909 ns
+     - ``fbc_func_ss_909.lib`` to ``fbc_func_ff_909.lib``, their ``.sdc`` and ``_chip.sdc``,
+       ``fbc_views_909.txt``, ``fbc_clocks_909.txt``
+     - ``signoff/fbc_1100.toml``: setup +27.2 ps at SS, hold +10.9 ps at FF in both modes, IR
+       drop 1.72% on VDD with the macros at 1.1 GHz
+   * - 1.0 GHz
+     - 1.0 ns
+     - the same files with ``1000``
+     - ``signoff/fbc.toml``: SIGNOFF PASS, setup +118.2 ps at SS, hold +10.9 ps at FF in both modes, IR drop 1.61% on VDD
+   * - both
+     -
+     - ``fbc.gds``, ``fbc.lef``, ``fbc.v``, ``fbc_physical.v``, ``fbc.spef``,
+       ``fbc_shift_ss.lib`` to ``fbc_shift_ff.lib`` with their ``.sdc`` and ``_chip.sdc``
+     -
 
-The figures of this table are the port slacks that ``make handoff`` computes from the project
-constraints on the routed database (``work/slack_project_*.txt`` of both hand-off folders). The
-layout tool's timer picks another reference register for the port budgets than sign-off, and
-reads ``pix_tvalid``'s hold at FF at 9.3 ps where sign-off reads every hold end at 10.0 ps or
-more. The hand-off views of release 1.2 were written by the ``make signoff`` run of
-its release (run record *Release 1.2*).
-
-
-Release 1.1
------------
-
-Release 1.1 keeps release 1.0's netlist connections, placement, wires, pins, outline and clock
-tree, and changes the threshold voltage of 8,689 standard cells: 4,090 from SLVT to LVT, 1,485
-from SLVT to RVT and 3,114 from LVT to RVT (run record *Release 1.1: threshold-voltage swap*).
-Sign-off's frozen check compared its DEF with release 1.0's and found no cell added, removed or
-moved and no net routed again. For the chip this means:
-
-- The abstract, the supply pins and the pin shapes are release 1.0's. The GDS differs only
-  inside the swapped cells, whose layouts carry the other threshold voltage's implant.
-- The clock insertion, skew and gate arrivals of every clock stay within 0.4 ps of section
-  Clocks at every corner, since no clock cell changed and only the clock-pin loads of the 319
-  swapped registers moved.
-- Paths through swapped cells are slower. The swap kept every setup end at SS and every hold
-  end at FF at 10 ps or more, or at its own slack where it started lower. The chip must use
-  release 1.1's timing views and constraints, whose arcs and port slacks differ from release
-  1.0's (``fbc_views.txt``).
-- Standard-cell leakage at SS halves (0.780 to 0.369 mW in the idle window), and the
-  idle-power ratio falls to 10.8% at TT and 12.7% at SS. The workload's average power at TT is
-  45.1 mW (45.3 mW), and the static IR drop stays at 1.62% on VDD and 1.35% on VSS, set at the
-  display FIFO macro by its fixed power figure.
-- The hand-off views are timed on sign-off's own extraction of the wires, which the flow's
-  extraction reads up to 24 ps slower on some paths into the decoder's header table. Release
-  1.0's views used the flow's extraction. On sign-off's extraction the clock trees read up to
-  5 ps longer than the tables of section Clocks, which come from the flow's. Release 1.1's
-  ``fbc_clocks.txt`` gives them, and the mean arrivals that its constraints' port budgets count
-  from:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``clk_core``, earliest to latest from the pin, mean (ps)
-     - ``clk_disp``
-     - ``clk_fab``
-     - ``scan_clk`` mean, shift
-   * - SS
-     - 213.3 to 318.2, 268.3
-     - 235.2 to 293.6, 279.2
-     - 236.1 to 288.7, 264.9
-     - 268.3
-   * - TT
-     - 164.2 to 253.7, 198.3
-     - 176.2 to 220.0, 208.6
-     - 176.8 to 217.8, 197.6
-     - 198.5
-   * - FF
-     - 134.2 to 216.4, 159.0
-     - 142.7 to 178.4, 168.8
-     - 142.2 to 178.7, 159.5
-     - 159.2
-
-The clock report on sign-off's extraction reads ``clk_core`` at 322.7 ps of insertion and 73.1
-ps of skew at SS, within the targets of 350 and 80 ps.
+Releases 1.0 to 1.2 and their notes rebuild at commit f9240f1.
 
 
 Outline and placement
@@ -286,32 +203,32 @@ multiple of 21.6 um. The chip's M8 and M9 straps must continue this pattern over
      - 10 straps, x 6.76 to 202.76 um
      - 6 straps, y 6.76 to 116.36 um
 
-Sign-off computes the static drop at TT (0.70 V) over the workload's average power (45.3 mW, of
-which the macros' fixed figures are 34.6 mW), with the supply fed at the block's M9 pin shapes.
-The chip's bumps and its own grid are not part of it. The figures are estimates, because the
-macro power is fixed rather than simulated.
+Sign-off computes the static drop at TT (0.70 V) over the workload's average power, with the
+supply fed at the block's M9 pin shapes and the macros at their fixed figures for the bin's
+clock. The chip's bumps and its own grid are not part of it. The figures are estimates, because
+the macro power is fixed rather than simulated.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop, supply at its M9 pins
+     - 1.1 GHz: workload 48.5 mW, macros 37.6 mW
+     - 1.0 GHz: workload 45.1 mW, macros 34.6 mW
      - Limit per rail
-     - Left for the chip down to the block's M9 pins
    * - ``VDD``
-     - 1.62% (11.4 mV), worst at the display FIFO macro
+     - 1.72% (12.0 mV), worst at the display FIFO macro
+     - 1.61% (11.3 mV), worst at the display FIFO macro
      - 2% (14.0 mV)
-     - 0.38% (2.6 mV)
    * - ``VSS``
-     - 1.35% (9.4 mV), worst at the display FIFO macro
+     - 1.43% (10.0 mV), worst at the display FIFO macro
+     - 1.34% (9.4 mV), worst at the display FIFO macro
      - 2% (14.0 mV)
-     - 0.65% (4.6 mV)
 
 The requirements of the project share the IR-drop limit out between the levels of a hierarchy,
 because their drops add. The chip's grid carries the block's current to its M9 pins, and the
-block's own drop comes on top of the chip's. The block already takes four fifths of the VDD limit, so the
-chip's grid must feed each instance with less than 2.6 mV of drop on VDD and 4.6 mV on VSS, or
-the limit has to be shared out again.
+block's own drop comes on top of the chip's. In the faster bin the block takes 86% of the VDD
+limit, so the chip's grid must feed each instance with less than 2.0 mV of drop on VDD and 4.0 mV
+on VSS, or the limit has to be shared out again.
 
 
 Clocks
@@ -322,15 +239,16 @@ clock groups. Their periods and uncertainties are those of *Thetford-FBC specifi
 Clocks and regions. In shift mode the tester drives one ``scan_clk`` of 10 ns into all three clock
 pins.
 
-The chip's clock tree sees each pin as a sink with the insertion below, from the finish stage's
-clock report (repeated in ``fbc_clocks.txt``). Insertion is the late arrival at the latest sink
+The chip's clock tree sees each pin as a sink with the insertion below, from the clock report
+of the final layout (repeated in ``fbc_clocks_909.txt`` and ``fbc_clocks_1000.txt``). Insertion is the late arrival at the latest sink
 (register, latch or macro clock pin) from the block's pin, and skew is the spread of the sinks'
 arrivals midway between early and late. Both are timed with the constraints' 5% derates on the
 extracted wires and their BUFx8_ASAP7_75t_L on the pin. In shift mode the scan clock reaches the
 sinks of all three pins, and those of ``clk_core`` hold both the earliest and the latest arrival,
-so the ``scan_clk`` column equals the ``clk_core`` one.
+so ``scan_clk`` reads as ``clk_core`` does.
 
-**Clock insertion by corner** (insertion / skew, ps)
+**Clock insertion by corner** (insertion / skew, ps, release 2.0's clock report on sign-off's
+extraction, the same at both periods)
 
 .. list-table::
    :header-rows: 1
@@ -339,30 +257,26 @@ so the ``scan_clk`` column equals the ``clk_core`` one.
      - ``clk_core`` (8,549 sinks)
      - ``clk_disp`` (192)
      - ``clk_fab`` (540)
-     - ``scan_clk``, shift (9,281)
      - Regional gate clock pins, encoder and decoder
    * - SS
-     - 318.3 / 72.2
-     - 299.9 / 27.8
-     - 290.4 / 19.0
-     - 318.3 / 72.2
-     - 39.2 and 43.9
+     - 326.0 / 66.4
+     - 300.0 / 27.0
+     - 316.6 / 15.3
+     - 40.6 and 48.0
    * - TT
-     - 249.4 / 65.2
-     - 223.8 / 20.8
-     - 218.7 / 16.5
-     - 249.4 / 65.2
-     - 28.8 and 33.4
+     - 249.0 / 52.4
+     - 223.9 / 20.1
+     - 237.5 / 14.2
+     - 29.8 and 37.1
    * - FF
-     - 211.4 / 61.5
-     - 180.9 / 17.3
-     - 179.4 / 17.0
-     - 211.4 / 61.5
-     - 23.1 and 27.8
+     - 204.2 / 43.9
+     - 180.8 / 16.2
+     - 192.9 / 13.3
+     - 23.9 and 31.5
 
 ``clk_core`` counts seven macro clock pins and ``clk_disp`` one. Seen from the pin alone, with
-no driving cell as the timing views see it, ``fbc_clocks.txt`` gives these earliest and latest
-arrivals at the sinks (ps):
+no driving cell as the timing views see it, ``fbc_clocks_909.txt`` gives these earliest and
+latest arrivals at the sinks (ps), the same in ``fbc_clocks_1000.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -372,23 +286,22 @@ arrivals at the sinks (ps):
      - TT
      - FF
    * - ``clk_core``
-     - 208.9 to 313.8
-     - 157.7 to 246.4
-     - 128.2 to 209.2
+     - 219.5 to 321.5
+     - 166.6 to 246.1
+     - 136.2 to 202.0
    * - ``clk_disp``
-     - 234.8 to 294.6
-     - 175.8 to 220.3
-     - 142.2 to 178.4
+     - 236.0 to 294.8
+     - 176.8 to 220.5
+     - 143.3 to 178.3
    * - ``clk_fab``
-     - 234.6 to 285.9
-     - 175.6 to 215.7
-     - 141.2 to 177.2
+     - 260.1 to 312.2
+     - 193.4 to 234.6
+     - 156.1 to 190.7
 
 The port budgets count from the mean arrival at the port registers below (ps), which the
-comments of the hand-off constraints ``fbc_func_ss.sdc`` to ``fbc_func_ff.sdc`` give for the
-function-mode clocks and those of ``fbc_shift_ss.sdc`` to ``fbc_shift_ff.sdc`` for ``scan_clk``.
-Sign-off's clock check, which times the same layout on its own, reads these means between
-0.5 ps earlier and 1.7 ps later.
+comments of the hand-off constraints ``fbc_func_ss_909.sdc`` to ``fbc_func_ff_909.sdc`` (and the
+same with ``1000``) give for the function-mode clocks and those of ``fbc_shift_ss.sdc`` to
+``fbc_shift_ff.sdc`` for ``scan_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -399,37 +312,34 @@ Sign-off's clock check, which times the same layout on its own, reads these mean
      - ``clk_fab``
      - ``scan_clk``
    * - SS
-     - 266.6
-     - 279.9
-     - 263.3
-     - 266.7
+     - 278.3
+     - 280.5
+     - 287.1
+     - 278.9
    * - TT
-     - 196.9
-     - 208.8
-     - 196.3
-     - 197.1
+     - 205.8
+     - 209.0
+     - 214.1
+     - 206.4
    * - FF
-     - 157.5
-     - 168.8
-     - 158.3
-     - 157.8
+     - 164.9
+     - 168.4
+     - 173.0
+     - 165.4
 
 In shift mode the block's own paths between the three pins' flops are timed with the scan clock
-arriving at all three pins at once. Sign-off's smallest shift-mode hold slack is 12.2 ps at FF,
-on a ``clk_core`` path into a line-buffer macro, so no path between the pins has less. A session at
-FF with the hand-off shift constraints and a clock of its own on each pin (run on the finish
-stage's database of d522d2e, its script not kept in the repository) reads the least between
-the pins as 15.1 ps, from a ``clk_fab`` flop to a ``clk_core`` flop
-(``u_control.u_register_file.decode_launch`` into the decode descriptor), and 16.4 ps from
-``clk_core`` to ``clk_disp`` and to ``clk_fab``. The chip must therefore bring the scan clock to the
-three pins of one instance within 12 ps of each other at FF. The ``clk_disp`` and ``clk_fab`` trees
-inside the block are delayed at their pins to arrive with ``clk_core`` for this reason (run record
+arriving at all three pins at once. Sign-off's smallest shift-mode hold slack of release 2.0 is
+10.9 ps at FF, so no path between the pins has less. The chip must therefore bring the scan clock
+to the three pins of one instance within 10 ps of each other at FF. The session that timed the
+least slack between the pins alone, with a clock of its own on each pin, was run on release
+1.0's layout only (15.1 ps there) and not repeated. The ``clk_disp`` and ``clk_fab`` trees inside
+the block are delayed at their pins to arrive with ``clk_core`` for this reason (run record
 *Clock tree and first routing*).
 
-The smallest hold slack in function mode is also 12.2 ps at FF (sign-off, from
-``u_block_decoder.lb_upper_data[112]`` into the write data of ``u_line_buffer.u_strip0_upper``), an
-estimate since it ends at a macro. Flat timing at the chip level can read hold inside a block a
-few picoseconds worse than the block's own sign-off (run record *Sign-off of the gated layout*).
+The smallest hold slack in function mode is also 10.9 ps at FF (sign-off at both periods, from
+``u_block_decoder.lb_lower_data[103]`` into ``u_block_decoder.stored_samples[2][73]``). Flat
+timing at the chip level can read hold inside a block a few picoseconds worse than the block's
+own sign-off (run record *Sign-off of the gated layout*), which the 10 ps margin is for.
 
 
 Resets
@@ -548,17 +458,9 @@ behind its pin, as given in section Clocks.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/fbc/handoff`` from the finish stage's database.
-The set handed over is the one of release 1.2, which ``make signoff`` writes from the recovered
-database into ``build/fbc/handoff_hold_recovery`` (``make signoff-handoff-hold-recovery``, that
-is ``make handoff HANDOFF_SOURCE=build/fbc/hold_recovery
-HANDOFF_SPEF=build/fbc/hold_recovery/signoff/parasitics/SS.spef
-HANDOFF_DIR=build/fbc/handoff_hold_recovery``) and reads back (run record *Release 1.2*), as it
-writes release 1.1's from the swapped database into ``build/fbc/handoff_vt_swap``. Each file below
-is made by the same step for every release. The timing views, constraints, clock insertion and
-port slacks of releases 1.1 and 1.2 are timed on sign-off's extraction of their layouts, which is
-also their ``fbc.spef``, and release 1.0's on the flow's extraction. The figures of this section
-are release 1.1's where the table at its end says so; section Release 1.2 gives what moved.
+``make handoff`` writes the views into ``build/fbc/handoff`` from the finish stage's database,
+and ``make signoff`` times them on sign-off's extraction of the same layout
+(``HANDOFF_SPEF=build/fbc/signoff/parasitics/SS.spef``), which is also the set's ``fbc.spef``.
 
 Release 2.0 has one layout for both clk_core grades, and one hand-off run writes its set for both
 periods. The function-mode views, constraints and chip constraints carry the period in their names
@@ -579,8 +481,7 @@ timed on sign-off's extraction of its layout.
      - Leaves out
    * - ``fbc.gds``
      - routed layout with the standard cells' layouts merged in
-     - the GDS merge of the recovery stage (release 1.1: the swap stage's, release 1.0 and 2.0: the
-       finish stage's), copied by the hand-off run
+     - the finish stage's GDS merge, copied by the hand-off run
      - the macros' layouts (the kit has none, so they are empty cells) and metal fill
    * - ``fbc.lef``
      - abstract with the signal pins, the M8 and M9 straps as supply pins, and every layer in use
@@ -589,8 +490,7 @@ timed on sign-off's extraction of its layout.
      - all inside detail, and antenna figures
    * - ``fbc_func_ss_909.lib``, ``fbc_func_tt_909.lib``, ``fbc_func_ff_909.lib``, and the same with
        ``1000``
-     - timing model of the function mode at each corner and clk_core period (release 1.x:
-       ``fbc_func_ss.lib`` to ``fbc_func_ff.lib``, at 1000 ps)
+     - timing model of the function mode at each corner and clk_core period
      - hand-off run, a router session for each corner and period, with that corner alone loaded
      - the exceptions, which the chip constraints carry, power, and any macro figure beyond the
        kit's typical view
@@ -599,18 +499,17 @@ timed on sign-off's extraction of its layout.
      - hand-off run, a router session for each corner
      - as the function-mode views
    * - ``fbc.v``
-     - logical netlist, 57,331 instances with the macros
+     - logical netlist, 56,693 instances with the macros
      - hand-off run, router session without a corner
      - taps, fillers and supplies
    * - ``fbc_physical.v``
-     - netlist with the 290,814 taps and fillers and every supply connection
+     - netlist with the 308,167 taps and fillers and every supply connection
      - hand-off run, router session without a corner
      -
    * - ``fbc.spef``
      - parasitics of the routed signal nets
-     - sign-off's extraction of the swapped layout, from a parasitics run of
-       ``signoff/fbc_vt_swap.toml`` (release 1.0: the finish stage's, release 2.0: sign-off's
-       extraction of its routed layout), copied by the hand-off run
+     - sign-off's extraction of the final layout, from a parasitics run of
+       ``signoff/fbc_1100.toml``, copied by the hand-off run
      - corner-specific wires (one extraction serves SS, TT and FF) and the supply nets
    * - ``fbc_func_ss_909.sdc`` to ``fbc_func_ff_909.sdc``, ``fbc_func_ss_1000.sdc`` to
        ``fbc_func_ff_1000.sdc``, ``fbc_shift_ss.sdc`` to ``fbc_shift_ff.sdc``
@@ -725,12 +624,10 @@ outputs up to 28.8 ps early at SS for setup and up to 15.6 ps late at FF for hol
 
 **Figures of the hand-off views**
 
-These figures belong to the timing views and constraints of release 1.1 above, with release
-1.0's in parentheses where they differ. The periods and the clock tree
-path come from the Liberty files. The clock-to-output times are those of ``fbc_views.txt``, where
-each view is timed alone with 5 fF on every output and no driving cell, and they equal the
-Liberty tables at zero clock slew. They are estimates, because every corner reads the macros'
-typical view.
+These figures belong to release 2.0's timing views, which are the same at both periods, as the
+hand-off read-back reads them (``work/check_views_*.log`` of the hand-off folder). The
+clock-to-output times are taken with 5 fF on every output and no driving cell. They are
+estimates, because every corner reads the macros' typical view.
 
 .. list-table::
    :header-rows: 1
@@ -740,44 +637,23 @@ typical view.
      - TT
      - FF
    * - Function mode, minimum period of ``clk_core``, ``clk_disp``, ``clk_fab``
-     - 1,000.0, 746.4 (752.3), 1,965.4 (2,014.0)
-     - 736.5 (705.6), 516.4 (519.9), 1,368.9 (1,399.3)
-     - 599.7 (571.4), 391.1 (393.3), 1,032.1 (1,051.8)
+     - 882.1, 778.3, 1,595.8
+     - 635.3, 530.2, 1,087.1
+     - 515.0, 395.1, 813.1
    * - Function mode, latest clock to output at 5 fF, ``clk_core``, ``clk_disp``, ``clk_fab``
-     - 672.1 (545.4), 662.7 (576.4), 551.5 (558.2)
-     - 473.2 (403.9), 463.5 (412.3), 388.3 (392.0)
-     - 362.8 (325.1), 350.9 (323.2), 297.0 (299.1)
-   * - Function mode, ``clk_core`` clock tree path in the view, min and max (rising, zero input
-       slew)
-     - 224.5 (219.9), 303.1 (298.8)
-     - 172.9 (166.0), 241.6 (234.7)
-     - 141.2 (134.9), 206.1 (199.3)
+     - 666.6, 614.1, 653.4
+     - 471.2, 431.1, 448.5
+     - 365.9, 328.3, 334.4
    * - Shift mode, minimum period of ``scan_clk`` at ``clk_core``, ``clk_disp``, ``clk_fab``
-     - 1,124.4 (1,125.3), 696.4 (702.3), 1,815.4 (1,864.0)
-     - 856.5 (825.6), 466.4 (469.9), 1,218.9 (1,249.3)
-     - 719.7 (691.4), 341.1 (343.3), 882.1 (901.8)
-   * - Shift mode, latest ``scan_clk`` to ``scan_out`` at 5 fF
-     - 672.1 (``scan_out[8]``, from ``clk_core``; release 1.0 569.3 at ``scan_out[15]``)
-     - 473.2 (``scan_out[8]``; 412.3 at ``scan_out[15]``)
-     - 362.8 (``scan_out[8]``; 325.1)
-   * - Stand-alone constraints, clock arrival that the budgets are resolved against (the
-       reference pin's) less the mean arrival of the constraints' comments, ``clk_core``,
-       ``clk_disp``, ``clk_fab``, ``scan_clk``
-     - +0.000, +0.007, -0.381, -0.002
-     - +0.000, +0.003, -0.100, +0.001
-     - +0.002, -0.007, -0.023, +0.000
+     - 1,002.1, 728.3, 1,445.8
+     - 755.3, 480.2, 937.1
+     - 635.0, 345.1, 663.1
 
-The slowest outputs of release 1.1 are ``scan_out[8]`` and ``scan_out[15]``, whose function-mode
-paths had 200 ps and more of slack and were swapped to RVT. The functional outputs moved less
-(``axi_awaddr[30]``, for example, 528.3 ps against 505.1 ps at SS in ``fbc_views.txt``).
-
-At SS the view gives ``clk_core`` its own period as its minimum. For release 1.0 the routed
-block, timed in one session with the views' constraints (its script not kept in the repository),
-read 972.7 ps. For release 1.1 the same kind of session on sign-off's extraction reads its worst
-register-to-register path at +10.0 ps.
-The timer gives the least period of
-``clk_core`` and ``clk_fab`` only as an estimate, because each of these clocks opens a lockup
-latch. We have not found why the view differs, and it errs on the safe side.
+At SS the view gives ``clk_core`` a minimum period of 882.1 ps, which is the grade's 909 ps less
+sign-off's +27.2 ps of setup. The timer gives the least period of ``clk_core`` and ``clk_fab``
+only as an estimate, because each of these clocks opens a lockup latch. The clock tree paths of
+the views and the reference pins' offsets from the mean arrival, which release 1.1's notes
+listed, were not read again for release 2.0.
 
 
 Not covered

@@ -276,8 +276,11 @@ the synthesized one (``equiv`` 6 of 6, ``rtl`` 7 of 7). The held-START sweep lan
 end in five of the six slices of a clk_fab cycle, which are 833 ps wide at 0.909 ns against a
 909 ps clk_core period, and its extra passes aimed at the missing slice end the job near 1 ns
 into the cycle instead. The final netlist's run is offset from the synthesized netlist's from
-the first fab reset on (done at 1654.4 against 1624.4 ns). The cause was not traced, and the
-test stands in ``tb/pending``.
+the first fab reset on (done at 1654.4 against 1624.4 ns). At 1.0 ns the final netlist's run is
+offset too (1694.4 against 1669.4 ns), and there the test passes, since its slices are one
+clk_core period wide. Before that reset the test waits for 200 display beats, so the offset
+comes in with the display side's timing. The cause was not traced, and the test stands in
+``tb/pending``.
 
 Extraction against sign-off's on r8
 -----------------------------------

@@ -63,3 +63,6 @@ grade_r8,2026-12-21,73b73f1,finish,16,21.9,0,15.0,149,0,56686,8067.0,"release 2.
 slot_check,2026-12-21,73b73f1,signoff frozen,16,,,,,,56686,,"signoff run signoff/fbc_slot.toml --only lock,frozen on r8 against release 1.2's DEF rebuilt at f9240f1 (SHA-256 ad59c0a6...): ports, pins, pin order, outline, M8 and M9 unchanged (6 of 6)"
 signoff_grade_r8,2026-12-21,73b73f1,signoff,16,27.2,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc_1100.toml --record on r8: 27 passed, gatesim fails on test=reset_fab of the final netlist (tb/pending); setup +27.2/+125.6/+181.2 ps SS/TT/FF, hold +10.9 ps at FF in both modes, IR 1.72% VDD, 48.5 mW, encode 4.03 and decode 4.396 Gpixel/s"
 correlation_r8,2026-12-21,49c9163,correlation,16,,,,,,56686,,"make correlation on r8, flow minus sign-off over the worst 100 ends: clk_core setup -3.9 mean, -7.6 worst; hold at FF +1.1 mean, +5.7 worst; clk_fab setup -10.4 mean"
+signoff_1000_r8,2026-12-21,73b73f1,signoff,16,118.2,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc.toml --record on r8 at 1000 ps: SIGNOFF PASS, 28 checks; setup +118.2/+216.6/+272.2 ps SS/TT/FF, hold +10.9 ps at FF in both modes, IR 1.61% VDD, 45.1 mW, workload encode 3.667 and decode 4.000 Gpixel/s"
+idle_power_grade_r8,2026-12-21,73b73f1,idle power,16,,,,,,56686,,"make idle-power-grade on r8 at 909 ps: standard cells idle over busy 11.3% at TT (2.381 of 21.150 mW), 15.6% at SS (2.766 of 17.686 mW), FAIL at SS against 15%"
+idle_power_1000_r8,2026-12-21,73b73f1,idle power,16,,,,,,56686,,"make idle-power on r8 at 1000 ps: standard cells idle over busy 11.4% at TT (2.255 of 19.761 mW), PASS against 15%; 16.1% at SS (2.663 of 16.574 mW), reported"
