@@ -33,7 +33,11 @@ HOLD_DIR := $(LAYOUT_BUILD)/hold
 HOLD_INPUTS := $(ROUTE_DIR)/fbc.odb $(ROUTE_DIR)/fbc.spef $(LAYOUT_SDC) $(SHIFT_SDC) \
   $(LAYOUT_DESIGN)/setup.tcl $(LAYOUT_DESIGN)/hold.tcl flow/scripts/hold.tcl $(LAYOUT_LIBRARY)
 
-FINISH_SOURCE := $(HOLD_DIR)
+VT_SWAP_DIR := $(LAYOUT_BUILD)/vt_swap
+VT_SWAP_INPUTS := $(HOLD_DIR)/fbc.odb $(HOLD_DIR)/fbc.spef $(LAYOUT_SDC) $(SHIFT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
+  $(LAYOUT_DESIGN)/vt_swap.tcl flow/scripts/vt_swap.tcl flow/scripts/vt_swap_shift.tcl $(LAYOUT_LIBRARY)
+
+FINISH_SOURCE := $(VT_SWAP_DIR)
 FINISH_INPUTS := $(FINISH_SOURCE)/fbc.odb $(LAYOUT_SDC) $(LAYOUT_DESIGN)/setup.tcl \
   flow/scripts/finish.tcl $(LAYOUT_LIBRARY)
 
@@ -126,6 +130,26 @@ $(HOLD_DIR)/fbc.odb: $(HOLD_SHIFT_DIR)/fbc.odb
 	  $(call run_laypnr,$(HOLD_SHIFT_DIR)/fbc.odb,hold,$(ROUTE_THREADS))
 
 $(HOLD_DIR)/fbc.def $(HOLD_DIR)/fbc.spef: $(HOLD_DIR)/fbc.odb
+
+# THRESHOLD-VOLTAGE RECOVERY
+# Cells of the routed layout go to a higher threshold voltage where the slack
+# allows, timed in function mode on the hold stage's extraction; a session with
+# the shift constraints then checks the shift-mode ends of the result. No cell
+# moves and no wire changes.
+$(VT_SWAP_DIR)/inputs.md5: $(VT_SWAP_INPUTS) layout-always
+	$(call input_sums,$(VT_SWAP_INPUTS))
+
+$(VT_SWAP_DIR)/fbc.odb: $(VT_SWAP_DIR)/inputs.md5
+	VT_SWAP_SPEF=$(abspath $(HOLD_DIR)/fbc.spef) \
+	  $(call run_laypnr,$(HOLD_DIR)/fbc.odb,vt_swap)
+	LAYOUT_INPUT=$(abspath $@) LAYOUT_SDC=$(abspath $(SHIFT_SDC)) LAYOUT_DESIGN=$(abspath $(LAYOUT_DESIGN)) \
+	VT_SWAP_SPEF=$(abspath $(HOLD_DIR)/fbc.spef) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/vt_swap_shift.tcl \
+	  > $(VT_SWAP_DIR)/vt_swap_shift.log 2>&1 || (rm -f $(VT_SWAP_DIR)/inputs.md5 $@; tail -20 $(VT_SWAP_DIR)/vt_swap_shift.log; false)
+	@grep -E '^vt_swap_shift: ' $(VT_SWAP_DIR)/vt_swap_shift.log
+
+.PHONY: vt-swap
+vt-swap: $(VT_SWAP_DIR)/fbc.odb
 $(ROUTE_DIR)/fbc.spef $(ROUTE_DIR)/fbc.def: $(ROUTE_DIR)/fbc.odb
 
 $(FINISH_DIR)/inputs.md5: $(FINISH_INPUTS) layout-always
