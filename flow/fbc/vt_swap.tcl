@@ -11,10 +11,12 @@ set swap_passes {{SL L} {L R}}
 
 # The swap recovers leakage on the routed layout where the idle-power ratio at SS
 # needs it, timed on the hold stage's extraction. Sign-off must read every setup
-# end at SS at 10 ps or more, and the flow's extraction reads release 2.0's
-# worst clk_core ends up to 4.9 ps better than sign-off's, so the setup floor is
-# 15 ps.
-set swap_setup_floor 15
+# end at SS at 10 ps or more. The flow's extraction and timer read release 2.0's
+# worst clk_core ends up to 4.9 ps better than sign-off, and with a floor of
+# 15 ps sign-off read axi_rdata[126] into its port register at +10.0 ps, 5.0 ps
+# below this session, because the two timers refer the port budgets to other
+# registers. The setup floor is therefore 20 ps.
+set swap_setup_floor 20
 
 # Hold at FF keeps the hold stage's 15 ps, which sign-off reads as 10 ps or more.
 set swap_hold_floor 15
