@@ -23,8 +23,9 @@ Release 2.0
 -----------
 
 Release 2.0 is a new netlist and layout of the same RTL as release 1.2. Its flow repairs hold
-once on the routed layout, places the line-buffer macros in two back-to-back pairs whose pins
-face rows, and drives every macro input from a buffer at its pin (run record *Release 2.0 build
+once on the routed layout, moves cells to a higher threshold voltage where the slack allows,
+places the line-buffer macros in two back-to-back pairs whose pins face rows, and drives every
+macro input from a buffer at its pin (run record *Release 2.0 build
 at 0.909 ns*). For the chip this means:
 
 - Both bins take the same GDS, LEF, netlists and SPEF. A sign-off run against release 1.2's DEF
@@ -49,12 +50,13 @@ at 0.909 ns*). For the chip this means:
      - 0.909 ns
      - ``fbc_func_ss_909.lib`` to ``fbc_func_ff_909.lib``, their ``.sdc`` and ``_chip.sdc``,
        ``fbc_views_909.txt``, ``fbc_clocks_909.txt``
-     - ``signoff/fbc_1100.toml``: setup +27.2 ps at SS, hold +10.9 ps at FF in both modes, IR
-       drop 1.72% on VDD with the macros at 1.1 GHz
+     - ``signoff/fbc_1100.toml``: SIGNOFF OPEN (the gate-level ``test=reset_fab`` on the final
+       netlist), setup +14.3 ps at SS, hold +10.9 ps at FF in both modes, IR drop 1.72% on VDD
+       with the macros at 1.1 GHz
    * - 1.0 GHz
      - 1.0 ns
      - the same files with ``1000``
-     - ``signoff/fbc.toml``: SIGNOFF PASS, setup +118.2 ps at SS, hold +10.9 ps at FF in both modes, IR drop 1.61% on VDD
+     - ``signoff/fbc.toml``: SIGNOFF PASS, setup +105.3 ps at SS, hold +10.9 ps at FF in both modes, IR drop 1.61% on VDD
    * - both
      -
      - ``fbc.gds``, ``fbc.lef``, ``fbc.v``, ``fbc_physical.v``, ``fbc.spef``,
@@ -212,8 +214,8 @@ the macro power is fixed rather than simulated.
    :header-rows: 1
 
    * - Rail
-     - 1.1 GHz: workload 48.5 mW, macros 37.6 mW
-     - 1.0 GHz: workload 45.1 mW, macros 34.6 mW
+     - 1.1 GHz: workload 48.3 mW, macros 37.6 mW
+     - 1.0 GHz: workload 45.0 mW, macros 34.6 mW
      - Limit per rail
    * - ``VDD``
      - 1.72% (12.0 mV), worst at the display FIFO macro
@@ -287,7 +289,7 @@ latest arrivals at the sinks (ps), the same in ``fbc_clocks_1000.txt``:
      - FF
    * - ``clk_core``
      - 219.5 to 321.5
-     - 166.6 to 246.1
+     - 166.6 to 246.0
      - 136.2 to 202.0
    * - ``clk_disp``
      - 236.0 to 294.8
@@ -315,7 +317,7 @@ same with ``1000``) give for the function-mode clocks and those of ``fbc_shift_s
      - 278.3
      - 280.5
      - 287.1
-     - 278.9
+     - 278.8
    * - TT
      - 205.8
      - 209.0
@@ -384,14 +386,15 @@ section Job starts.
 Scan
 ----
 
-The chains were counted on the hand-off netlist ``fbc.v``, which is written from the routed
-database, by the trace step of the project's scan shift script:
+The chains were counted on release 2.0's final netlist, which the finish stage writes, by the
+trace step of the project's scan shift script (``make scan-shift
+SCAN_NETLIST=build/fbc/finish/fbc.v``):
 
 .. code-block:: text
 
-   python3 scripts/scan_shift.py trace --netlist build/fbc/handoff/fbc.v \
+   python3 scripts/scan_shift.py trace --netlist build/fbc/finish/fbc.v \
      --cells $FLOW_HOME/platforms/asap7/verilog/stdcell --lef $FLOW_HOME/platforms/asap7/lef \
-     --bench tb/scan_shift_tb.sv --out build/scan/handoff
+     --bench tb/scan_shift_tb.sv --out build/scan/shift_final
 
 It follows each ``scan_out`` back to its ``scan_in`` through buffers, inverters, lockup latches
 and each flop's QN and SI, and fails if a chain is broken, if a crossing between clock pins has
@@ -427,14 +430,12 @@ The 16 chains hold 9,265 scan flops. The six reset synchronizer flops have an as
 for which ASAP7 has no scan flop, and are on no chain. The lockup latches are DLLx1 cells on the
 launching flop's clock.
 
-``scan_en`` drives the two regional gates directly. The 9,265 scan enables, the six local clock
-gates and twelve pins of the gates that hold the macro enables low are reached through 664
-buffers and inverters, up to 12 deep (counted on ``fbc.v``). Both modes hold ``scan_en``
-constant, so this tree is not timed. Its latest enable settles 1.17 ns after the pin at SS, at
-``u_bit_packer.header_strips_pending[0]``, in a timing session on the finish stage's database
-and SPEF with the constraints' BUFx4 driving cell and no derates (its script not kept in the
-repository). That is well inside one 10 ns
-scan period, but the tester must allow for it before the first shift edge.
+``scan_en`` drives the two regional gates directly, and reaches the 9,265 scan enables, the six
+local clock gates and the gates that hold the macro enables low through a tree of buffers. Both
+modes hold ``scan_en`` constant, so this tree is not timed. On release 1.0's layout its latest
+enable settled 1.17 ns after the pin at SS (a session whose script is not kept in the
+repository), well inside one 10 ns scan period; release 2.0's tree was not timed again, and the
+tester must allow for it before the first shift edge.
 
 
 Two instances
@@ -637,20 +638,21 @@ estimates, because every corner reads the macros' typical view.
      - TT
      - FF
    * - Function mode, minimum period of ``clk_core``, ``clk_disp``, ``clk_fab``
-     - 882.1, 778.3, 1,595.8
-     - 635.3, 530.2, 1,087.1
-     - 515.0, 395.1, 813.1
+     - 887.5, 789.2, 1,627.7
+     - 657.4, 540.0, 1,105.0
+     - 530.4, 405.9, 822.9
    * - Function mode, latest clock to output at 5 fF, ``clk_core``, ``clk_disp``, ``clk_fab``
      - 666.6, 614.1, 653.4
-     - 471.2, 431.1, 448.5
-     - 365.9, 328.3, 334.4
+     - 471.1, 431.1, 448.5
+     - 365.8, 328.3, 334.4
    * - Shift mode, minimum period of ``scan_clk`` at ``clk_core``, ``clk_disp``, ``clk_fab``
-     - 1,002.1, 728.3, 1,445.8
-     - 755.3, 480.2, 937.1
-     - 635.0, 345.1, 663.1
+     - 1,007.5, 739.2, 1,477.7
+     - 777.4, 490.0, 955.0
+     - 650.4, 356.0, 672.9
 
-At SS the view gives ``clk_core`` a minimum period of 882.1 ps, which is the grade's 909 ps less
-sign-off's +27.2 ps of setup. The timer gives the least period of ``clk_core`` and ``clk_fab``
+At SS the view gives ``clk_core`` a minimum period of 887.5 ps, from its worst path between
+registers. Sign-off's worst setup end at 0.909 ns (+14.3 ps) is a port path, which the view
+gives as an arc and the chip times with its own budget. The timer gives the least period of ``clk_core`` and ``clk_fab``
 only as an estimate, because each of these clocks opens a lockup latch. The clock tree paths of
 the views and the reference pins' offsets from the mean arrival, which release 1.1's notes
 listed, were not read again for release 2.0.

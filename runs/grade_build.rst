@@ -307,3 +307,144 @@ sign-off's slack, flow minus sign-off in ps):
 The hold stage's 15 ps aim left +10.9 ps at FF in sign-off, 4.1 ps less, inside the 5.7 ps that
 the flow's extraction reads hold better at worst. The causes of the two older gaps and the
 settings that follow are in run record *Extraction correlation*. They are not yet in the flow.
+
+r8's idle power and r9: threshold-voltage recovery
+--------------------------------------------------
+
+``make idle-power-grade`` on r8 read the grade's idle standard-cell ratio at 11.3% at TT and
+15.6% at SS, against 15% at both::
+
+    TT standard cells: idle 2.381 mW over busy 21.150 mW = 11.3% (judged, limit 15%)
+    SS standard cells: idle 2.766 mW over busy 17.686 mW = 15.6% (judged, limit 15%)
+    IDLE POWER FAIL SS standard-cell ratio 15.6% above 15%
+
+At 1.0 GHz (``make idle-power``) the ratio is 11.4% at TT, which passes, and 16.1% at SS. With
+both coder regions stopped, idle power at SS is mostly leakage, and 16.7% of r8's cells were
+SLVT (release 1.2: 3.5%). Release 1.1's threshold-voltage swap therefore comes back as a stage of
+the base flow between the hold stage and the finish stage (``make vt-swap``), timed on the hold
+stage's extraction with floors of 15 ps for setup at SS and hold at FF. The setup floor allows
+for the 4.9 ps by which the flow's extraction reads the worst clk_core ends better than
+sign-off's; the hold floor is the hold stage's aim, since a slower data cell can only add hold
+slack. The stage's one-line test of the idea, the router's power recovery limited to cells of
+the same footprint, moved SLVT only from 16.7% to 12.2% and resized and added cells, which would
+need routing again, so it was not taken.
+
+::
+
+    vt_swap: 15587 candidates after 15 s
+    vt_swap: ss max round 1, 44 ends under their floor, 789 swaps undone
+    vt_swap: ss max round 2, 4 ends under their floor, 123 swaps undone
+    vt_swap: 9679 of 15587 cells swapped (SL->R 1764 SL->L 4148 L->R 3767) after 1111 s
+    vt_swap_shift: every shift-mode end at its floor or above
+
+r9 is r8 with the swap (final DEF SHA-256 ec90e9f4...): no cell moved and no wire changed,
+SLVT 6.3% (3,575 of 56,686), +15.0 ps of setup at SS and +15.0 ps of hold at FF on the flow's
+extraction. The scan shift, the layout check and the equivalence of r9's final netlist with the
+RTL pass.
+
+The whole ``signoff run signoff/fbc_1100.toml --record`` of r9 ended ``SIGNOFF OPEN`` with
+``gatesim`` open, as r8's, and the idle ratio passed at both corners (``make
+idle-power-grade``: 10.9% at TT, 13.5% at SS). Its setup at SS, however, read +9.97 ps, under
+the grade's +10 ps::
+
+    Startpoint: axi_rdata[126] (input port clocked by clk_core)
+    Endpoint: u_axi_master.rbeat_data[126]$_DFFE_PP_
+                                            0.0100   slack (MET)
+
+The stage had read that end at its 15 ps floor. Port paths differ between the two timers by
+more than register paths, because each refers the port budgets to the register whose clock
+arrival is nearest the mean, and the two pick different registers (the correlation's
+``axi_rready`` end reads 4.9 ps better in the flow). r10 takes a setup floor of 20 ps.
+
+r10 is r8 with the swap at a setup floor of 20 ps (final DEF SHA-256 71397ca5...): 9,421 cells
+swapped (SLVT to LVT 4,048, SLVT to RVT 1,670, LVT to RVT 3,703), SLVT 6.6%, +20.0 ps of setup
+at SS and +15.0 ps of hold at FF on the flow's extraction. The scan shift, the layout check and
+the equivalence of r10's final netlist with the RTL pass, and the slot check against release
+1.2's DEF passes again (run ``slot_check_r10``, frozen 6 of 6).
+
+``make correlation`` on r10 (flow minus sign-off over the worst 100 ends of each clock, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup at SS: mean, lowest, highest
+     - Hold at FF: mean, lowest, highest
+   * - ``clk_core``
+     - -2.3, -6.4, +10.4
+     - +1.1, +0.1, +5.7
+   * - ``clk_disp``
+     - -4.0, -8.4, -0.2
+     - +0.5, 0.0, +1.1
+   * - ``clk_fab``
+     - -10.5, -19.1, +1.2
+     - +0.4, +0.1, +3.4
+
+The ends that the flow reads better than sign-off are the AXI4 R data port registers, whose
+input nets run from the east edge. On ``rbeat_data[94]`` the flow reads 24.0 ps of wire delay
+against sign-off's 31.4 ps (+10.4 ps of slack). The flow's extraction reads short nets high and
+long nets low (run record *Extraction correlation*), so on these port paths it is optimistic,
+where on register paths it is pessimistic. The recovery's 20 ps floor covers it: sign-off reads
+the worst of these ends at +14.3 ps.
+
+Sign-off of r10
+---------------
+
+The whole ``signoff run signoff/fbc_1100.toml --record`` of r10 (row ``signoff_grade_r10``)
+ended ``SIGNOFF OPEN``: 27 checks passed, and ``gatesim`` is open on the pending
+``test=reset_fab`` of the final netlist, with the same slices as on r5 and r8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 0.909 ns
+     - r8
+     - r10
+   * - setup, function mode, SS / TT / FF (ps)
+     - +27.2 / +125.6 / +181.2
+     - +14.3 / +122.4 / +179.4
+   * - worst setup end at SS
+     - ``u_axi_master.rbeat_data[44]``
+     - ``axi_rdata[26]`` into ``u_axi_master.rbeat_data[26]``
+   * - hold at FF, function and shift mode (ps)
+     - +10.9, +10.9
+     - +10.9, +10.9
+   * - clock latency, skew, port skew (ps)
+     - 287.2, 58.5, 26.4
+     - 287.2, 58.7, 26.4
+   * - static IR drop, VDD / VSS
+     - 1.72% / 1.43%
+     - 1.72% / 1.43%
+   * - workload power at TT, leakage
+     - 48.5 mW, 1.02 mW
+     - 48.3 mW, 0.96 mW
+   * - idle standard-cell ratio at TT / SS
+     - 11.3% / 15.6%
+     - 11.0% / 13.6%
+   * - SLVT share
+     - 16.7%
+     - 6.6%
+
+The clock report on sign-off's extraction meets every target at both periods: clk_core 326.0 ps
+of insertion and 66.3 ps of skew at SS, both regional gates within 48.0 ps of the pin, and their
+enables +334.1 and +398.6 ps at 909 ps, +425.1 and +489.6 ps at 1000 ps. The hand-off views of
+r10 pass their read-back at both periods with every port slack equal to the block's.
+
+The whole ``signoff run signoff/fbc.toml --record`` of r10 at 1000 ps (row ``signoff_1000_r10``)
+ended ``SIGNOFF PASS`` with 28 checks: setup +105.3 / +213.4 / +270.4 ps at SS / TT / FF, hold
++10.9 ps at FF in both modes, IR drop 1.61% on VDD and 1.34% on VSS with the 1 GHz macro power,
+45.0 mW, and every gate-level run of the bench, ``test=reset_fab`` on the final netlist
+included. ``make idle-power`` reads 11.1% at TT and 13.9% at SS at 1000 ps.
+
+Not checked
+-----------
+
+- ``make signoff`` was not run from a clean clone of this build's commit, and ``signoff run
+  --release`` was not run for either configuration. The stages ran in the working build, partly
+  by hand in the order that ``make signoff`` uses; the clock report, correlation and hand-off of
+  r10 read the extraction of the whole 909 ps run, which is the same command's extraction of the
+  same layout.
+- The cause of ``test=reset_fab``'s miss on the final netlist at 0.909 ns.
+- The correlation's settings for the flow (OpenROAD's extraction of the stage DEFs, the timer's
+  handling of inputs that carry one signal) were not tried in a build.
+- Runs r1 to r4 were scratch builds, kept only as these figures; r6 and r7 are not in the table.

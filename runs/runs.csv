@@ -66,3 +66,14 @@ correlation_r8,2026-12-21,49c9163,correlation,16,,,,,,56686,,"make correlation o
 signoff_1000_r8,2026-12-21,73b73f1,signoff,16,118.2,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc.toml --record on r8 at 1000 ps: SIGNOFF PASS, 28 checks; setup +118.2/+216.6/+272.2 ps SS/TT/FF, hold +10.9 ps at FF in both modes, IR 1.61% VDD, 45.1 mW, workload encode 3.667 and decode 4.000 Gpixel/s"
 idle_power_grade_r8,2026-12-21,73b73f1,idle power,16,,,,,,56686,,"make idle-power-grade on r8 at 909 ps: standard cells idle over busy 11.3% at TT (2.381 of 21.150 mW), 15.6% at SS (2.766 of 17.686 mW), FAIL at SS against 15%"
 idle_power_1000_r8,2026-12-21,73b73f1,idle power,16,,,,,,56686,,"make idle-power on r8 at 1000 ps: standard cells idle over busy 11.4% at TT (2.255 of 19.761 mW), PASS against 15%; 16.1% at SS (2.663 of 16.574 mW), reported"
+grade_r9,2026-12-21,99691a5,finish,16,15.0,0,15.0,,0,56686,8067.0,"r8 with the threshold-voltage recovery (setup and hold floors 15 ps on the flow's extraction): 9679 of 15587 cells swapped, SLVT 16.7% to 6.3%; final DEF SHA-256 ec90e9f4...; flow's extraction"
+signoff_grade_r9,2026-12-21,99691a5,signoff,16,9.97,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc_1100.toml --record on r9: SIGNOFF OPEN, 27 passed, gatesim open (tb/pending); setup +9.97 ps at SS at axi_rdata[126], under the grade's +10 ps, which the stage had read at 15.0 ps; hold +10.9 ps at FF; IR 1.72%; 48.3 mW"
+idle_power_grade_r9,2026-12-21,99691a5,idle power,16,,,,,,56686,,"make idle-power-grade on r9: 10.9% at TT (2.284 of 20.896 mW), 13.5% at SS (2.296 of 17.014 mW), PASS"
+grade_r10,2026-12-21,2939cdc,finish,16,20.0,0,15.0,,0,56686,8067.0,"r8 with the threshold-voltage recovery at a setup floor of 20 ps: 9421 of 15587 cells swapped (SL->L 4048, SL->R 1670, L->R 3703), SLVT 6.6%; final DEF SHA-256 71397ca5...; scan shift, layout check and equivalence of the final netlist pass; flow's extraction"
+slot_check_r10,2026-12-21,2939cdc,signoff frozen,16,,,,,,56686,,"signoff run signoff/fbc_slot.toml --only lock,frozen on r10 against release 1.2's DEF rebuilt at f9240f1: ports, pins, pin order, outline, M8 and M9 unchanged (6 of 6)"
+correlation_r10,2026-12-21,2939cdc,correlation,16,,,,,,56686,,"make correlation on r10, flow minus sign-off over the worst 100 ends: clk_core setup -2.3 mean, +10.4 highest (rbeat_data[94], port input wire 24.0 against 31.4 ps); hold at FF +1.1 mean, +5.7 highest"
+signoff_grade_r10,2026-12-21,2939cdc,signoff,16,14.3,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc_1100.toml --record on r10: SIGNOFF OPEN, 27 passed, gatesim open on test=reset_fab of the final netlist (tb/pending); setup +14.3/+122.4/+179.4 ps SS/TT/FF at axi_rdata[26], hold +10.9 ps at FF in both modes, IR 1.72% VDD, 48.3 mW; encode 4.03 and decode 4.396 Gpixel/s"
+idle_power_grade_r10,2026-12-21,2939cdc,idle power,16,,,,,,56686,,"make idle-power-grade on r10: standard cells idle over busy 11.0% at TT (2.289 of 20.907 mW), 13.6% at SS (2.318 of 17.043 mW), PASS at both"
+handoff_r10,2026-12-21,2939cdc,hand-off,16,,,,,,56686,,"make handoff on r10 with sign-off's extraction: views, constraints and chip constraints at 909 and 1000 ps and the shift set; port slacks equal at all 9 mode, corner and period cases; read-back passes"
+idle_power_1000_r10,2026-12-21,2939cdc,idle power,16,,,,,,56686,,"make idle-power on r10 at 1000 ps: standard cells idle over busy 11.1% at TT (2.166 of 19.528 mW), PASS; 13.9% at SS (2.219 of 15.949 mW), reported"
+signoff_1000_r10,2026-12-21,2939cdc,signoff,16,105.3,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc.toml --record on r10 at 1000 ps: SIGNOFF PASS, 28 checks; setup +105.3/+213.4/+270.4 ps SS/TT/FF, hold +10.9 ps at FF in both modes, IR 1.61% VDD, 45.0 mW, workload encode 3.667 and decode 4.000 Gpixel/s"

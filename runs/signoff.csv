@@ -21,8 +21,8 @@ fbc,exceptions,28
 fbc,hold_slack_ns,0.010912
 fbc,max_delays_ns,12.6835
 fbc,period_ns,1
-fbc,power_mw,45.1172
-fbc,setup_slack_ns,0.118168
+fbc,power_mw,44.9626
+fbc,setup_slack_ns,0.105271
 fbc,synth_cells,46488
 fbc,timed_endpoints,39356
 fbc,wire_length_um,487351
@@ -48,8 +48,8 @@ fbc_1100,exceptions,28
 fbc_1100,hold_slack_ns,0.010912
 fbc_1100,max_delays_ns,12.5925
 fbc_1100,period_ns,0.909
-fbc_1100,power_mw,48.5071
-fbc_1100,setup_slack_ns,0.027168
+fbc_1100,power_mw,48.3484
+fbc_1100,setup_slack_ns,0.014271
 fbc_1100,synth_cells,46488
 fbc_1100,timed_endpoints,39356
 fbc_1100,wire_length_um,487351
