@@ -619,9 +619,10 @@ the same path under its own constraints. It fails when one differs by more than 
 chip sees a hold check that the block does not have.
 
 The clock-to-output arcs of the views are written without the constraints' derates, so the
-chip must derate the views' cell arcs by 5% as the block's constraints do. Otherwise it reads
-outputs up to 28.8 ps early at SS for setup and up to 15.6 ps late at FF for hold
-(``fbc_views.txt``).
+chip must derate the views' cell arcs by 5% as the block's constraints do, as the read-back of
+the chip constraints does. On release 1.1's views, without the derates, the chip read outputs up
+to 28.8 ps early at SS for setup and up to 15.6 ps late at FF for hold; release 2.0's figure was
+not measured.
 
 **Figures of the hand-off views**
 
