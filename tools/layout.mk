@@ -230,6 +230,10 @@ clock-report: $(CLOCK_REPORTS)
 # that make -n prints the run instead of starting it.
 SIGNOFF_LOCK := build/signoff.lock
 WHOLE_SIGNOFF = flock $(SIGNOFF_LOCK) signoff run
+# Options of each whole run, for example --record, or --release for a release
+# (the two don't go together)
+SIGNOFF_909_FLAGS ?=
+SIGNOFF_1000_FLAGS ?=
 SIGNOFF_MAKE = $(MAKE) -j1 --no-print-directory
 FINAL_NETLIST := $(FINISH_DIR)/fbc.v
 
@@ -237,10 +241,10 @@ FINAL_NETLIST := $(FINISH_DIR)/fbc.v
   picture-routed picture-regions picture layout-always
 
 signoff-grade: $(FINISH_DIR)/fbc.gds $(SYNTH_NETLIST)
-	$(WHOLE_SIGNOFF) $(GRADE_CONFIG)
+	$(WHOLE_SIGNOFF) $(GRADE_CONFIG) $(SIGNOFF_909_FLAGS)
 
 signoff-1000: $(FINISH_DIR)/fbc.gds $(SYNTH_NETLIST)
-	$(WHOLE_SIGNOFF) $(SIGNOFF_CONFIG)
+	$(WHOLE_SIGNOFF) $(SIGNOFF_CONFIG) $(SIGNOFF_1000_FLAGS)
 
 signoff-checks-rtl:
 	$(MAKE) -k reset-x-check crossing-proof crossing-proof-check
@@ -290,10 +294,10 @@ signoff-part-extraction: signoff-part-build
 	@$(SIGNOFF_PART) build $(SIGNOFF_MAKE) $(SIGNOFF_SPEF)
 
 signoff-part-signoff-909: signoff-part-build signoff-part-extraction
-	@$(SIGNOFF_PART) build $(WHOLE_SIGNOFF) $(GRADE_CONFIG)
+	@$(SIGNOFF_PART) build $(WHOLE_SIGNOFF) $(GRADE_CONFIG) $(SIGNOFF_909_FLAGS)
 
 signoff-part-signoff-1000: signoff-part-signoff-909
-	@$(SIGNOFF_PART) build $(WHOLE_SIGNOFF) $(SIGNOFF_CONFIG)
+	@$(SIGNOFF_PART) build $(WHOLE_SIGNOFF) $(SIGNOFF_CONFIG) $(SIGNOFF_1000_FLAGS)
 
 signoff-part-checks: signoff-part-extraction signoff-part-rtl-checks
 	@$(SIGNOFF_PART) extraction $(SIGNOFF_CHECKS) signoff-checks
