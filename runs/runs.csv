@@ -78,3 +78,4 @@ handoff_r10,2026-12-21,2939cdc,hand-off,16,,,,,,56686,,"make handoff on r10 with
 idle_power_1000_r10,2026-12-21,2939cdc,idle power,16,,,,,,56686,,"make idle-power on r10 at 1000 ps: standard cells idle over busy 11.1% at TT (2.166 of 19.528 mW), PASS; 13.9% at SS (2.219 of 15.949 mW), reported"
 signoff_1000_r10,2026-12-21,2939cdc,signoff,16,105.3,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc.toml --record on r10 at 1000 ps: SIGNOFF PASS, 28 checks; setup +105.3/+213.4/+270.4 ps SS/TT/FF, hold +10.9 ps at FF in both modes, IR 1.61% VDD, 45.0 mW, workload encode 3.667 and decode 4.000 Gpixel/s"
 ci_clean_clone_2_0,2026-12-21,2939cdc,ci,16,,,,,,,,".ci/run in a clean clone with an empty environment and no ../shared, beside the sign-off runs: passed in 25.3 min (both benches, coverage, mutants, both crossing proofs with their must-fail checks, synthesis and placement at 909 ps with their checks, equivalence, scan shift, early sign-off with the grade configuration, reset check); 20.5 min at 3a303a9"
+gatesim_trace_r10,2026-12-21,2939cdc,gate-level simulation,16,,,,,,56686,,"sign-off's gate-level test=reset_fab (seed1, 0.909 ns) repeated on r10's synthesized and final netlists with a port probe and the testbench's random draws printed: ports equal to 456.7 ns, same values drawn, processes take them in another order on the final netlist; sweep meets 5 of 6 slices there; diagnostic copy with that check printing and a 90 us watchdog passes at 60.9 us"
