@@ -8,11 +8,12 @@ block has three asynchronous clocks (``clk_core``, ``clk_disp``, ``clk_fab``), a
 each, 16 scan chains shifted by one scan clock on all three clock pins, and the four interfaces
 of *Thetford-FBC interface*.
 
-The block will be handed over as release 2.0, one layout for both bins of the application
-processor: ``clk_core`` at 1.0 GHz and at 1.1 GHz (0.909 ns). The layout is built against the
-faster bin's constraints and judged at both periods (section Release 2.0). Until release 2.0 is
-cut, release 1.2 (commit f9240f1, signed off at 1.0 GHz only) is the release to take, and its
-own notes apply. Sections Supply and IR drop,
+The block is handed over as release 2.0 (commit 2e654d6), one layout for both bins of the
+application processor: ``clk_core`` at 1.0 GHz and at 1.1 GHz (0.909 ns). The layout is built
+against the faster bin's constraints and judged at both periods (section Release 2.0). It is
+signed off at 1.0 GHz. The 1.1 GHz bin's sign-off is open on one gate-level run of the testbench,
+whose cause lies in the testbench, and every other check at 0.909 ns passes, so a chip that
+takes the 1.1 GHz bin takes a block that is not signed off at that period. Sections Supply and IR drop,
 Clocks and Hand-off views give release 2.0's figures. Sections Outline and placement, Pins,
 Resets and Two instances hold for every release, because release 2.0 keeps release 1.2's slot.
 Where a figure comes from a file of the hand-off set, the file is named. Figures that rest on the
@@ -51,12 +52,13 @@ at 0.909 ns*). For the chip this means:
      - ``fbc_func_ss_909.lib`` to ``fbc_func_ff_909.lib``, their ``.sdc`` and ``_chip.sdc``,
        ``fbc_views_909.txt``, ``fbc_clocks_909.txt``
      - ``signoff/fbc_1100.toml``: SIGNOFF OPEN (the gate-level ``test=reset_fab`` on the final
-       netlist), setup +14.3 ps at SS, hold +10.9 ps at FF in both modes, IR drop 1.72% on VDD
-       with the macros at 1.1 GHz
+       netlist, a fault of the testbench's sweep), setup +14.3 ps at SS, hold +10.9 ps at FF in
+       both modes, IR drop 1.72% on VDD with the macros at 1.1 GHz
    * - 1.0 GHz
      - 1.0 ns
      - the same files with ``1000``
-     - ``signoff/fbc.toml``: SIGNOFF PASS, setup +105.3 ps at SS, hold +10.9 ps at FF in both modes, IR drop 1.61% on VDD
+     - ``signoff/fbc.toml``: SIGNOFF PASS with ``--release``, setup +105.3 ps at SS, hold
+       +10.9 ps at FF in both modes, IR drop 1.61% on VDD
    * - both
      -
      - ``fbc.gds``, ``fbc.lef``, ``fbc.v``, ``fbc_physical.v``, ``fbc.spef``,

@@ -444,7 +444,8 @@ Not checked
   by hand in the order that ``make signoff`` uses; the clock report, correlation and hand-off of
   r10 read the extraction of the whole 909 ps run, which is the same command's extraction of the
   same layout.
-- The cause of ``test=reset_fab``'s miss on the final netlist at 0.909 ns.
+- The cause of ``test=reset_fab``'s miss on the final netlist at 0.909 ns, traced afterwards to
+  the testbench (run record *Gate-level test=reset_fab at 0.909 ns*).
 - The correlation's settings for the flow (OpenROAD's extraction of the stage DEFs, the timer's
   handling of inputs that carry one signal) were not tried in a build.
 - Runs r1 to r4 were scratch builds, kept only as these figures; r6 and r7 are not in the table.

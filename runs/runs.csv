@@ -79,3 +79,7 @@ idle_power_1000_r10,2026-12-21,2939cdc,idle power,16,,,,,,56686,,"make idle-powe
 signoff_1000_r10,2026-12-21,2939cdc,signoff,16,105.3,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc.toml --record on r10 at 1000 ps: SIGNOFF PASS, 28 checks; setup +105.3/+213.4/+270.4 ps SS/TT/FF, hold +10.9 ps at FF in both modes, IR 1.61% VDD, 45.0 mW, workload encode 3.667 and decode 4.000 Gpixel/s"
 ci_clean_clone_2_0,2026-12-21,2939cdc,ci,16,,,,,,,,".ci/run in a clean clone with an empty environment and no ../shared, beside the sign-off runs: passed in 25.3 min (both benches, coverage, mutants, both crossing proofs with their must-fail checks, synthesis and placement at 909 ps with their checks, equivalence, scan shift, early sign-off with the grade configuration, reset check); 20.5 min at 3a303a9"
 gatesim_trace_r10,2026-12-21,2939cdc,gate-level simulation,16,,,,,,56686,,"sign-off's gate-level test=reset_fab (seed1, 0.909 ns) repeated on r10's synthesized and final netlists with a port probe and the testbench's random draws printed: ports equal to 456.7 ns, same values drawn, processes take them in another order on the final netlist; sweep meets 5 of 6 slices there; diagnostic copy with that check printing and a 90 us watchdog passes at 60.9 us"
+make_signoff_2_0,2026-12-21,2e654d6,make signoff,16,14.3,0,10.9,,0,56686,8067.0,"make signoff SIGNOFF_909_FLAGS=--record SIGNOFF_1000_FLAGS=--release in a clean clone, 8 threads: 94 min, exit 0, every part passed; final DEF byte for byte r10's (71397ca5...); clock report, idle ratio (909: 11.0% TT 13.6% SS; 1000: 11.1% TT), layout checks 41/41, scan shift, equivalence of three netlists, reset check, crossing proofs, correlation and hand-off at both periods passed"
+signoff_grade_2_0,2026-12-21,2e654d6,signoff,16,14.3,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc_1100.toml --record in make signoff's clean clone: SIGNOFF OPEN, 26 passed, gatesim open on final/test=reset_fab (tb/pending, the testbench's cause); the same 27 figures as r10's run"
+signoff_release_2_0_1000,2026-12-21,2e654d6,signoff,16,105.3,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc.toml --release in make signoff's clean clone: SIGNOFF PASS, 28 passed, record 29 of 29 within bounds; lock not applicable in the clone"
+signoff_release_2_0_909,2026-12-21,2e654d6,signoff,16,14.3,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc_1100.toml --release in make signoff's clean clone: SIGNOFF FAIL, 27 passed, gatesim failed on the pending final/test=reset_fab (a release run allows no open item); record 29 of 29"
