@@ -78,6 +78,22 @@ sweep, and ended with ``BENCH PASS`` at 60.9 us. With the locked 60 us watchdog,
 stopped at 60.5 us in the old-done sweep, since four more held passes had taken about 8 us. So
 on this traffic the locked test would also overrun its watchdog had the last pass met slice 4.
 
+Repeating the trace
+-------------------
+
+The probe is a module bound into ``fbc_tb`` that prints, at each rising edge of ``clk_core``,
+``clk_fab`` and ``clk_disp`` before 2.2 us, the time and the control signals of that clock's
+ports from the testbench's own nets. The package copy adds one line to ``random_word``::
+
+    if ($realtime < 2200.0) $display("RW %0.3f %08h", $realtime, random_state);
+
+Each netlist's build line is sign-off's ``build.log.cmd`` from its gate-level folder, with the
+probe file added, the copied testbench folder in place of ``tb/``, and its own object folder.
+The runs take the ``seed1`` plusargs of ``run.test=reset_fab.seed1.log.cmd`` and start in the
+project's root. The comparison starts at 150 ns, after every reset has ended, and leaves out
+the data, address and ``axi_wlast`` fields, which hold each model's uninitialized values until
+written and carry no handshake.
+
 Result
 ------
 
