@@ -83,3 +83,4 @@ make_signoff_2_0,2026-12-21,2e654d6,make signoff,16,14.3,0,10.9,,0,56686,8067.0,
 signoff_grade_2_0,2026-12-21,2e654d6,signoff,16,14.3,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc_1100.toml --record in make signoff's clean clone: SIGNOFF OPEN, 26 passed, gatesim open on final/test=reset_fab (tb/pending, the testbench's cause); the same 27 figures as r10's run"
 signoff_release_2_0_1000,2026-12-21,2e654d6,signoff,16,105.3,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc.toml --release in make signoff's clean clone: SIGNOFF PASS, 28 passed, record 29 of 29 within bounds; lock not applicable in the clone"
 signoff_release_2_0_909,2026-12-21,2e654d6,signoff,16,14.3,0,10.9,,0,56686,8067.0,"whole signoff run signoff/fbc_1100.toml --release in make signoff's clean clone: SIGNOFF FAIL, 27 passed, gatesim failed on the pending final/test=reset_fab (a release run allows no open item); record 29 of 29"
+ci_clean_clone_2_0_release,2026-12-21,8ba0286,ci,16,,,,,,,,".ci/run in a clean clone with an empty environment, after release 2.0's documents: passed in 21.2 min"
