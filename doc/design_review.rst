@@ -337,7 +337,8 @@ repository.
        finds no counterexample: the level is seen no later than the cleared pointer, on the
        same edge at worst, with nothing to spare. The specification states that, and what the
        proof leaves out. No RTL change.
-     - ``make crossing-proof`` (bounded to 32 and 23 clock events at both periods, not
-       inductive) and ``make crossing-proof-check``, where a read side that ignores the core
-       reset level and levels taken two edges late both fail (*Thetford-FBC specification*,
-       section Crossings under reset)
+     - ``make crossing-proof`` (the two reset properties proven without a bound at both
+       periods, the beat, progress and storage properties bounded to 32 and 23 clock events)
+       and ``make crossing-proof-check``, where a read side that ignores the core reset level
+       and levels taken two edges late fail, the second also in the unbounded tasks
+       (*Thetford-FBC specification*, section Crossings under reset)

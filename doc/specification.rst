@@ -995,7 +995,14 @@ The FIFO tasks check the following.
 - The RTL's check that no entry is written over before it is read, and that no storage address
   is written and read at the same instant.
 
-The FIFO tasks are bounded, not inductive. A run starts at power-on with both resets low, from
+The two reset properties (each side's reset overlaps one of the other side, and a reset held
+long enough has cleared both sides) are also proven without a bound, at both grades, by
+property-directed reachability in tasks of their own, ``fast_reach`` and ``slow_reach``. Those
+tasks leave out the other properties, the RTL's storage check among them. With a level first
+stage that may be two edges late, their check task ``reach_late`` fails on the read-side
+overlap.
+
+The other FIFO properties are bounded, not inductive. A run starts at power-on with both resets low, from
 a running FIFO with every pointer at any one value and nothing in flight, which traffic without
 resets reaches and which gives pointer wrap-around within a few writes, or with one or both
 resets held long enough to have cleared both sides and short of their minimum, so that a release
@@ -1059,9 +1066,10 @@ The proof leaves out the following, which rest on the testbench or on the argume
 - The fab side's job level, pending START and busy logic, and so the old done after the fab
   release of the fifth or sixth cycle (``test=reset_fab``).
 - The pulse sender's spacing of the error toggles, which the proof assumes.
-- The display FIFO beyond the depths in the table. Its tasks are bounded from the three starts,
-  not closed by induction. Traffic longer than the depth before a reset falls, and beats later
-  than the beats depth after a start, rest on the bound and on the testbench.
+- The display FIFO beyond the depths in the table, except for the two reset properties. Its
+  other tasks are bounded from the three starts, not closed by induction. Traffic longer than
+  the depth before a reset falls, and beats later than the beats depth after a start, rest on
+  the bound and on the testbench.
 - The display FIFO's storage macro and its data bits other than bit 0, which take the same path,
   ``scan_en`` (held low), and the line buffer beyond its readout handshake.
 - Receivers wider than one bit. Their bits share the reset level and the hold, and each bit is

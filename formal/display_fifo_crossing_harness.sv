@@ -18,6 +18,7 @@ module display_fifo_crossing_harness #(
   parameter int DISP_HELD_EDGES  = 6,     // rst_disp_n low this long has cleared both sides
   parameter bit CHECK_RESETS     = 1'b1,  // property groups
   parameter bit CHECK_BEATS      = 1'b1,
+  parameter bit CHECK_PROGRESS   = 1'b1,  // progress and storage port, with the reset group
   parameter bit IGNORE_CORE_LEVEL = 1'b0, // check: the read side never sees the core reset level
   parameter bit LEVEL_TWO_LATE   = 1'b0   // check: a level first stage may be two edges late
 ) (
@@ -493,11 +494,11 @@ module display_fifo_crossing_harness #(
           assert (disp_data[0] == tracked_data);
         end
       end
-      if (CHECK_RESETS) begin
+      if (CHECK_RESETS && CHECK_PROGRESS) begin
         assert (progress_wait <= 5'(PROGRESS_LIMIT));
       end
       // No write and read of one storage address at the same instant
-      if (CHECK_RESETS && core_event && disp_event && u_fifo.storage_write && u_fifo.fetch_enable) begin
+      if (CHECK_RESETS && CHECK_PROGRESS && core_event && disp_event && u_fifo.storage_write && u_fifo.fetch_enable) begin
         assert (u_fifo.write_pointer[6:0] != u_fifo.fetch_pointer[6:0]);
       end
     end
