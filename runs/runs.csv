@@ -87,3 +87,4 @@ ci_clean_clone_2_0_release,2026-12-21,8ba0286,ci,16,,,,,,,,".ci/run in a clean c
 fifo_pdr_whole_tasks,2026-12-21,1a0acd5,formal,16,,,,,,,,"display FIFO crossing tasks fast/slow resets and beats in prove mode with property-directed reachability (abc pdr), scratch copy, 60 min each: timed out; the two overlap properties and the held-reset property proven in both resets tasks, progress, storage-port and RTL storage checks and every beat property left open"
 fifo_reach_proof,2026-12-21,dfc4c5a,formal,16,,,,,,,,"make crossing-proof with the new unbounded tasks fast_reach and slow_reach (the two overlap properties and the held-reset property, abc pdr): PASS in 268 and 390 s beside other runs, crossing-proof 6.5 min in all; make crossing-proof-check: reach_late (level first stage two edges late) fails on the read-side overlap, as it must"
 drc_seeds_2_0,2026-12-21,2e654d6,signoff,16,,,,,0,56686,,"signoff run signoff/fbc.toml --only drc --seed 1 to 4 on release 2.0's layout (final DEF 71397ca5...), 2 cores each: PASS in each, 59 windows a draw; with the release run's draw 295 windows checked, 286 of them with distinct contents of the die's 294"
+ci_clean_clone_2_0_reach,2026-12-21,43da616,ci,16,,,,,,,,".ci/run in a clean clone with an empty environment, with the unbounded FIFO tasks and their must-fail task in the crossing proofs: passed in 21.6 min"
