@@ -68,8 +68,16 @@ module axi_memory
   wire [144:0] w_payload = {wdata, wstrb, wlast};
   wire [56:0]  ar_payload = {arid, araddr, arlen, arsize, arburst};
 
-  function automatic real ready_after(int low, int high);
-    return now_ns() + core_period_ns * random_range(low, high);
+  random_stream write_random = new("axi_memory.write");
+  random_stream response_random = new("axi_memory.response");
+  random_stream address_random = new("axi_memory.read_address");
+  random_stream read_random = new("axi_memory.read_data");
+
+  // A latency of at least one cycle keeps an entry from being offered on the edge that queues it.
+  function automatic real ready_after(random_stream random, int low, int high);
+    if (low < 1)
+      fail($sformatf("memory latency of %0d cycles, at least 1 needed", low));
+    return now_ns() + core_period_ns * random.range(low, high);
   endfunction
 
   function automatic bit last_beat_held();
@@ -115,7 +123,7 @@ module axi_memory
       end
       aw_stalled <= awvalid && !awready;
       aw_held <= aw_payload;
-      awready <= chance(aw_ready_percent);
+      awready <= write_random.chance(aw_ready_percent);
 
       if (w_stalled && (!wvalid || w_payload != w_held))
         fail("W beat dropped or changed before it was accepted");
@@ -128,7 +136,7 @@ module axi_memory
         request.beat++;
         if (request.beat == request.beats) begin
           void'(write_bursts.pop_front());
-          request.ready_ns = ready_after(b_latency_min, b_latency_max);
+          request.ready_ns = ready_after(write_random, b_latency_min, b_latency_max);
           responses.push_back(request);
         end else begin
           write_bursts[0] = request;
@@ -136,7 +144,7 @@ module axi_memory
       end
       w_stalled <= wvalid && !wready;
       w_held <= w_payload;
-      wready <= write_bursts.size() > 0 && chance(w_ready_percent);
+      wready <= write_bursts.size() > 0 && write_random.chance(w_ready_percent);
     end
   end
 
@@ -156,7 +164,7 @@ module axi_memory
       if (bvalid && !bready) begin
         bvalid <= 1;
       end else if (responses.size() > 0 && responses[0].ready_ns <= now_ns() + 0.001 && !response_held
-                   && !chance(b_gap_percent)) begin
+                   && !response_random.chance(b_gap_percent)) begin
         bvalid <= 1;
         bid <= responses[0].id;
         bresp <= 2'b00;
@@ -174,15 +182,32 @@ module axi_memory
     end
   end
 
-  // READ ADDRESS
+  // READ ADDRESS AND DATA
+  // One process, so that a request is checked against the beats taken before its edge, whatever
+  // order the simulator takes the processes of that edge in. Beats of the two IDs interleave at
+  // random. With header_runs set, a header burst waits a random number of data beats and then
+  // goes out in one run.
 
   always @(posedge clk) begin
     if (!rst_n) begin
       arready <= 0;
       ar_stalled <= 0;
+      rvalid <= 0;
+      header_in_run = 0;
+      header_delay = -1;
+      ready_unrequested = 0;
+      header_reads.delete();
+      data_reads.delete();
     end else begin
       burst_t       request;
       read_target_t target;
+      bit           data_ready;
+      bit           header_ready;
+      bit           pick_header;
+      bit           pick_data;
+      bit           requested;
+
+      // ADDRESS
       if (ar_stalled && (!arvalid || ar_payload != ar_held))
         fail("AR request dropped or changed before it was accepted");
       if (arvalid && arready) begin
@@ -194,7 +219,7 @@ module axi_memory
         request.index = target.index;
         request.header = target.header;
         request.beat = 0;
-        request.ready_ns = ready_after(r_latency_min, r_latency_max);
+        request.ready_ns = ready_after(address_random, r_latency_min, r_latency_max);
         if (request.header)
           header_reads.push_back(request);
         else
@@ -202,29 +227,7 @@ module axi_memory
       end
       ar_stalled <= arvalid && !arready;
       ar_held <= ar_payload;
-      arready <= chance(ar_ready_percent);
-    end
-  end
-
-  // READ DATA
-  // Beats of the two IDs interleave at random. With header_runs set, a header burst waits a
-  // random number of data beats and then goes out in one run.
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      rvalid <= 0;
-      header_in_run = 0;
-      header_delay = -1;
-      ready_unrequested = 0;
-      header_reads.delete();
-      data_reads.delete();
-    end else begin
-      burst_t request;
-      bit     data_ready;
-      bit     header_ready;
-      bit     pick_header;
-      bit     pick_data;
-      bit     requested;
+      arready <= address_random.chance(ar_ready_percent);
 
       // READY WITHOUT A REQUEST
       // The block takes only beats of its own read bursts, so rready may lead a burst's request by
@@ -273,10 +276,10 @@ module axi_memory
         pick_data = 0;
         if (header_runs) begin
           if (header_ready && header_delay < 0)
-            header_delay = random_range(0, 24);
+            header_delay = read_random.range(0, 24);
           if (header_in_run)
             pick_header = 1;
-          else if (chance(r_gap_percent))
+          else if (read_random.chance(r_gap_percent))
             ;
           else if (header_ready && (!data_ready || header_delay == 0))
             pick_header = 1;
@@ -284,9 +287,9 @@ module axi_memory
             pick_data = 1;
           if (pick_header)
             header_in_run = 1;
-        end else if (!chance(r_gap_percent)) begin
+        end else if (!read_random.chance(r_gap_percent)) begin
           if (header_ready && data_ready)
-            pick_header = chance(50);
+            pick_header = read_random.chance(50);
           else
             pick_header = header_ready;
           pick_data = data_ready && !pick_header;

@@ -14,6 +14,8 @@ module display_sink
   bit [63:0] held = 0;
   int        phase = 0;
 
+  random_stream random = new("display_sink");
+
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges++;
@@ -39,7 +41,7 @@ module display_sink
     else if (display_on_cycles > 0)
       ready <= phase < display_on_cycles;
     else
-      ready <= chance(display_ready_percent);
+      ready <= random.chance(display_ready_percent);
   end
 
 endmodule

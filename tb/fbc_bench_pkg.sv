@@ -17,6 +17,7 @@ package fbc_bench_pkg;
   localparam int  DECODER_WAKE = 4;           // freed strip to AR valid through a stopped gate and the AR slice
 
   real core_period_ns = 1.0;
+  real disp_period_ns = 1.6835;
   bit  checks_enabled = 0;
 
   function automatic real now_ns();
@@ -32,35 +33,61 @@ package fbc_bench_pkg;
     $display("[%0.1f ns] %s", now_ns(), text);
   endfunction
 
+  // WATCHDOG
+  // Each part of a test adds its longest expected time to the watchdog's deadline as it begins:
+  // a job its budget below, a reset or a planned wait its own. A test with more parts gets more
+  // time, and a hang, which begins no part, runs past the deadline. The margin is the 20 us that
+  // the deadline starts with, ahead of the power-up.
+
+  localparam real WATCHDOG_MARGIN_NS = 20000;
+  localparam real JOB_OVERHEAD_NS = 2000;      // descriptor, START, done and status accesses
+
+  real watchdog_ns = WATCHDOG_MARGIN_NS;
+
+  function automatic void allow_ns(real time_ns);
+    watchdog_ns += time_ns;
+  endfunction
+
   // RANDOM NUMBERS
+  // Each process that draws has a stream of its own, seeded from the test, the seed and the
+  // stream's name. The simulator may wake the processes of one clock edge in any order, so a
+  // shared stream would hand each of them a value that depends on that order.
 
-  int unsigned random_state = 32'h2545_f491;
+  class random_stream;
+    int unsigned state;
 
-  function automatic void seed_random(string text, int unsigned extra);
-    random_state = 32'h811c_9dc5;
-    for (int i = 0; i < text.len(); i++)
-      random_state = (random_state ^ 32'(text[i])) * 32'h0100_0193;
-    random_state = random_state ^ (extra * 32'h9e37_79b9);
-    if (random_state == 0)
-      random_state = 1;
-  endfunction
+    function new(string name);
+      string       test = "workload";
+      int unsigned seed = 1;
+      string       text;
+      void'($value$plusargs("test=%s", test));
+      void'($value$plusargs("seed=%d", seed));
+      text = {test, "/", name};
+      state = 32'h811c_9dc5;
+      for (int i = 0; i < text.len(); i++)
+        state = (state ^ 32'(text[i])) * 32'h0100_0193;
+      state = state ^ (seed * 32'h9e37_79b9);
+      if (state == 0)
+        state = 1;
+    endfunction
 
-  function automatic int unsigned random_word();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    return random_state;
-  endfunction
+    function int unsigned word();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
 
-  function automatic int random_range(int low, int high);
-    if (high <= low)
-      return low;
-    return low + int'(random_word() % 32'(high - low + 1));
-  endfunction
+    function int range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(word() % 32'(high - low + 1));
+    endfunction
 
-  function automatic bit chance(int percent);
-    return int'(random_word() % 100) < percent;
-  endfunction
+    function bit chance(int percent);
+      return int'(word() % 100) < percent;
+    endfunction
+  endclass
 
   // REGISTER MAP
 
@@ -292,6 +319,7 @@ package fbc_bench_pkg;
       encode_bursts_expected += (hb + 1) / 2 + (image.strip_words[s] + 7) / 8;
     end
     encode_active = 1;
+    allow_ns(encode_budget_ns(image));
   endfunction
 
   // CLEARED DESCRIPTOR
@@ -469,6 +497,7 @@ package fbc_bench_pkg;
     end
     begin_line_buffer();
     decode_active = 1;
+    allow_ns(decode_budget_ns(image));
   endfunction
 
   typedef struct {
@@ -582,9 +611,12 @@ package fbc_bench_pkg;
 
   // Called with each header beat taken. The decode rate of a strip is measured from its first
   // completed block to its last one, so a beat taken between the two falls inside that window.
+  // The line-buffer writes of the same edge come from other processes, so the beat is judged at
+  // the falling edge that follows (judge_edge).
+  int    header_beats_unjudged = 0;
+
   function automatic void header_beat_taken();
-    if (line_blocks_done > 0 && line_blocks_done < decode_image.width)
-      headers_in_window++;
+    header_beats_unjudged++;
   endfunction
 
   function automatic void begin_line_buffer();
@@ -649,9 +681,9 @@ package fbc_bench_pkg;
 
     if (line_rows[block][0] && line_rows[block][1] && line_rows[block][2] && line_rows[block][3]) begin
       key = line_strip * 1024 + decode_image.block_last_word[line_strip * decode_image.width + block];
-      if (!data_beat_ns.exists(key))
+      if (!data_beat_ns.exists(key) || data_beat_ns[key] > now_ns() - 0.001)
         fail($sformatf("block %0d of strip %0d written before its last data word arrived", block, line_strip));
-      latency = int'((now_ns() - data_beat_ns[key]) / core_period_ns + 0.5);
+      latency = $rtoi((now_ns() - data_beat_ns[key]) / core_period_ns + 0.5);
       if (line_blocks_done == 0)
         line_first_block_ns = now_ns();
       line_blocks_done++;
@@ -685,22 +717,46 @@ package fbc_bench_pkg;
   // Called by the fakeram_256x128 model on every read. A strip is freed by the read of its last
   // block on line 3, in the lower macro. If the decoder sat idle long enough for its region to stop,
   // this wake gets no clocked edge before t0+2 and the request still has to pass the AR slice. The
-  // gate's wake steps are fixed, so every such wake must give the same delay.
+  // gate's wake steps are fixed, so every such wake must give the same delay. Whether the decoder
+  // was busy on the same edge comes from other processes, so the read is judged at the falling
+  // edge that follows (judge_edge).
+  bit        strip_read_unjudged = 0;
+  string     strip_read_macro;
+  bit [7:0]  strip_read_address;
+  real       strip_read_ns;
+
   function automatic void line_buffer_read(string macro_name, bit [7:0] address);
-    int  slot;
-    real quiet;
     if (!checks_enabled || !address[7] || !contains(macro_name, "lower"))
       return;
-    slot = contains(macro_name, "strip1") ? 1 : 0;
-    if (int'(address[6:0]) != slot_width[slot] - 1)
+    strip_read_unjudged = 1;
+    strip_read_macro = macro_name;
+    strip_read_address = address;
+    strip_read_ns = now_ns();
+  endfunction
+
+  function automatic void judge_strip_read();
+    int  slot;
+    real quiet;
+    slot = contains(strip_read_macro, "strip1") ? 1 : 0;
+    if (int'(strip_read_address[6:0]) != slot_width[slot] - 1)
       return;
     quiet = DECODER_QUIET * core_period_ns;
-    if (decode_active && read_first_ns >= 0 && now_ns() - decoder_busy_ns >= quiet
-        && now_ns() - slot_freed_ns >= quiet)
-      wake_from_ns = now_ns();
+    if (decode_active && read_first_ns >= 0 && strip_read_ns - decoder_busy_ns >= quiet
+        && strip_read_ns - slot_freed_ns >= quiet)
+      wake_from_ns = strip_read_ns;
     else
       wake_from_ns = -1;
-    slot_freed_ns = now_ns();
+    slot_freed_ns = strip_read_ns;
+  endfunction
+
+  // Called at each falling clk_core edge, once every process of the rising edge before it has run.
+  function automatic void judge_edge();
+    if (header_beats_unjudged > 0 && line_blocks_done > 0 && line_blocks_done < decode_image.width)
+      headers_in_window += header_beats_unjudged;
+    header_beats_unjudged = 0;
+    if (strip_read_unjudged)
+      judge_strip_read();
+    strip_read_unjudged = 0;
   endfunction
 
   // Called with each AR valid sampled at a clock edge, so it rose one edge earlier.
@@ -708,7 +764,7 @@ package fbc_bench_pkg;
     int rise;
     if (wake_from_ns < 0)
       return;
-    rise = int'((now_ns() - wake_from_ns) / core_period_ns + 0.5) - 1;
+    rise = $rtoi((now_ns() - wake_from_ns) / core_period_ns + 0.5) - 1;
     wake_from_ns = -1;
     if (!decode_active)
       return;
@@ -861,6 +917,40 @@ package fbc_bench_pkg;
     return text.len() > 0 ? text : "no job open";
   endfunction
 
+  // JOB BUDGETS
+
+  // Longest expected time of an encode job: every pixel beat, W beat, AW request and response at the
+  // lowest rate that the traffic settings give, one after another, and the response latency.
+  function automatic real encode_budget_ns(surface image);
+    real cycles;
+    cycles = image.pixels.size() * 100.0 / (100 - pixel_gap_percent)
+             + encode_beats_expected * 100.0 / w_ready_percent
+             + encode_bursts_expected * (100.0 / aw_ready_percent + 100.0 / (100 - b_gap_percent))
+             + b_latency_max;
+    return cycles * core_period_ns + JOB_OVERHEAD_NS;
+  endfunction
+
+  // Longest expected time of a decode job: every R beat at the lowest rate that the traffic settings
+  // give, every burst's request and latency one after another, and every display entry at the
+  // display's ready rate.
+  function automatic real decode_budget_ns(surface image);
+    int  hb = image.header_beats();
+    int  beats = 0;
+    int  bursts = 0;
+    real ready = display_ready_percent;
+    real cycles;
+    for (int s = 0; s < image.strips; s++) begin
+      beats += hb + image.strip_words[s];
+      bursts += (hb + 15) / 16 + (image.strip_words[s] + 15) / 16;
+    end
+    if (display_on_cycles > 0)
+      ready = 100.0 * display_on_cycles / (display_on_cycles + display_off_cycles);
+    if (ready < 1)
+      ready = 1;
+    cycles = beats * 100.0 / (100 - r_gap_percent) + bursts * (100.0 / ar_ready_percent + r_latency_max);
+    return cycles * core_period_ns + image.display.size() * disp_period_ns * 100.0 / ready + JOB_OVERHEAD_NS;
+  endfunction
+
   // REGISTER PORT
   // Tests reach the AHB master through a request queue, so every access shares one bus process.
 
@@ -870,7 +960,7 @@ package fbc_bench_pkg;
     bit [31:0] value;
   } ahb_request_t;
 
-  event         fab_edge;                 // each rising clk_fab edge, after irq_level is sampled
+  event         fab_edge;                 // each falling clk_fab edge, after irq_level is sampled
   bit           irq_level = 0;
   ahb_request_t ahb_requests[$];
   bit [31:0]    ahb_results [int];
@@ -889,6 +979,7 @@ package fbc_bench_pkg;
 
     task automatic wait_ns(real delay_ns);
       real limit = now_ns() + delay_ns;
+      allow_ns(delay_ns);
       while (now_ns() < limit)
         @(fab_edge);
     endtask

@@ -2,10 +2,20 @@
 module fbc_tb;
   import fbc_bench_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 10fs;
+
   // CLOCKS
+  // Every half period is a whole number of 10 fs steps, so each clock runs at exactly its period,
+  // clk_core at 0.909 ns with two halves of 454.5 ps. The phases put the edges of the three clocks
+  // on different fractions of a picosecond, so no two clocks ever share a time step.
 
   localparam real DISP_PERIOD_NS = 1.6835;
   localparam real FAB_PERIOD_NS = 5.0;
+  localparam real STEPS_PER_NS = 1.0e5;           // 10 fs steps
+  localparam real CORE_PHASE_NS = 0.37;           // edges on 0.00 and 0.50 ps
+  localparam real DISP_PHASE_NS = 0.11006;        // edges on 0.06, 0.31, 0.56 and 0.81 ps
+  localparam real FAB_PHASE_NS = 1.93013;         // edges on 0.13 ps
 
   real  core_period = 1.0;
   logic clk_core = 0;
@@ -16,19 +26,44 @@ module fbc_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
     core_period_ns = core_period;
-    #0.37;
+    if (!whole_steps(core_period / 2.0))
+      fail($sformatf("clk_core period %0.6f ns is not two whole halves of 10 fs steps", core_period));
+    #(CORE_PHASE_NS);
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
-    #0.11;
+    #(DISP_PHASE_NS);
     forever #(DISP_PERIOD_NS / 2.0) clk_disp = ~clk_disp;
   end
 
   initial begin
-    #1.93;
+    #(FAB_PHASE_NS);
     forever #(FAB_PERIOD_NS / 2.0) clk_fab = ~clk_fab;
   end
+
+  function automatic longint steps(real time_ns);
+    return longint'(time_ns * STEPS_PER_NS);
+  endfunction
+
+  function automatic bit whole_steps(real time_ns);
+    return time_ns * STEPS_PER_NS - real'(steps(time_ns)) < 1.0e-6
+           && real'(steps(time_ns)) - time_ns * STEPS_PER_NS < 1.0e-6;
+  endfunction
+
+  function automatic bit edge_at(longint time_steps, real phase_ns, real half_ns);
+    return time_steps >= steps(phase_ns) && (time_steps - steps(phase_ns)) % steps(half_ns) == 0;
+  endfunction
+
+  // A sequence's own delay must not end on a clock edge, where the processes of that clock act, so
+  // the end moves on by 10 fs while it meets one.
+  function automatic real off_edges(real delay_ns);
+    longint target = steps(now_ns() + delay_ns);
+    while (edge_at(target, CORE_PHASE_NS, core_period / 2.0) || edge_at(target, DISP_PHASE_NS, DISP_PERIOD_NS / 2.0)
+           || edge_at(target, FAB_PHASE_NS, FAB_PERIOD_NS / 2.0))
+      target++;
+    return real'(target) / STEPS_PER_NS - now_ns();
+  endfunction
 
   // DEVICE UNDER TEST
 
@@ -218,7 +253,6 @@ module fbc_tb;
   // WATCHDOG
 
   string test = "workload";
-  real   watchdog_ns = 80000;
 
   initial begin
     forever begin
@@ -234,18 +268,24 @@ module fbc_tb;
 
   real fab_rise_ns = 0;
   real core_rise_ns = 0;
-  real core_step_ns = 1.0;                        // measured, 0.910 ns at a period of 0.909 ns
+  real core_step_ns = 1.0;                        // measured
 
   always @(posedge clk_core) begin
     core_step_ns = now_ns() - core_rise_ns;
     core_rise_ns = now_ns();
   end
 
-  always @(posedge clk_fab) begin
-    irq_level = irq;
-    fab_rise_ns = now_ns();
-    -> fab_edge;
+  // A sequence that waits for a falling clk_core edge resumes on core_fall, once the monitors have
+  // judged what the rising edge before it recorded.
+  event core_fall;
+
+  always @(negedge clk_core) begin
+    judge_edge();
+    -> core_fall;
   end
+
+  always @(posedge clk_fab)
+    fab_rise_ns = now_ns();
 
   // FAB RESET RELEASE
   // A release with a transfer on the same edge is driven from this process. The simulator does
@@ -275,12 +315,16 @@ module fbc_tb;
     return ahb_hreadyout && ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == REG_START;
   endfunction
 
+  // The register port and the sequences resume on fab_edge, after this monitor and the irq sample,
+  // so they never share a time step with the AHB master, which acts on the rising edge.
   always @(negedge clk_fab) begin
     if (ahb_hreadyout) begin
       if (start_in_data_phase)
         start_data_end_ns = now_ns() + FAB_PERIOD_NS / 2.0;
       start_in_data_phase = start_address_phase();
     end
+    irq_level = irq;
+    -> fab_edge;
   end
 
   // POWER WINDOWS
@@ -293,8 +337,15 @@ module fbc_tb;
   // TEST SEQUENCES
   // The sequences live in a class because its methods are compiled once, where tasks of the
   // module would be copied into every caller.
+  //
+  // The bus models and the memory models act on rising edges. A sequence reads what they record
+  // after a falling edge or fab_edge, and on a rising edge of a clock it drives pins non-blocking
+  // and touches nothing else that a process of that clock uses, so that no value it reads or
+  // writes depends on the order of the processes of one edge.
 
   class bench_sequence;
+
+    random_stream random = new("sequence");
 
     // JOBS
 
@@ -345,7 +396,7 @@ module fbc_tb;
     task wait_display_drained(real timeout_ns = 15000);
       real limit = now_ns() + timeout_ns;
       while (display_expected.size() > 0) begin
-        @(posedge clk_disp);
+        @(negedge clk_disp);
         if (now_ns() > limit)
           fail($sformatf("display stream stalled with %0d entries still expected", display_expected.size()));
       end
@@ -354,7 +405,7 @@ module fbc_tb;
     task wait_encode_written(real timeout_ns = 15000);
       real limit = now_ns() + timeout_ns;
       while (!encode_complete()) begin
-        @(posedge clk_core);
+        @(core_fall);
         if (now_ns() > limit)
           fail($sformatf("encode job %s: %0d of %0d beats written, %0d of %0d responses", encode_image.name,
                          encode_beats_written, encode_beats_expected, encode_responses, encode_bursts_expected));
@@ -364,7 +415,7 @@ module fbc_tb;
     task wait_decode_written(real timeout_ns = 15000);
       real limit = now_ns() + timeout_ns;
       while (!decode_complete()) begin
-        @(posedge clk_core);
+        @(core_fall);
         if (now_ns() > limit)
           fail($sformatf("decode job %s: %0d of %0d strips written", decode_image.name, line_strip,
                          decode_image.strips));
@@ -433,10 +484,13 @@ module fbc_tb;
     function placement_t place_at(surface image, int slot);
       bit [39:0] header_base = 40'h00_4012_3400 + 40'(slot) * 40'h00_0100_0000;
       bit [39:0] data_base = 40'h80_0000_0f00 + 40'(slot) * 40'h01_0000_0000;
-      return make_placement(image, header_base, data_base, random_range(0, 5));
+      return make_placement(image, header_base, data_base, random.range(0, 5));
     endfunction
 
     // RESETS
+    // A reset part's longest expected time: two STATUS waits of up to 2 us and a few accesses.
+
+    localparam real RESET_PART_NS = 5000;
 
     task power_up();
       rst_core_n = 0;
@@ -450,6 +504,7 @@ module fbc_tb;
       @(posedge clk_fab);
       rst_fab_n <= 1;
       repeat (2) @(posedge clk_fab);
+      @(fab_edge);
       checks_enabled = 1;
       regs.check(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after power-up");
       regs.wait_status(32'h3f, 0, "STATUS after power-up");
@@ -463,7 +518,9 @@ module fbc_tb;
     // Asserts rst_core_n at a random phase, checks the fab side's view, and releases it on a
     // clk_core edge with a pixel beat offered in the first cycle after it.
     task core_reset(int display_allowance, bit [31:0] aborted_bits, surface next_pixels);
-      #(core_period * random_range(1, 97) / 100.0);
+      allow_ns(RESET_PART_NS);
+      @(posedge clk_core);
+      #(off_edges(core_period * random.range(1, 97) / 100.0));
       rst_core_n = 0;
       encode_active = 0;
       decode_active = 0;
@@ -481,11 +538,11 @@ module fbc_tb;
       irq_seen &= ~aborted_bits;
       regs.wait_ns(30);
 
-      @(negedge clk_core);
+      @(core_fall);
       pixel_release_next = 1;
       @(posedge clk_core);
       rst_core_n <= 1;
-      @(negedge clk_core);
+      @(core_fall);
       pixel_release_next = 0;
       regs.wait_status(32'h1f, 0, "core reset released");
       note("core reset done");
@@ -493,7 +550,9 @@ module fbc_tb;
 
     task display_reset();
       int saved_percent = display_ready_percent;
-      #(DISP_PERIOD_NS * random_range(1, 97) / 100.0);
+      allow_ns(RESET_PART_NS);
+      @(posedge clk_disp);
+      #(off_edges(DISP_PERIOD_NS * random.range(1, 97) / 100.0));
       rst_disp_n = 0;
       display_reset_begin();
       regs.wait_status(32'h20, 32'h20, "display reset seen by the fab side");
@@ -501,6 +560,7 @@ module fbc_tb;
       @(posedge clk_disp);
       rst_disp_n <= 1;
       repeat (4) @(posedge clk_disp);
+      @(negedge clk_disp);
       display_ready_percent = saved_percent;
       regs.wait_status(32'h20, 0, "display reset released");
       note("display reset done");
@@ -509,7 +569,9 @@ module fbc_tb;
     // Releases rst_fab_n on a clk_fab edge with first_address written in the first cycle after it.
     task fab_reset(bit [11:0] first_address, bit [31:0] first_value);
       int ticket;
-      #(FAB_PERIOD_NS * random_range(1, 97) / 100.0);
+      allow_ns(RESET_PART_NS);
+      @(posedge clk_fab);
+      #(off_edges(FAB_PERIOD_NS * random.range(1, 97) / 100.0));
       rst_fab_n <= 0;
       repeat (10) @(posedge clk_fab);
       @(negedge clk_fab);
@@ -523,7 +585,7 @@ module fbc_tb;
       ahb_release_next = 0;
       fab_release_next = 0;
       while (ahb_completed <= ticket)
-        @(posedge clk_fab);
+        @(fab_edge);
       ahb_results.delete(ticket);
       regs.check(first_address, first_value, 32'hffff_ffff, "write in the first cycle after the fab reset");
       regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, "IRQ_STATUS after the fab reset");
@@ -548,9 +610,9 @@ module fbc_tb;
       if (core_edges > 0) begin
         repeat (2) @(posedge clk_fab);
         repeat (core_edges) @(posedge clk_core);
-        #(offset_ns);
+        #(off_edges(offset_ns));
       end else begin
-        #(1.5 * FAB_PERIOD_NS + offset_ns);
+        #(off_edges(1.5 * FAB_PERIOD_NS + offset_ns));
       end
       rst_fab_n <= 0;
       reset_ns = now_ns();
@@ -716,7 +778,7 @@ module fbc_tb;
       regs.wait_ns(100);
       idle_start_ns = now_ns();
       while (display_expected.size() > 128)
-        @(posedge clk_disp);
+        @(negedge clk_disp);
       idle_end_ns = now_ns();
       if (idle_end_ns - idle_start_ns < 1000)
         fail($sformatf("idle window only %0.0f ns long", idle_end_ns - idle_start_ns));
@@ -865,7 +927,7 @@ module fbc_tb;
       prepare_decode(tiny, place_at(tiny, 9));
       start(2'b10);
       while (display_expected.size() > 2 * tiny.display.size() + 150)
-        @(posedge clk_disp);
+        @(negedge clk_disp);
       display_ready_percent = 20;
       regs.wait_done(32'h2);
       close_decode();
@@ -892,7 +954,7 @@ module fbc_tb;
       prepare_decode(flat, place_at(flat, 1));
       start(2'b11);
       while (pixels_accepted < 8 * flat.width || line_strip < 2)
-        @(posedge clk_core);
+        @(core_fall);
       regs.wait_ns(1500);
       if (disp_valid !== 1'b1)
         fail("no display beat offered before the core reset");
@@ -922,7 +984,7 @@ module fbc_tb;
       prepare_decode(flat, place_at(flat, 5));
       start(2'b11);
       while (pixels_accepted < 500 || line_strip < 1)
-        @(posedge clk_core);
+        @(core_fall);
       irq_forbidden = 1;
       core_reset(6, 32'hc, tiny);
       regs.wait_ns(500);
@@ -945,7 +1007,7 @@ module fbc_tb;
       start(2'b10);
       mark = display_taken;
       while (display_taken < mark + 300)
-        @(posedge clk_disp);
+        @(negedge clk_disp);
       irq_forbidden = 1;
       core_reset(6, 32'h8, tiny);
       regs.wait_ns(500);
@@ -1006,6 +1068,7 @@ module fbc_tb;
       real   core_release_ns;
       real   fab_release_ns;
       string what;
+      allow_ns(RESET_PART_NS);
 
       // ODD TOGGLES
       regs.write(REG_IRQ_ENABLE, 32'h3);
@@ -1087,6 +1150,7 @@ module fbc_tb;
       bit [31:0] earlier;
       bit [31:0] status;
       bit [31:0] after;
+      allow_ns(2 * RESET_PART_NS + low_ns);
 
       // ORPHAN
       regs.wait_status(32'hff, 0, {"idle before the ", what});
@@ -1108,6 +1172,7 @@ module fbc_tb;
       // CORE RESET
       @(posedge clk_core);
       rst_core_n <= 0;
+      @(core_fall);
       if (decode) begin
         decode_active = 0;
         display_expected.delete();
@@ -1118,6 +1183,7 @@ module fbc_tb;
       end
       repeat (core_cycles_covering(low_ns)) @(posedge clk_core);
       rst_core_n <= 1;
+      @(core_fall);
       pixel_hold = 0;
       r_latency_min = 20;
       r_latency_max = 20;
@@ -1163,13 +1229,14 @@ module fbc_tb;
       start(2'b11);
       mark = display_taken;
       while (display_taken < mark + 600)
-        @(posedge clk_disp);
+        @(negedge clk_disp);
       display_reset();
       regs.wait_done(32'h3);
       close_encode();
       close_decode();
+      allow_ns(2000);
       while (now_ns() - display_last_ns < 1500)
-        @(posedge clk_disp);
+        @(negedge clk_disp);
       display_resync_check(DISPLAY_LOSS_LIMIT);
 
       // SECOND JOBS, AFTER ONE COMPLETED JOB EACH
@@ -1179,13 +1246,14 @@ module fbc_tb;
       start(2'b10);
       mark = display_taken;
       while (display_taken < mark + 600)
-        @(posedge clk_disp);
+        @(negedge clk_disp);
       display_reset();
       regs.wait_done(32'h3);
       close_encode();
       close_decode();
+      allow_ns(2000);
       while (now_ns() - display_last_ns < 1500)
-        @(posedge clk_disp);
+        @(negedge clk_disp);
       display_resync_check(DISPLAY_LOSS_LIMIT);
     endtask
 
@@ -1216,7 +1284,7 @@ module fbc_tb;
       mark = display_taken;
       start(2'b11);
       while (pixels_accepted < 256 || display_taken < mark + 200)
-        @(posedge clk_core);
+        @(core_fall);
       irq_forbidden = 1;
       fab_reset(REG_DEC_HEADER_BASE, 32'h00ab_cd00);
       regs.write(REG_IRQ_ENABLE, 32'h7f);
@@ -1244,7 +1312,7 @@ module fbc_tb;
       mark = display_taken;
       start(2'b11);
       while (pixels_accepted < 256 || display_taken < mark + 200)
-        @(posedge clk_core);
+        @(core_fall);
       irq_forbidden = 1;
       fab_reset(REG_IRQ_ENABLE, 32'h7f);
       wait_encode_written();
@@ -1274,13 +1342,15 @@ module fbc_tb;
       // eight clk_core cycles against clk_fab. One pass for each slice grows the latency by the step.
       // The phase of clk_core at each START moves the ends by up to a cycle, so each slice still
       // missing then gets a pass that holds the last data beat back to end the job on an edge in it.
-      // The time from that beat to the end comes from the pass before, and a held beat ends the job a
-      // cycle sooner than one in a burst, so a slice can take a second try.
+      // The time from that beat to the end is measured again on every pass. A held pass ends on its
+      // aim unless that time changed since the pass before, and then the next pass aims with the new
+      // one, so each missing slice takes at most two held passes and the sweep at most three passes
+      // for each slice.
       held_start_ns = 7 * FAB_PERIOD_NS + 9 * core_period;
       slices = int'($ceil(FAB_PERIOD_NS / core_period - 0.001));
       step = held_latency_step(2 * narrow.strips, slices);
       slices_seen = 0;
-      for (int pass = 0; pass < 2 * slices; pass++) begin
+      for (int pass = 0; pass < 3 * slices; pass++) begin
         target = pass < slices ? -1 : missing_slice(slices_seen, slices);
         if (pass >= slices && target < 0)
           break;
@@ -1295,7 +1365,7 @@ module fbc_tb;
           r_last_from_ns = end_edge_ns - (tail_cycles + 1) * core_step_ns - 0.0005;
         end
         while (header_delivered[0] == 0)
-          @(posedge clk_core);
+          @(core_fall);
         irq_forbidden = 1;
         fab_reset(REG_IRQ_ENABLE, 32'h2);
         later = place_at(narrow, pass < 5 ? 9 + 2 * pass : 41 + 2 * pass);
@@ -1307,7 +1377,7 @@ module fbc_tb;
         close_decode();
         old_end_ns = line_last_strip_ns;
         r_last_from_ns = -1;
-        tail_cycles = int'((old_end_ns - last_beat_ns) / core_step_ns + 0.5);
+        tail_cycles = $rtoi((old_end_ns - last_beat_ns) / core_step_ns + 0.5);
         if (old_end_ns - old_start_ns > longest_ns)
           longest_ns = old_end_ns - old_start_ns;
         if (target >= 0 && (old_end_ns < end_edge_ns - core_step_ns - 0.01 || old_end_ns > end_edge_ns + core_step_ns + 0.01))
@@ -1395,6 +1465,7 @@ module fbc_tb;
       bit [1:0]  count_after;
       bit        finished;
       bit        ran;
+      allow_ns(RESET_PART_NS + low_ns + lost_window_ns);
 
       regs.wait_status(32'hff, 0, {"idle before the ", what});
       if (decode) begin
@@ -1547,6 +1618,7 @@ module fbc_tb;
       bit [31:0]  status;
       bit [31:0]  value;
       string      what;
+      allow_ns(RESET_PART_NS);
 
       // OLD JOB, LEFT RUNNING
       // A response is taken one clk_core edge after the memory offers it.
@@ -1604,6 +1676,7 @@ module fbc_tb;
       regs.write(REG_IRQ_ENABLE, 32'h1);
       pixel_pause_beats = 4 * image.width;
       pixel_pause_ns = 2000;
+      allow_ns(pixel_pause_ns * image.strips);
 
       // Each pause falls between strips and outlasts the drain and the close hold-off, so every
       // resumed beat meets a stopped encoder and gets pix_tready at e+5.
@@ -1704,7 +1777,7 @@ module fbc_tb;
       wait_display_drained();
 
       // START DURING A CORE RESET
-      #(core_period * 0.4);
+      #(off_edges(core_period * 0.4));
       rst_core_n = 0;
       regs.wait_status(32'h1f, 32'h10, "core reset seen by the fab side");
       prepare_encode(tiny, place_at(tiny, 6));
@@ -1791,6 +1864,7 @@ module fbc_tb;
 
     task finish_run();
       regs.wait_ns(300);
+      note($sformatf("watchdog deadline %0.0f ns", watchdog_ns));
       regs.collect_irq();
       if (irq_seen != 0)
         fail($sformatf("IRQ_STATUS bits %08h left over at the end of the run", irq_seen));
@@ -1827,13 +1901,8 @@ module fbc_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
-    seed_random(test, seed);
+    disp_period_ns = DISP_PERIOD_NS;
     note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test, seed, core_period));
-    case (test)
-      "workload": watchdog_ns = 80000;
-      "uniform", "flat": watchdog_ns = 100000;
-      default: watchdog_ns = 60000;
-    endcase
 
     bench.power_up();
     case (test)

@@ -16,9 +16,11 @@ module pixel_source
   bit  resuming = 0;
   int  wake_cycles = 0;
 
+  random_stream random = new("pixel_source");
+
   task automatic offer();
     bit resume = pause_until_ns > 0 && now_ns() >= pause_until_ns;
-    if (pixel_queue.size() > 0 && !pixel_hold && now_ns() >= pause_until_ns && !chance(pixel_gap_percent)) begin
+    if (pixel_queue.size() > 0 && !pixel_hold && now_ns() >= pause_until_ns && !random.chance(pixel_gap_percent)) begin
       tvalid <= 1;
       tdata <= pixel_queue[0].data;
       tlast <= pixel_queue[0].last;
