@@ -866,6 +866,21 @@ module fbc_tb;
       wait_display_drained();
     endtask
 
+    // DISPLAY STALLED WITH THE FIFO FULL
+    // The display takes nothing for 2 us of a decode job, so the line buffer and the display FIFO
+    // fill and the FIFO's write side waits full. Every entry must then come out once and in order.
+    task display_stall(surface image, int slot);
+      use_full_speed();
+      display_hold = 1;
+      prepare_decode(image, place_at(image, slot));
+      start(2'b10);
+      regs.wait_ns(2000);
+      display_hold = 0;
+      regs.wait_done(32'h2);
+      close_decode();
+      wait_display_drained();
+    endtask
+
     task test_gradient_odd();
       surface gradient = load_surface("gradient");
       surface odd = load_surface("odd_width");
@@ -1927,6 +1942,7 @@ module fbc_tb;
         regs.write(REG_IRQ_ENABLE, 32'h3);
         bench.test_roundtrip("raw", 0, 24, 10);
         bench.test_roundtrip("noise_high", 1);
+        bench.display_stall(load_surface("gradient"), 4);
         bench.measure_encode("rate_random", "encode_random_gpixel_s", RANDOM_GPIXEL_S, 2);
         bench.measure_encode("rate_raw", "encode_raw_gpixel_s", RAW_SHARE * AXI_RAW_PIXELS / core_period, 3);
       end
