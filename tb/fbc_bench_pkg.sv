@@ -34,10 +34,10 @@ package fbc_bench_pkg;
   endfunction
 
   // WATCHDOG
-  // Each part of a test adds its longest expected time to the watchdog's deadline as it begins:
-  // a job its budget below, a reset or a planned wait its own. A test with more parts gets more
-  // time, and a hang, which begins no part, runs past the deadline. The margin is the 20 us that
-  // the deadline starts with, ahead of the power-up.
+  // Each part of a test gives its longest expected time as it begins: a job its budget below, a
+  // reset or a planned wait its own. The deadline is the latest end of a part begun so far, plus a
+  // margin of 20 us, so a test with more parts gets more time, and a hang, which begins no part, runs
+  // past it.
 
   localparam real WATCHDOG_MARGIN_NS = 20000;
   localparam real JOB_OVERHEAD_NS = 2000;      // descriptor, START, done and status accesses
@@ -45,7 +45,8 @@ package fbc_bench_pkg;
   real watchdog_ns = WATCHDOG_MARGIN_NS;
 
   function automatic void allow_ns(real time_ns);
-    watchdog_ns += time_ns;
+    if (now_ns() + time_ns + WATCHDOG_MARGIN_NS > watchdog_ns)
+      watchdog_ns = now_ns() + time_ns + WATCHDOG_MARGIN_NS;
   endfunction
 
   // RANDOM NUMBERS
@@ -960,7 +961,8 @@ package fbc_bench_pkg;
     bit [31:0] value;
   } ahb_request_t;
 
-  event         fab_edge;                 // each falling clk_fab edge, after irq_level is sampled
+  int           fab_falls = 0;            // falling clk_fab edges, counted after irq_level is sampled
+  real          fab_fall_ns = -1;
   bit           irq_level = 0;
   ahb_request_t ahb_requests[$];
   bit [31:0]    ahb_results [int];
@@ -971,17 +973,27 @@ package fbc_bench_pkg;
   bit [31:0]    irq_allowed = 0;
   bit           use_irq = 1;
 
+  // Waits for the next falling clk_fab edge, after the monitor that counts it. A wait on a named
+  // event can end early in the simulator when the event fired in the time step before, so the
+  // edges are counted instead.
+  task automatic next_fab_edge();
+    int mark = fab_falls;
+    wait (fab_falls != mark);
+    if (now_ns() != fab_fall_ns)
+      fail("a wait for a falling clk_fab edge ended off the edge");
+  endtask
+
   class register_port;
 
     task automatic wait_cycles(int cycles);
-      repeat (cycles) @(fab_edge);
+      repeat (cycles) next_fab_edge();
     endtask
 
     task automatic wait_ns(real delay_ns);
       real limit = now_ns() + delay_ns;
       allow_ns(delay_ns);
       while (now_ns() < limit)
-        @(fab_edge);
+        next_fab_edge();
     endtask
 
     task automatic transfer(bit write, bit [11:0] address, bit [31:0] value, output bit [31:0] result);
@@ -989,7 +1001,7 @@ package fbc_bench_pkg;
       ahb_issued++;
       ahb_requests.push_back('{write, address, value});
       while (ahb_completed <= ticket)
-        @(fab_edge);
+        next_fab_edge();
       result = ahb_results[ticket];
       ahb_results.delete(ticket);
     endtask
@@ -1012,7 +1024,7 @@ package fbc_bench_pkg;
         ahb_issued++;
       end
       while (ahb_completed < first + count)
-        @(fab_edge);
+        next_fab_edge();
       for (int i = 0; i < count; i++) begin
         values.push_back(ahb_results[first + i]);
         ahb_results.delete(first + i);
@@ -1067,7 +1079,7 @@ package fbc_bench_pkg;
       while ((irq_seen & bits) != bits) begin
         if (use_irq) begin
           while (!irq_level) begin
-            @(fab_edge);
+            next_fab_edge();
             if (now_ns() > limit) begin
               read(REG_STATUS, status);
               read(REG_IRQ_STATUS, pending);

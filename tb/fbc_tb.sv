@@ -1,9 +1,9 @@
 // Top-level self-checking testbench of fbc.
 module fbc_tb;
-  import fbc_bench_pkg::*;
-
   timeunit 1ns;
   timeprecision 10fs;
+
+  import fbc_bench_pkg::*;
 
   // CLOCKS
   // Every half period is a whole number of 10 fs steps, so each clock runs at exactly its period,
@@ -253,12 +253,15 @@ module fbc_tb;
   // WATCHDOG
 
   string test = "workload";
+  real   watchdog_least_ns = -1;                  // least time left to the deadline, for the record
 
   initial begin
     forever begin
       #500;
       if (now_ns() > watchdog_ns)
         fail($sformatf("watchdog: test %s still running after %0.0f ns", test, watchdog_ns));
+      if (watchdog_least_ns < 0 || watchdog_ns - now_ns() < watchdog_least_ns)
+        watchdog_least_ns = watchdog_ns - now_ns();
     end
   end
 
@@ -272,16 +275,20 @@ module fbc_tb;
 
   always @(posedge clk_core) begin
     core_step_ns = now_ns() - core_rise_ns;
+    if (core_rise_ns > 0 && (core_step_ns - core_period > 1.0e-6 || core_period - core_step_ns > 1.0e-6))
+      fail($sformatf("clk_core period measured %0.6f ns, %0.6f ns expected", core_step_ns, core_period));
     core_rise_ns = now_ns();
   end
 
-  // A sequence that waits for a falling clk_core edge resumes on core_fall, once the monitors have
-  // judged what the rising edge before it recorded.
-  event core_fall;
+  // A sequence that waits for a falling clk_core edge counts it here (next_core_fall), once the
+  // monitors have judged what the rising edge before it recorded.
+  int  core_falls = 0;
+  real core_fall_ns = -1;
 
   always @(negedge clk_core) begin
     judge_edge();
-    -> core_fall;
+    core_fall_ns = now_ns();
+    core_falls++;
   end
 
   always @(posedge clk_fab)
@@ -315,8 +322,9 @@ module fbc_tb;
     return ahb_hreadyout && ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == REG_START;
   endfunction
 
-  // The register port and the sequences resume on fab_edge, after this monitor and the irq sample,
-  // so they never share a time step with the AHB master, which acts on the rising edge.
+  // The register port and the sequences resume on the falling edge that this monitor counts
+  // (next_fab_edge), after the START monitor and the irq sample, so they never share a time step
+  // with the AHB master, which acts on the rising edge.
   always @(negedge clk_fab) begin
     if (ahb_hreadyout) begin
       if (start_in_data_phase)
@@ -324,7 +332,8 @@ module fbc_tb;
       start_in_data_phase = start_address_phase();
     end
     irq_level = irq;
-    -> fab_edge;
+    fab_fall_ns = now_ns();
+    fab_falls++;
   end
 
   // POWER WINDOWS
@@ -339,13 +348,20 @@ module fbc_tb;
   // module would be copied into every caller.
   //
   // The bus models and the memory models act on rising edges. A sequence reads what they record
-  // after a falling edge or fab_edge, and on a rising edge of a clock it drives pins non-blocking
-  // and touches nothing else that a process of that clock uses, so that no value it reads or
-  // writes depends on the order of the processes of one edge.
+  // after a falling edge, and on a rising edge of a clock it drives pins non-blocking and touches
+  // nothing else that a process of that clock uses, so that no value it reads or writes depends on
+  // the order of the processes of one edge.
 
   class bench_sequence;
 
     random_stream random = new("sequence");
+
+    task next_core_fall();
+      int mark = core_falls;
+      wait (core_falls != mark);
+      if (now_ns() != core_fall_ns)
+        fail("a wait for a falling clk_core edge ended off the edge");
+    endtask
 
     // JOBS
 
@@ -405,7 +421,7 @@ module fbc_tb;
     task wait_encode_written(real timeout_ns = 15000);
       real limit = now_ns() + timeout_ns;
       while (!encode_complete()) begin
-        @(core_fall);
+        next_core_fall();
         if (now_ns() > limit)
           fail($sformatf("encode job %s: %0d of %0d beats written, %0d of %0d responses", encode_image.name,
                          encode_beats_written, encode_beats_expected, encode_responses, encode_bursts_expected));
@@ -415,7 +431,7 @@ module fbc_tb;
     task wait_decode_written(real timeout_ns = 15000);
       real limit = now_ns() + timeout_ns;
       while (!decode_complete()) begin
-        @(core_fall);
+        next_core_fall();
         if (now_ns() > limit)
           fail($sformatf("decode job %s: %0d of %0d strips written", decode_image.name, line_strip,
                          decode_image.strips));
@@ -504,7 +520,7 @@ module fbc_tb;
       @(posedge clk_fab);
       rst_fab_n <= 1;
       repeat (2) @(posedge clk_fab);
-      @(fab_edge);
+      next_fab_edge();
       checks_enabled = 1;
       regs.check(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after power-up");
       regs.wait_status(32'h3f, 0, "STATUS after power-up");
@@ -538,11 +554,11 @@ module fbc_tb;
       irq_seen &= ~aborted_bits;
       regs.wait_ns(30);
 
-      @(core_fall);
+      next_core_fall();
       pixel_release_next = 1;
       @(posedge clk_core);
       rst_core_n <= 1;
-      @(core_fall);
+      next_core_fall();
       pixel_release_next = 0;
       regs.wait_status(32'h1f, 0, "core reset released");
       note("core reset done");
@@ -585,7 +601,7 @@ module fbc_tb;
       ahb_release_next = 0;
       fab_release_next = 0;
       while (ahb_completed <= ticket)
-        @(fab_edge);
+        next_fab_edge();
       ahb_results.delete(ticket);
       regs.check(first_address, first_value, 32'hffff_ffff, "write in the first cycle after the fab reset");
       regs.check(REG_IRQ_STATUS, 0, 32'hffff_ffff, "IRQ_STATUS after the fab reset");
@@ -617,7 +633,7 @@ module fbc_tb;
       rst_fab_n <= 0;
       reset_ns = now_ns();
       while (ahb_completed <= ticket)
-        @(fab_edge);
+        next_fab_edge();
       ahb_results.delete(ticket);
     endtask
 
@@ -640,7 +656,7 @@ module fbc_tb;
       ahb_release_next = 0;
       fab_release_next = 0;
       while (ahb_completed <= ticket)
-        @(fab_edge);
+        next_fab_edge();
       result = ahb_results[ticket];
       ahb_results.delete(ticket);
     endtask
@@ -969,7 +985,7 @@ module fbc_tb;
       prepare_decode(flat, place_at(flat, 1));
       start(2'b11);
       while (pixels_accepted < 8 * flat.width || line_strip < 2)
-        @(core_fall);
+        next_core_fall();
       regs.wait_ns(1500);
       if (disp_valid !== 1'b1)
         fail("no display beat offered before the core reset");
@@ -999,7 +1015,7 @@ module fbc_tb;
       prepare_decode(flat, place_at(flat, 5));
       start(2'b11);
       while (pixels_accepted < 500 || line_strip < 1)
-        @(core_fall);
+        next_core_fall();
       irq_forbidden = 1;
       core_reset(6, 32'hc, tiny);
       regs.wait_ns(500);
@@ -1187,7 +1203,7 @@ module fbc_tb;
       // CORE RESET
       @(posedge clk_core);
       rst_core_n <= 0;
-      @(core_fall);
+      next_core_fall();
       if (decode) begin
         decode_active = 0;
         display_expected.delete();
@@ -1198,7 +1214,7 @@ module fbc_tb;
       end
       repeat (core_cycles_covering(low_ns)) @(posedge clk_core);
       rst_core_n <= 1;
-      @(core_fall);
+      next_core_fall();
       pixel_hold = 0;
       r_latency_min = 20;
       r_latency_max = 20;
@@ -1299,7 +1315,7 @@ module fbc_tb;
       mark = display_taken;
       start(2'b11);
       while (pixels_accepted < 256 || display_taken < mark + 200)
-        @(core_fall);
+        next_core_fall();
       irq_forbidden = 1;
       fab_reset(REG_DEC_HEADER_BASE, 32'h00ab_cd00);
       regs.write(REG_IRQ_ENABLE, 32'h7f);
@@ -1327,7 +1343,7 @@ module fbc_tb;
       mark = display_taken;
       start(2'b11);
       while (pixels_accepted < 256 || display_taken < mark + 200)
-        @(core_fall);
+        next_core_fall();
       irq_forbidden = 1;
       fab_reset(REG_IRQ_ENABLE, 32'h7f);
       wait_encode_written();
@@ -1380,7 +1396,7 @@ module fbc_tb;
           r_last_from_ns = end_edge_ns - (tail_cycles + 1) * core_step_ns - 0.0005;
         end
         while (header_delivered[0] == 0)
-          @(core_fall);
+          next_core_fall();
         irq_forbidden = 1;
         fab_reset(REG_IRQ_ENABLE, 32'h2);
         later = place_at(narrow, pass < 5 ? 9 + 2 * pass : 41 + 2 * pass);
@@ -1691,12 +1707,12 @@ module fbc_tb;
       regs.write(REG_IRQ_ENABLE, 32'h1);
       pixel_pause_beats = 4 * image.width;
       pixel_pause_ns = 2000;
-      allow_ns(pixel_pause_ns * image.strips);
 
       // Each pause falls between strips and outlasts the drain and the close hold-off, so every
       // resumed beat meets a stopped encoder and gets pix_tready at e+5.
       pixel_wake_expected = 5;
       prepare_encode(image, place_at(image, 0));
+      allow_ns(encode_budget_ns(image) + pixel_pause_ns * image.strips);
       start(2'b01);
       regs.wait_done(32'h1);
       close_encode();
@@ -1879,7 +1895,8 @@ module fbc_tb;
 
     task finish_run();
       regs.wait_ns(300);
-      note($sformatf("watchdog deadline %0.0f ns", watchdog_ns));
+      note($sformatf("watchdog deadline %0.0f ns, at least %0.0f ns left at each check", watchdog_ns,
+                     watchdog_least_ns));
       regs.collect_irq();
       if (irq_seen != 0)
         fail($sformatf("IRQ_STATUS bits %08h left over at the end of the run", irq_seen));
