@@ -14,8 +14,10 @@ and gave findings R5.1 to R5.5. It also ran its own proofs and a random simulati
 control with 150 seeds of overlapping resets, and found no reset order that creates, loses or
 doubles an event on that change. A fifth review, of the plan for the 1.1 GHz speed grade
 (clk_core at 0.909 ns), read the released project with the new period and gave findings SG1 to
-SG4. Finding SG5 came from the grade's trial placement, SG6 from the grade's build, and SG7 from
-the grade's testbench work.
+SG4. Finding SG5 came from the grade's trial placement, SG6 from the grade's build, SG7 from
+the grade's testbench work, and SG8 from the trace of the grade's last open gate-level run. A
+sixth review, of the testbench change that SG8 called for, read only the specification and the
+change against the locked testbench (commit 8718825), and gave findings TB1 to TB4.
 
 The runs named below are tests of the top-level testbench (``test=NAME``). All twelve pass at
 commit d522d2e in the whole ``signoff run signoff/fbc.toml --record``, on the RTL and on the
@@ -342,3 +344,67 @@ repository.
        and ``make crossing-proof-check``, where a read side that ignores the core reset level
        and levels taken two edges late fail, the second also in the unbounded tasks
        (*Thetford-FBC specification*, section Crossings under reset)
+   * - SG8
+     - The grade's gate-level ``test=reset_fab`` fails on the final netlist at 0.909 ns and passes
+       on the synthesized one. The pixel source, memory and display sink draw from one random
+       state, so the traffic follows the order in which the simulator wakes them on one edge,
+       which differs between the two netlists' models (ports equal to 456.7 ns). The held-START
+       sweep counts the old job's tail as ``int'(x + 0.5)``, which reads 5.0 cycles as 6, so on
+       that traffic five held passes end a cycle short and slice 4 is never met. The test's
+       watchdog is a fixed 60 us and its period 0.910 ns.
+     - high
+     - A random stream for each process, seeded from test, seed and stream name; the memory's
+       read address and data in one process; line-buffer judgements at the falling edge; model
+       state read and written by the sequences only off the models' edges; clock phases that
+       never share a time step, at 10 fs steps with ``clk_core`` at exactly 0.909 ns. The tail
+       counted with ``$rtoi(x + 0.5)`` and up to three passes a slice. Changed checks: the
+       watchdog (a deadline from each part's longest expected time plus 20 us, where it was 60,
+       80 or 100 us a test), the sweep's bound (three passes a slice, two before), the latency,
+       wake and tail counts (rounded to nearest, one cycle lower where the old form rounded a
+       whole count up), and the header beats in a strip's rate window and the stopped-decoder
+       wake (judged at the falling edge after the beat or read). Added checks: a memory latency
+       of at least one cycle, a block written on the edge of its last data beat, the period in
+       whole 10 fs halves and as measured, falling-edge waits that end on their edge, and in
+       ``test=raw`` a display stalled 2 us with the FIFO full.
+     - ports of the synthesized, final and RTL runs equal from 150 ns to the end of
+       ``test=reset_fab`` at 0.909 ns and of ``test=reset_core`` and ``test=raw`` at 1.0 ns,
+       where the old testbench's differ at 457.6 and 543.9 ns; the 24 runs giving equal notes,
+       times and figures in the two simulators; ``signoff run ... --only
+       bench,coverage,mutants,gatesim,placement,goals`` at both periods on release 2.0's layout
+       (run record *Testbench independent of process order*)
+   * - TB1
+     - A wait on a named event inside a class method ended in the sign-off simulator when the
+       event had fired in the time step before, so after a rising-edge wait the new
+       ``@(core_fall)`` returned at once. The core reset's release cleared
+       ``pixel_release_next`` on the rising edge on which the pixel source reads it, and the
+       orphan's core reset cleared the job state there. ``test=reset_core`` at 0.909 ns ran a
+       clk_core cycle apart in the two simulators from 3.3 us.
+     - high
+     - Falling clk_core and clk_fab edges are counted after their monitors, the sequences and
+       the register port wait for the count to change, and a wait that ends off its edge fails.
+     - the 24 runs equal in both simulators, with ``test=reset_core`` among them; the guard fails
+       on a wait that ends on the rising edge
+   * - TB2
+     - ``timeunit`` and ``timeprecision`` stood after the package import, which the four-state
+       simulator warns of, and the whole-step check computes with a constant, so a tool that
+       ignored them would run ``clk_core`` at 0.910 ns unnoticed.
+     - low
+     - The declarations stand first, and every clk_core period is measured against
+       ``+period_ns``.
+     - the measured-period check fails on a clock 20 fs slow
+   * - TB3
+     - The watchdog's budgets added up to 5 to 11 times a run's length (403.7 us for
+       ``reset_fab``'s 52.6 us), so a hang late in a test was reported hundreds of microseconds
+       later.
+     - low
+     - The deadline is the latest end of a part begun so far, plus 20 us.
+     - at least 20.1 us left at every check in the 24 runs; a hung wait in ``test=reset_fab``
+       fails at 34.9 us
+   * - TB4
+     - The corrected counts move recorded figures: the decode latency reads 10 cycles where
+       ``runs/signoff.csv`` and the run record *Testbench at both clk_core periods* say 11, and
+       the wake count reads 5 at both periods.
+     - low
+     - No change to the checks. The figures are recorded again by the grade's release run, and
+       the specification's unit-bench figure (10 cycles) agrees.
+     - the next ``signoff run ... --record``

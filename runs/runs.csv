@@ -88,3 +88,9 @@ fifo_pdr_whole_tasks,2026-12-21,1a0acd5,formal,16,,,,,,,,"display FIFO crossing 
 fifo_reach_proof,2026-12-21,dfc4c5a,formal,16,,,,,,,,"make crossing-proof with the new unbounded tasks fast_reach and slow_reach (the two overlap properties and the held-reset property, abc pdr): PASS in 268 and 390 s beside other runs, crossing-proof 6.5 min in all; make crossing-proof-check: reach_late (level first stage two edges late) fails on the read-side overlap, as it must"
 drc_seeds_2_0,2026-12-21,2e654d6,signoff,16,,,,,0,56686,,"signoff run signoff/fbc.toml --only drc --seed 1 to 4 on release 2.0's layout (final DEF 71397ca5...), 2 cores each: PASS in each, 59 windows a draw; with the release run's draw 295 windows checked, 286 of them with distinct contents of the die's 294"
 ci_clean_clone_2_0_reach,2026-12-21,43da616,ci,16,,,,,,,,".ci/run in a clean clone with an empty environment, with the unbounded FIFO tasks and their must-fail task in the crossing proofs: passed in 21.6 min"
+tb_order_before,2026-12-21,d3329e8,gate-level simulation,16,,,,,,56686,,"signoff run signoff/fbc_1100.toml --only gatesim on release 2.0 (final DEF 71397ca5...) with the locked testbench: OPEN, 23 of 24; final/test=reset_fab fails from every start, slices 00101111 of 6 after 12 passes"
+tb_order_mutant26,2026-12-21,eec7c97,signoff,16,,,,,0,56686,8067.0,"signoff run signoff/fbc.toml --only bench,coverage,mutants,gatesim,placement,goals on release 2.0 with per-process random streams: all pass, but mutants 28 of 30 (mutant 26, the display FIFO storage written every cycle, survives at 1.0 ns); test=raw gained a 2 us display stall (d0206ca), which catches it"
+tb_order_ports,2026-12-22,4abd8c8,gate-level simulation,16,,,,,,56686,,"port traces (scripts/port_trace.sv) in sign-off's gate-level builds of release 2.0: synthesized, final and RTL runs equal from 150 ns to the end of reset_fab at 0.909 ns, reset_core at 0.909 and 1.0 ns and raw at 1.0 ns; with the testbench of d3329e8 the netlists differ at 457.6 ns (reset_fab, 0.909) and 543.9 ns (reset_core, 1.0)"
+tb_order_simulators,2026-12-22,4abd8c8,simulation,16,,,,,,,,"twelve tests at 0.909 and 1.0 ns on the RTL in sign-off's simulator and in the four-state simulator: 24 pass in each, with equal notes, times and figures; at eec7c97 reset_core at 0.909 ns differed from 3.3 us (review finding TB1)"
+tb_order_after_1100,2026-12-22,4abd8c8,signoff,16,,,,,0,56686,8067.0,"signoff run signoff/fbc_1100.toml --only bench,coverage,mutants,gatesim,placement,goals on release 2.0: all pass in 10.4 min; gatesim 24 of 24 with final/test=reset_fab from every start; coverage 99.691/99.067%; mutants 29/30 and 20/20 (survivor 12); encode 4.034 and decode 4.400 Gpixel/s; decode latency 10 cycles"
+tb_order_after_1000,2026-12-22,4abd8c8,signoff,16,,,,,0,56686,8067.0,"signoff run signoff/fbc.toml --only bench,coverage,mutants,gatesim,placement,goals on release 2.0: all pass in 10.0 min; gatesim 24 of 24; coverage 99.691/99.067%; mutants 29/30 and 20/20 (survivor 12); encode 3.667 and decode 4.000 Gpixel/s; make reset-x-check and make scan-shift on the final netlist pass"
