@@ -94,3 +94,4 @@ tb_order_ports,2026-12-22,4abd8c8,gate-level simulation,16,,,,,,56686,,"port tra
 tb_order_simulators,2026-12-22,4abd8c8,simulation,16,,,,,,,,"twelve tests at 0.909 and 1.0 ns on the RTL in sign-off's simulator and in the four-state simulator: 24 pass in each, with equal notes, times and figures; at eec7c97 reset_core at 0.909 ns differed from 3.3 us (review finding TB1)"
 tb_order_after_1100,2026-12-22,4abd8c8,signoff,16,,,,,0,56686,8067.0,"signoff run signoff/fbc_1100.toml --only bench,coverage,mutants,gatesim,placement,goals on release 2.0: all pass in 10.4 min; gatesim 24 of 24 with final/test=reset_fab from every start; coverage 99.691/99.067%; mutants 29/30 and 20/20 (survivor 12); encode 4.034 and decode 4.400 Gpixel/s; decode latency 10 cycles"
 tb_order_after_1000,2026-12-22,4abd8c8,signoff,16,,,,,0,56686,8067.0,"signoff run signoff/fbc.toml --only bench,coverage,mutants,gatesim,placement,goals on release 2.0: all pass in 10.0 min; gatesim 24 of 24; coverage 99.691/99.067%; mutants 29/30 and 20/20 (survivor 12); encode 3.667 and decode 4.000 Gpixel/s; make reset-x-check and make scan-shift on the final netlist pass"
+ci_clean_clone_tb_order,2026-12-22,1581f0d,ci,16,,,,,,,,".ci/run in a clean clone with an empty environment and no ../shared, with the testbench independent of process order, beside a make signoff run: passed in 10.6 min (fbc bench 17 of 17, coverage, mutants; fbc_1100 bench 17 of 17; crossing proofs with their must-fail tasks; synthesis, placement, layout check, both equivalence checks, scan shift, early sign-off at 909 ps, four-state reset check)"
