@@ -1,17 +1,17 @@
 name,figure,value
-fbc,bench_busy_end_ns,9654.4
-fbc,bench_busy_start_ns,5074.4
+fbc,bench_busy_end_ns,9646.9
+fbc,bench_busy_start_ns,5071.9
 fbc,bench_decode_2to1_gpixel_s,4
 fbc,bench_decode_flat_gpixel_s,4
 fbc,bench_decode_gpixel_s,4
-fbc,bench_decode_latency_cycles,11
+fbc,bench_decode_latency_cycles,10
 fbc,bench_encode_2to1_gpixel_s,3.98
 fbc,bench_encode_flat_gpixel_s,3.98
 fbc,bench_encode_gpixel_s,3.667
 fbc,bench_encode_random_gpixel_s,3.98
 fbc,bench_encode_raw_gpixel_s,3.558
-fbc,bench_idle_end_ns,19387.2
-fbc,bench_idle_start_ns,16689.4
+fbc,bench_idle_end_ns,19377.2
+fbc,bench_idle_start_ns,16676.9
 fbc,bench_pixel_wake_cycles,5
 fbc,cell_area_um2,8067.03
 fbc,core_area_um2,26537.9
@@ -26,19 +26,19 @@ fbc,setup_slack_ns,0.105271
 fbc,synth_cells,46488
 fbc,timed_endpoints,39356
 fbc,wire_length_um,487351
-fbc_1100,bench_busy_end_ns,8844.4
-fbc_1100,bench_busy_start_ns,4669.4
-fbc_1100,bench_decode_2to1_gpixel_s,4.396
-fbc_1100,bench_decode_flat_gpixel_s,4.396
-fbc_1100,bench_decode_gpixel_s,4.396
-fbc_1100,bench_decode_latency_cycles,11
-fbc_1100,bench_encode_2to1_gpixel_s,4.373
-fbc_1100,bench_encode_flat_gpixel_s,4.373
-fbc_1100,bench_encode_gpixel_s,4.03
-fbc_1100,bench_encode_random_gpixel_s,4.373
-fbc_1100,bench_encode_raw_gpixel_s,3.91
-fbc_1100,bench_idle_end_ns,18917.3
-fbc_1100,bench_idle_start_ns,16169.4
+fbc_1100,bench_busy_end_ns,8826.9
+fbc_1100,bench_busy_start_ns,4661.9
+fbc_1100,bench_decode_2to1_gpixel_s,4.4
+fbc_1100,bench_decode_flat_gpixel_s,4.4
+fbc_1100,bench_decode_gpixel_s,4.4
+fbc_1100,bench_decode_latency_cycles,10
+fbc_1100,bench_encode_2to1_gpixel_s,4.378
+fbc_1100,bench_encode_flat_gpixel_s,4.378
+fbc_1100,bench_encode_gpixel_s,4.034
+fbc_1100,bench_encode_random_gpixel_s,4.378
+fbc_1100,bench_encode_raw_gpixel_s,3.914
+fbc_1100,bench_idle_end_ns,18902.4
+fbc_1100,bench_idle_start_ns,16151.9
 fbc_1100,bench_pixel_wake_cycles,5
 fbc_1100,cell_area_um2,8067.03
 fbc_1100,core_area_um2,26537.9
