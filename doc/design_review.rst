@@ -405,6 +405,9 @@ repository.
        ``runs/signoff.csv`` and the run record *Testbench at both clk_core periods* say 11, and
        the wake count reads 5 at both periods.
      - low
-     - No change to the checks. The figures are recorded again by the grade's release run, and
-       the specification's unit-bench figure (10 cycles) agrees.
-     - the next ``signoff run ... --record``
+     - No change to the checks. The bench figures in ``runs/signoff.csv`` were renewed at both
+       periods (``signoff run ... --only bench --record``), and the specification's unit-bench
+       figure (10 cycles) agrees.
+     - ``make signoff`` from a clean clone, whose two whole sign-off runs failed only the record
+       check on this figure before the renewal and pass after it (run record *Testbench
+       independent of process order*)

@@ -272,15 +272,68 @@ Before and after, at 0.909 ns on release 2.0's layout:
      - 0.910 ns
      - 0.909 ns
 
+Whole sign-off
+--------------
+
+``make signoff`` from a clean clone of 1581f0d rebuilt release 2.0 with its final DEF byte for byte
+(SHA-256 71397ca5...) in 46 minutes, at 8 layout threads. Every part passed but the two whole
+sign-off runs, which failed on the record check alone:
+
+.. code-block:: text
+
+   FAIL  record       28 of 29 items passed, 0 s
+         fail bench_decode_latency_cycles: 10, recorded as 11 (within 0.22)
+   SIGNOFF FAIL fbc_1100 (not signed off): 27 passed; failed: record; ...
+
+This is the figure that finding TB4 expected to move. The bench figures in ``runs/signoff.csv``
+were renewed with ``signoff run signoff/fbc_1100.toml --only bench --record`` and the same on
+``signoff/fbc.toml`` (commit 4c21027). Besides the latency, the busy and idle windows moved by up
+to 17.5 ns and the 0.909 ns rates by up to 0.005 Gpixel/s. ``make signoff`` from a clean clone of
+4c21027 then gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS fbc_1100: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fbc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fbc_1100`` (0.909 ns)
+     - ``fbc`` (1.0 ns)
+   * - setup slack at SS
+     - +14.3 ps
+     - +105.3 ps
+   * - hold slack at FF
+     - +10.9 ps
+     - +10.9 ps
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+   * - encode and decode (Gpixel/s)
+     - 4.034 and 4.400
+     - 3.667 and 4.000
+   * - decode latency
+     - 10 cycles
+     - 10 cycles
+
+All seven parts passed in 51 minutes with the same final DEF: the clock report meets every target
+at both periods, the idle ratio is 10.9% at TT and 13.6% at SS at 0.909 ns and 11.1% at TT at
+1.0 ns, and the layout checks, scan shift, equivalence, four-state reset check, crossing proofs
+and hand-off views pass. The lock check is not applicable in a clone, where no lock can be
+compared. In the working checkout ``signoff lock`` passes with both locked files unchanged.
+
 Not done
 --------
 
 - The process audit is by reading. The port comparisons cover three tests at one seed, and the
   simulator comparison the twelve tests on the RTL at one seed. Other gate-level runs were compared
   only through their pass on both netlists.
-- The figures that ``runs/signoff.csv`` and the run record *Testbench at both clk_core periods* give
-  for the decode latency (11 cycles) came from the rounding fault. The grade's release run records
-  them again.
+- The run record *Testbench at both clk_core periods* still gives the decode latency as 11 cycles,
+  the figure of the rounding fault. ``runs/signoff.csv`` holds the renewed figures.
+- The whole sign-off at 0.909 ns below ran without ``--release``, and in a clone with no lock to
+  compare. It is not release 2.1, which follows once the testbench is locked again.
 - The RTL from a random start state stops on the line buffer's assertion at 1 ns, before any reset
   edge. Sign-off runs the RTL from its default start and passes. The assertion is the RTL's and was
   left as it is.
