@@ -184,7 +184,8 @@ design ties to a constant (``ahb_hresp``, ``axi_awburst``, ``axi_awsize``, ``axi
 ``axi_arsize``, ``axi_wstrb``), which come from tie cells and have no arc. The constraints assume a
 BUFx8_ASAP7_75t_L on each clock pin, a BUFx4_ASAP7_75t_L on every other input and 5 fF on every
 output, so the chip's drivers and loads should be no worse. In function mode the scan ports are
-timed against ``clk_core`` with half a period only so that no endpoint is left unconstrained.
+timed against ``clk_core`` with 100 ps outside the block only so that no endpoint is left
+unconstrained.
 
 
 Supply and IR drop

@@ -232,10 +232,10 @@ beats in reserve. A memory sees the following.
 Order
 ~~~~~
 
-- Data bursts of a strip go out in address order, and strips in order. Header bursts of strip
-  s go out in address order once the strip is packed. They are placed between the remaining
-  data bursts of strip s and those of strip s+1, and all of them go out before the first data
-  burst of strip s+2.
+- Read and write bursts of a strip, data and headers alike, go out in address order, and strips
+  in order. Header bursts of strip s go out in address order once the strip is packed. They are
+  placed between the remaining data bursts of strip s and those of strip s+1, and all of them go
+  out before the first data burst of strip s+2.
 - W data follows AW order, burst after burst. Whether a burst's AW or its first W beat is
   presented first is free, so W beats may be presented before their address is accepted, as
   AXI4 allows.
@@ -245,8 +245,9 @@ Order
 - The block accepts B responses at any time and in any order of IDs. A job is done when every
   burst has been issued and every B response has arrived.
 - The decoder reads the headers of strip 0 at job start. It requests the headers of strip s+1
-  only after the last data beat of strip s has been accepted, and the data of a strip once all
-  its headers have arrived and its line-buffer strip is free.
+  only after the last data beat of strip s has been accepted, and raises ``axi_arvalid`` for
+  them four ``clk_core`` cycles after the edge that accepts that beat. It requests the data of a
+  strip once all its headers have arrived and its line-buffer strip is free.
 - R beats of ID 0 and ID 1 may arrive interleaved beat by beat. Beats of one ID must return in
   request order, as AXI4 requires.
 - The block does not order its own reads against its own writes. Software starts a decode of a
@@ -278,7 +279,10 @@ Display port (clk_disp)
 
 A decoded surface leaves strip by strip. Within a strip, line 0 goes from left to right in 2W
 entries, then lines 1, 2 and 3. There are no frame markers, and the display engine counts
-entries. The entries of consecutive decode jobs follow each other in the stream.
+entries. The entries of consecutive decode jobs follow each other in the stream. When no
+earlier strip waits in the line buffer and the display FIFO is empty, the first entry of a strip
+reaches ``disp_valid`` at most 16 ``clk_core`` cycles plus 10.1 ns after the edge that accepts
+the strip's last data beat.
 
 Once ``disp_valid`` is high, ``disp_valid`` and ``disp_data`` hold until ``disp_ready`` takes
 the entry. The one exception is ``rst_disp_n``, which clears the output register at the first
@@ -425,9 +429,11 @@ registers are ignored.
      - RO
      - data words written by the last completed encode job, summed over its strips
 
-A direction is busy from the START that sends its job until the job's done or abort event. A
-done event counts only while its direction is busy. A direction is pending while its START
-waits, for one of two reasons.
+A direction is busy from the START that sends its job until the job's done or abort event. With
+its coder region stopped, a job raises ``pix_tready`` for a waiting beat at most 11 ``clk_core``
+cycles, and ``axi_arvalid`` for its first read at most 13, after the ``clk_fab`` edge that sends
+its START toggle. A done event counts only while its direction is busy. A direction is pending
+while its START waits, for one of two reasons.
 
 - The fab side sees the core reset level, which it holds for four ``clk_fab`` cycles after the
   level clears. STATUS bit 4 shows the same level.
@@ -449,7 +455,10 @@ still runs (section Resets of the specification).
 
 An encode job is done when its last burst has been issued and every B response has arrived. A
 decode job is done when every strip of the surface has been written into the line buffer,
-before the display has taken it all.
+before the display has taken it all. The done toggle changes three ``clk_core`` cycles after the
+edge that accepts an encode job's last B response, and two after a decode job's last
+line-buffer write (at most 14 after its last data beat). IRQ_STATUS shows the event at the fifth
+or sixth ``clk_fab`` edge after the change.
 
 
 Scan
@@ -520,7 +529,9 @@ Requests that meet
        its release, is not reported. After the ``clk_fab`` edge that releases ``rst_fab_n``
        this takes in an AXI4 error accepted up to about 8.0 ns later (8.2 ns at 1.1 GHz) and a
        tlast mismatch up to about 9.0 ns later (9.1 ns), as derived in *Thetford-FBC
-       specification*, section Crossings under reset.
+       specification*, section Crossings under reset. An event less than 16 ``clk_core``
+       cycles after an earlier change of its toggle goes with a further change 16 cycles after
+       that change and is judged by it, so it can be reported although it came in the reset.
    * - START sent in the 2 to 3 ``clk_fab`` cycles before the fab side sees a core reset
      - The job is reported aborted, although the core may still run it. Its done event is
        ignored, and the next START of that direction is held pending until the job ends.
@@ -540,11 +551,14 @@ Requests that meet
        same cycle as a read is free.
    * - AXI4 error responses or tlast mismatches less than 16 ``clk_core`` cycles apart (16.0 ns
        at 1.0 GHz, 14.5 ns at 1.1 GHz)
-     - They set their sticky IRQ_STATUS bit once.
+     - The first changes the toggle at once. The others go as one further change 16 cycles
+       later, which sets the bit again if software has cleared it.
    * - A display entry is offered when ``rst_core_n`` is asserted
-     - The entry is held until ``disp_ready`` takes it, unless ``rst_disp_n`` is asserted.
-       ``disp_valid`` then stays low until the display side sees the core out of reset and new
-       entries arrive.
+     - The display side sees the core reset at the second or third clk_disp edge after
+       ``rst_core_n`` falls, and up to three more entries can follow the one offered at the fall
+       until then. The entry offered then is held until ``disp_ready`` takes it, unless
+       ``rst_disp_n`` is asserted, and ``disp_valid`` then stays low until the display side sees
+       the core out of reset and new entries arrive.
    * - Decode running while ``rst_disp_n`` is asserted
      - The job goes on. The entries in the FIFO, in the output and spare registers, and up to 4
        entries already read from the line buffer are lost. The stream resumes with the first
@@ -560,8 +574,12 @@ Reset of one domain in mid-traffic
      - Ports while asserted
      - After release
    * - ``rst_core_n``
-     - ``pix_tready``, every AXI4 valid and ready, low. ``disp_valid`` holds an offered entry
-       until taken, then low. AHB transfers continue, with STATUS bit 4 set.
+     - ``pix_tready``, every AXI4 valid and ready, low. The display side sees the core reset at
+       the second or third clk_disp edge after ``rst_core_n`` falls, and up to three more
+       entries can follow the one offered at the fall until then. The entry offered then is held
+       until ``disp_ready`` takes it, unless ``rst_disp_n`` is asserted, and ``disp_valid`` then
+       stays low until the display side sees the core out of reset and new entries arrive. AHB
+       transfers continue, with STATUS bit 4 set.
      - Busy jobs are reported aborted (IRQ_STATUS bit 2 or 3) and their busy bits clear. No
        AR or AW is issued until the next START. A pending START is sent once the fab side no
        longer sees the core reset, four ``clk_fab`` cycles after the level clears.

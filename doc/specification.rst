@@ -51,7 +51,9 @@ For k = 0 to 3 we form q_i = u_i >> k and the coded length
 
 The encoder takes the k with the smallest L(k), and the lowest such k on a tie. If that
 length is 128 or more the component is stored raw. A coded segment is therefore 23 to 127
-bits long, and a raw segment is exactly 128 bits.
+bits long, and a raw segment is exactly 128 bits. The decoder follows each header's raw flag, k
+and length, so a component coded with any k whose length is 127 or less, or stored raw, decodes
+to its samples.
 
 Segment layout
 ~~~~~~~~~~~~~~
@@ -363,7 +365,7 @@ fallback of two short segments per cycle is not built, because unary decode with
 clk_core at SS in the placed netlist (run record Placement timing).
 
 The decoder fetches the headers of strip 0 at job start. It requests the headers of strip s+1
-one or two cycles after the last data beat of strip s is taken, and the data of a strip once
+two cycles after the aligner takes the last data beat of strip s, and the data of a strip once
 all its headers are in the table and its line-buffer strip is free. Header beats therefore
 never hold data beats back inside a strip.
 
@@ -435,11 +437,12 @@ Throughput
 The coders outrun the display by a factor of about 3.4 at 1.0 GHz and 3.7 at 1.1 GHz, so each
 coder region is stopped for most of a frame. Sustained encode runs must reach 3.9 Gpixel/s on
 flat and 2:1 content and 3.5 Gpixel/s on random content, and decode must reach 3.9 Gpixel/s
-within a strip while header bursts arrive. These bounds are rates and apply to both grades. Raw
-content is bound by the write port, because a raw block takes 4.5 cycles of the 128-bit W
-channel with its share of the header bursts. The testbench asks raw content for 99% of the
-port's rate, 0.99 x 16 / 4.5 pixels a clk_core cycle: 3.520 Gpixel/s at 1.0 GHz and 3.872 at
-1.1 GHz, which also meets the 3.5 asked of random content.
+within a strip while header bursts arrive. These bounds are rates and apply to both grades. At
+``LANES`` = 8 the encode bounds are half of these. Raw content is bound by the write port,
+because a raw block takes 4.5 cycles of the 128-bit W channel with its share of the header
+bursts. The testbench asks raw content for 99% of the port's rate, 0.99 x 16 / 4.5 pixels a
+clk_core cycle: 3.520 Gpixel/s at 1.0 GHz and 3.872 at 1.1 GHz, which also meets the 3.5 asked
+of random content.
 
 The top-level testbench measures these rates at ``LANES`` = 16 with the figures below, taken at
 1.0 GHz. An encode figure is one job of eight back-to-back strips of 128 blocks at full speed,
@@ -802,11 +805,12 @@ four clk_fab cycles after the level clears, long after the start receiver of the
 its own reset and its hold of four cycles (six clk_core cycles from the pin's release, 6.0 ns at
 1.0 GHz and 5.5 ns at 1.1 GHz).
 
-The AXI error and tlast error pulses also cross to clk_fab as toggles. Pulses less than 16
-clk_core cycles apart (16.0 ns at 1.0 GHz, 14.5 ns at 1.1 GHz) are merged into one change, which
-is enough for the sticky status bits they set. The fab receiver needs changes at least two
-clk_fab cycles (10 ns) apart, as the crossing proof assumes, so the spacing keeps 6.0 ns in hand
-at 1.0 GHz and 4.5 ns at 1.1 GHz.
+The AXI error and tlast error pulses also cross to clk_fab as toggles. A pulse less than 16
+clk_core cycles (16.0 ns at 1.0 GHz, 14.5 ns at 1.1 GHz) after the last change of its toggle
+makes no change of its own. All such pulses are sent together as one further change 16 cycles
+after that change. The fab receiver needs changes at least two clk_fab cycles (10 ns) apart,
+as the crossing proof assumes, so the spacing keeps 6.0 ns in hand at 1.0 GHz and 4.5 ns at
+1.1 GHz.
 
 The fab receiver drops every change that its first stage takes up to the second clk_fab edge
 after the edge that releases ``rst_fab_n`` (10 ns), since such a change reaches the compare by
@@ -837,6 +841,11 @@ tlast mismatch changes its toggle one clk_core cycle after the beat is accepted.
 
 Every such event comes after the fab reset has cleared IRQ_STATUS and belongs to no interval that
 software can read.
+
+The window applies to each change of the toggle. An event sent in a further change is therefore
+reported when that change leaves after the window, even if the event came in the reset: two AXI4
+errors less than 16 cycles apart, the first accepted from about 8 ns before the release edge
+(6.4 ns at 1.1 GHz), are reported.
 
 Job starts
 ~~~~~~~~~~
@@ -1088,9 +1097,11 @@ What each reset alone does
      - Every clk_core flop returns to reset and running jobs are lost. The pixel and AXI4
        ports are idle (the interconnect shares this reset). Both gates are open.
      - The fab side reports busy jobs aborted and holds new STARTs pending. Both FIFO pointers
-       are cleared. An offered display beat keeps ``disp_valid`` high until ``disp_ready``
-       takes it, unless ``rst_disp_n`` is asserted. ``disp_valid`` then stays low until the
-       display side sees the core out of reset and new data arrive.
+       are cleared. The display side sees the core reset at the second or third clk_disp edge
+       after ``rst_core_n`` falls, and up to three more entries can follow the one offered at
+       the fall until then. The entry offered then is held until ``disp_ready`` takes it, unless
+       ``rst_disp_n`` is asserted, and ``disp_valid`` then stays low until the display side sees
+       the core out of reset and new entries arrive.
    * - ``rst_disp_n``
      - ``disp_valid`` drops at the first clk_disp edge of the reset. The read-side pointers and
        the spare register are cleared.
@@ -1392,9 +1403,9 @@ the register's setup or clock to output.
      - 450 / 359
      - 325 / 234
    * - ``scan_in`` and ``scan_out`` in function mode
-     - 500 in and out
-     - 500 / 409
-     - 375 / 284
+     - 100 in and out
+     - 900 / 809
+     - 775 / 684
 
 The pixel port gate's enable (section Local clock gates) has less. Its clock pin is reached
 about 240 ps ahead of the port registers and needs about 75 ps of enable setup, which leaves
