@@ -99,3 +99,4 @@ make_signoff_tb_order,2026-12-22,1581f0d,make signoff,16,14.3,0,10.9,,0,56686,80
 record_bench_tb_order,2026-12-22,4c21027,signoff,16,,,,,,,,"signoff run signoff/fbc_1100.toml --only bench --record and the same on signoff/fbc.toml: 14 bench figures a configuration renewed; decode latency 10 cycles at both periods, 0.909 ns encode 4.034 and decode 4.400 Gpixel/s"
 make_signoff_tb_order_r2,2026-12-22,4c21027,make signoff,16,14.3,0,10.9,,0,56686,8067.0,"make signoff in a clean clone, 8 threads: 51 min, exit 0, all seven parts passed; final DEF 71397ca5...; SIGNOFF PASS fbc_1100 (28 checks, record 29 of 29, gatesim 24 of 24) and SIGNOFF PASS fbc (28 checks), lock not applicable in the clone; setup +14.3 ps (909) and +105.3 ps (1000) at SS, hold +10.9 ps at FF; idle ratio 10.9% TT and 13.6% SS at 909, 11.1% TT at 1000; no --record, not a release"
 ci_clean_clone_tb_order_r2,2026-12-22,b71885d,ci,16,,,,,,,,".ci/run in a clean clone with an empty environment and no ../shared, after the renewed bench record: passed in 11.5 min"
+ci_clean_clone_documents,2026-12-22,cc7ee23,ci,16,,,,,,,,".ci/run in a clean clone with an empty environment and no ../shared, after the document corrections (no RTL, constraint, flow or testbench change): passed in 11 min"
